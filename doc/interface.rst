@@ -1,0 +1,473 @@
+Quintet-BFE interface
+=====================
+
+Quintet-BFE takes one 512-bit header window at a time on its west edge, finds
+the BIER bitstring behind the MPLS label stack, and sends one copy descriptor
+for every neighbor that the bitstring reaches on its east edge. Software sets
+it up over a 32-bit AHB-Lite slave on the north edge. This note gives what is
+seen at the ports and in the registers, and is the reference for the
+testbench and the reference model.
+
+Bit 0 is the least significant bit of every field. A field written as
+``name[a:b]`` sits at those bits of its bus.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - core_clk
+     - in
+     - Core clock, 1.125 GHz (889 ps). Header, dispatch and copy logic.
+   * - fabric_clk
+     - in
+     - Fabric clock, 600 MHz (1.667 ns), asynchronous to core_clk. AHB-Lite.
+   * - core_rst_n
+     - in
+     - Core-domain reset, active low, asynchronous assertion.
+   * - fabric_rst_n
+     - in
+     - Fabric-domain reset, active low, asynchronous assertion.
+
+Each reset is synchronized to its own clock. The internal reset of a domain
+stays asserted for at least 16 cycles of that domain's clock after the pin is
+released, however short the pulse on the pin was. Both pins may be asserted
+and released in any order.
+
+Header ingress
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - hdr_valid
+     - in
+     - A header window is offered.
+   * - hdr_ready
+     - out
+     - Registered. The window is accepted on a rising core_clk edge with
+       hdr_valid and hdr_ready both high.
+   * - hdr_data[511:0]
+     - in
+     - Header window. hdr_data[511:504] is the first byte on the wire.
+   * - hdr_handle[31:0]
+     - in
+     - Packet handle, returned unchanged in every descriptor of the packet.
+
+hdr_ready is low while the core domain is in reset, and while the front end
+has no room. hdr_valid may be held high for any time. A header can be
+accepted in every cycle as long as a slice can take it.
+
+Window format
+~~~~~~~~~~~~~
+
+The window starts with the MPLS label stack. Entry i (0 to 5) is
+``hdr_data[511-32*i -: 32]`` and holds label[31:12], traffic class[11:9],
+the bottom-of-stack bit S[8] and TTL[7:0]. The BIER label is the first of
+entries 0 to 5 whose S bit is set. The entries above it are popped and
+ignored. The BIER header follows the BIER label entry directly, as RFC 8296
+gives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word after the BIER label
+     - Contents
+   * - 1
+     - nibble[31:28], version[27:24], BSL[23:20], entropy[19:0]
+   * - 2
+     - OAM, reserved, DSCP, protocol, BFIR-id (not used)
+   * - 3 to 10
+     - bitstring field, 256 bits, first bit on the wire most significant
+
+The BIER label entry with its 320 following bits always fits in the window,
+because the last entry searched ends 192 bits into it. The BSL field codes 1,
+2 and 3 stand for 64, 128 and 256 bits. The bitstring is the first BSL bits
+of the bitstring field, right-aligned. Bit 0 of the aligned bitstring is BIER
+bit position 1, and bit 255 is position 256. Bits of the field beyond the BSL
+are ignored.
+
+Label blocks
+~~~~~~~~~~~~
+
+The BIER label is looked up in eight label blocks. Block b matches when it is
+valid and ``base_label <= label < base_label + count``. The set identifier is
+``label - base_label`` and the table partition is ``base_table + set
+identifier``. Commits that would let two valid blocks match one label, or a
+table partition above 7, are refused (see the register map), so at most one
+block matches.
+
+Drops
+~~~~~
+
+A header becomes a drop for the first of these reasons that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+   * - 1
+     - NO_BOS
+     - No S bit in entries 0 to 5.
+   * - 2
+     - UNKNOWN_LABEL
+     - The BIER label matches no valid label block.
+   * - 3
+     - BSL_MISMATCH
+     - The header's 4-bit BSL field differs from the matching block's BSL code.
+   * - 4
+     - TTL_EXPIRED
+     - The BIER label entry's TTL is 0 or 1.
+   * - 5
+     - NO_LABEL
+     - Set by the copy builder: a copy whose label-table entry is not valid.
+
+Codes 1 to 4 give one drop descriptor for the header. Code 5 replaces one copy
+descriptor by a drop descriptor (see copy egress).
+
+Copy egress
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - copy_valid
+     - out
+     - Registered. A descriptor is on copy_desc.
+   * - copy_ready
+     - in
+     - The receiver takes the descriptor on a rising core_clk edge with
+       copy_valid and copy_ready both high.
+   * - copy_desc[359:0]
+     - out
+     - Registered copy descriptor.
+
+copy_valid is low while the core domain is in reset. Once raised, copy_valid
+and copy_desc hold until the descriptor is taken. copy_ready may be low for
+any number of cycles. One descriptor can leave in every cycle.
+
+Descriptor format
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Copy (kind 1)
+     - End (kind 2)
+     - Drop (kind 3)
+   * - [1:0]
+     - kind
+     - 1
+     - 2
+     - 3
+   * - [2]
+     - last
+     - last descriptor of the packet
+     - always 1
+     - 1 for a front-end drop; the copy's last flag for NO_LABEL
+   * - [5:3]
+     - reason
+     - 0
+     - 0
+     - drop reason code
+   * - [13:6]
+     - egress port
+     - from the label table
+     - 0
+     - 0
+   * - [33:14]
+     - label
+     - neighbor's BIER label, from the label table
+     - 0
+     - 0
+   * - [41:34]
+     - TTL
+     - BIER label TTL minus 1
+     - TTL minus 1
+     - front-end drop: the BIER label entry's TTL (0 for NO_BOS);
+       NO_LABEL: TTL minus 1
+   * - [43:42]
+     - BSL
+     - block's BSL code
+     - block's BSL code
+     - block's BSL code for NO_LABEL, else 0
+   * - [48:44]
+     - neighbor
+     - neighbor index
+     - 0
+     - neighbor index for NO_LABEL, else 0
+   * - [51:49]
+     - table
+     - table partition
+     - table partition
+     - table partition for NO_LABEL, else 0
+   * - [71:52]
+     - entropy
+     - from the BIER header
+     - from the BIER header
+     - from the BIER header (0 for NO_BOS)
+   * - [103:72]
+     - handle
+     - hdr_handle
+     - hdr_handle
+     - hdr_handle
+   * - [359:104]
+     - bitstring
+     - copy bits: the packet's remaining bitstring AND the neighbor's mask
+     - 0
+     - copy bits for NO_LABEL, else 0
+
+Every accepted header gives either one front-end drop (last = 1), or a
+sequence of copies and NO_LABEL drops in which exactly the final descriptor
+has last = 1. When the final loop iteration of a packet sends no copy, or the
+bitstring is zero, the sequence ends with an end descriptor. A drop for
+NO_LABEL keeps the last flag of the copy that it replaces.
+
+Copy order and rules
+~~~~~~~~~~~~~~~~~~~~
+
+The slice handles a packet in iterations. Each iteration takes the lowest set
+bit of the remaining bitstring B (bit position p + 1 for bit p), reads the
+neighbor-index entry of ``{table, p[7:3]}`` byte ``p[2:0]``, and then:
+
+- On a valid entry with neighbor n, the mask M is the 256-bit row
+  ``{table, n}`` of the mask table. The copy bits are ``B & M``, and B
+  becomes ``B & ~(M | bit p)``. A copy to neighbor n is sent when the copy
+  bits are not zero.
+- On an entry that is not valid, no copy is sent, and only bit p is cleared.
+
+The packet ends when B is zero. The descriptors of one packet leave in
+iteration order. Descriptors of packets handled by one slice leave in the
+order in which the packets were accepted. Descriptors of packets on different
+slices interleave in any order. The slice that takes a packet is chosen by
+load, so the order between two packets is free unless both went to one slice.
+
+The TTL of every copy and end descriptor is the header's BIER TTL minus 1.
+
+AHB-Lite slave
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ahb_hsel
+     - in
+     - Slave select.
+   * - ahb_haddr[11:0]
+     - in
+     - Byte address.
+   * - ahb_htrans[1:0]
+     - in
+     - NONSEQ and SEQ start a transfer. IDLE and BUSY are answered OKAY with
+       no wait state.
+   * - ahb_hwrite
+     - in
+     - Write when high.
+   * - ahb_hsize[2:0]
+     - in
+     - Only 2 (32 bits) is supported. Another size gets an ERROR response.
+   * - ahb_hburst[2:0], ahb_hprot[3:0]
+     - in
+     - Not used. Bursts are served as single transfers.
+   * - ahb_hwdata[31:0]
+     - in
+     - Write data, in the data phase.
+   * - ahb_hready
+     - in
+     - Bus ready; an address phase is taken when it is high.
+   * - ahb_hreadyout
+     - out
+     - Registered. Low inserts wait states.
+   * - ahb_hrdata[31:0]
+     - out
+     - Registered read data, valid in the last cycle of the data phase.
+   * - ahb_hresp
+     - out
+     - Registered. 0 OKAY, 1 ERROR (two-cycle response).
+
+Addresses must be word aligned; ahb_haddr[1:0] is ignored. Every access to a
+core register passes through a four-phase handshake into the core domain, so
+it takes about ten wait states. The ID and STATUS registers are answered on
+the fabric side with no wait state. ahb_hreadyout is low while the fabric
+domain is in reset, so no transfer completes then.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Description
+   * - 0x000
+     - ID
+     - RO
+     - 0x51BF0001.
+   * - 0x004
+     - STATUS
+     - RO
+     - [0] core domain in reset.
+   * - 0x010
+     - LB_STAGE_BASE
+     - RW
+     - [19:0] base label of the staged label block.
+   * - 0x014
+     - LB_STAGE_CFG
+     - RW
+     - [3:0] count (1 to 8), [5:4] BSL code, [15:8] sub-domain,
+       [18:16] base table, [31] valid.
+   * - 0x018
+     - LB_COMMIT
+     - WO
+     - [2:0] block index. Copies the staged block into that block.
+   * - 0x040 + 8 b
+     - LB_BASE_b
+     - RO
+     - Base label of block b (0 to 7), as LB_STAGE_BASE.
+   * - 0x044 + 8 b
+     - LB_CFG_b
+     - RO
+     - Configuration of block b, as LB_STAGE_CFG.
+   * - 0x080 + 4 w
+     - TBL_DATA_w
+     - RW
+     - Table staging row, bits [32w+31:32w], w = 0 to 7.
+   * - 0x0A0
+     - TBL_CMD
+     - WO
+     - [7:0] row, [9:8] target: 0 neighbor index, 1 mask, 2 label.
+       Writes the staging row into that row of every slice, or of the
+       copy builder.
+   * - 0x0C0 + 4 t
+     - INFLIGHT_t
+     - RO
+     - [7:0] packets in flight in table partition t (0 to 7).
+   * - 0x100
+     - HEADERS
+     - RO
+     - Headers accepted, modulo 2^32.
+   * - 0x104
+     - DROPS
+     - RO
+     - Front-end drops (reasons 1 to 4), modulo 2^32.
+
+Write-only registers read as 0. Unmapped addresses read as 0 and ignore
+writes, with an OKAY response. Read-write registers return what was written.
+
+A commit with valid = 1 gets an ERROR response and changes nothing when the
+count is 0 or above 8, when base table plus count is above 8, when the BSL
+code is 0, or when its label range overlaps the range of another valid block.
+The block being replaced is not counted as another. A commit with valid = 0
+always succeeds and disables the block.
+
+Table rows
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Row address
+     - Staging bits used
+     - Row contents
+   * - 0 neighbor index
+     - {table[2:0], position[7:3]}
+     - [63:0]
+     - eight entries; entry e at [8e+7:8e] is {valid, reserved[1:0],
+       neighbor[4:0]} for bit p with p[2:0] = e
+   * - 1 mask
+     - {table[2:0], neighbor[4:0]}
+     - [255:0]
+     - forwarding bit mask, bit 0 = bit position 1
+   * - 2 label
+     - {table[2:0], neighbor[4:0]}
+     - [31:0]
+     - {valid[31], reserved[30:28], egress port[27:20], label[19:0]}
+
+Tables are write-only over AHB. The TBL_CMD write completes when the front
+end has accepted the command. The row is then written into every slice, or
+into the copy builder, within 30 core cycles. Table commands leave the front
+end at most one every 8 core cycles.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Table write and a packet reading that row
+     - Each RAM read sees the whole old row or the whole new row. Both mask
+       halves are written in the same cycle. A packet whose iterations
+       straddle a write can see the old row in one iteration and the new row
+       in a later one. Software changes a table in use by writing a spare
+       table partition, committing the label block to it, and waiting for the
+       old partition's INFLIGHT count to reach 0.
+   * - Label-table write and copies waiting for their label
+     - The write takes the label RAM in the cycle after it arrives at the copy
+       builder. Copies read before it see the old row, and later ones the new
+       row.
+   * - Label-block commit and headers
+     - The commit takes effect between two headers. A header sees the whole
+       old block or the whole new block.
+   * - INFLIGHT count and a packet's last descriptor
+     - The count of a table partition goes up when a packet of that partition
+       is dispatched, and down only after the packet's last descriptor has
+       read the label table. A count of 0 read over AHB means that no
+       descriptor of the partition will read any table again, even while
+       copy_ready is low.
+   * - Two AHB accesses
+     - They take effect in bus order.
+   * - Drops inside a packet
+     - A NO_LABEL drop takes the place of its copy in the sequence.
+
+INFLIGHT counts every packet with a table partition, that is, every accepted
+header that is not a front-end drop.
+
+Resets of one domain alone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - core_rst_n alone
+     - Every core-domain register, in the top and in the partitions, enters
+       and leaves reset in the same cycle. hdr_ready and copy_valid are low
+       during reset. Packets in flight are lost. Label blocks become invalid,
+       and the counters and INFLIGHT counts become 0. The table RAM contents
+       are undefined, because a broadcast may have reached only some
+       partitions: software rewrites every table. An AHB access to a core
+       register while the core domain is in reset, or one pending when the
+       reset asserts, gets an ERROR response and has no effect. The fabric
+       side keeps running.
+   * - fabric_rst_n alone
+     - The AHB slave returns to idle and ahb_hreadyout is low until the
+       internal fabric reset ends. The core domain keeps forwarding. An
+       access cut by the reset either takes its whole effect or none. The
+       held address, data and control of an access are not reset, so the
+       core domain never sees a changed access.
+
+After either reset ends, the first header and the first AHB access are served
+normally, even in the first cycle.
