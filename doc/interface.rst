@@ -325,7 +325,9 @@ Register map
    * - 0x004
      - STATUS
      - RO
-     - [0] core domain in reset.
+     - [0] core registers unavailable: the core domain is in reset, or its
+       side of the handshake has not yet seen the request low since its
+       reset ended.
    * - 0x010
      - LB_STAGE_BASE
      - RW
@@ -356,7 +358,7 @@ Register map
      - WO
      - [7:0] row, [9:8] target: 0 neighbor index, 1 mask, 2 label.
        Writes the staging row into that row of every slice, or of the
-       copy builder.
+       copy builder. Target 3 writes nothing.
    * - 0x0C0 + 4 t
      - INFLIGHT_t
      - RO
@@ -370,7 +372,9 @@ Register map
      - RO
      - Front-end drops (reasons 1 to 4), modulo 2^32.
 
-Write-only registers read as 0. Unmapped addresses read as 0 and ignore
+The staging registers (LB_STAGE_BASE, LB_STAGE_CFG and TBL_DATA_w) have no
+reset. They keep their contents through a core reset and are unknown at
+power-up. Write-only registers read as 0. Unmapped addresses read as 0 and ignore
 writes, with an OKAY response. Read-write registers return what was written.
 
 A commit with valid = 1 gets an ERROR response and changes nothing when the
@@ -407,6 +411,29 @@ Tables are write-only over AHB. The TBL_CMD write completes when the front
 end has accepted the command. The row is then written into every slice, or
 into the copy builder, within 30 core cycles. Table commands leave the front
 end at most one every 8 core cycles.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - scan_en
+     - in
+     - Scan enable. Low in functional operation.
+   * - scan_in[8:0]
+     - in
+     - Scan chain inputs. Chains 0 to 7 are core-domain chains, chain 8 is
+       the fabric-domain chain.
+   * - scan_out[8:0]
+     - out
+     - Scan chain outputs.
+
+Scan shift runs at up to 100 MHz on both clocks. The chains are inserted in
+the layout, so the RTL drives scan_out low.
 
 Where requests meet
 -------------------
@@ -469,5 +496,9 @@ Resets of one domain alone
        held address, data and control of an access are not reset, so the
        core domain never sees a changed access.
 
-After either reset ends, the first header and the first AHB access are served
-normally, even in the first cycle.
+After a core reset, a header is accepted in the first cycle in which
+hdr_ready is high, and core registers are served from the first access that
+starts after STATUS[0] has returned to 0. An access to a core register that
+starts while STATUS[0] is 1 gets an ERROR response and has no effect. After a
+fabric reset, the first access is served normally in the first cycle in which
+ahb_hreadyout is high.

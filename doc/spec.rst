@@ -1,0 +1,802 @@
+Quintet-BFE specification
+=========================
+
+Quintet-BFE is the BIER-over-MPLS forwarding engine of one ingress pipeline.
+A 512-bit header window enters on the west edge. The front end finds the BIER
+bitstring and dispatches the packet to one of four mask-loop slices. A slice
+turns the bitstring into one copy for each neighbor that it reaches, and the
+copy builder on the east edge adds the neighbor's label and egress port. The
+block is built in ASAP7 at 1.125 GHz (889 ps) and is closed at SS (0.63 V,
+100 C), with hold checked at FF (0.77 V, 0 C) too.
+
+What is seen at the ports and in the registers is specified in Quintet-BFE
+interface. This note gives the structure behind it, the floorplan, the
+clocking and the sizes and margins that follow from them. The port budgets of
+the partitions are derived in Partition port budgets.
+
+Levels and instances
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+     - Macros
+     - Cells (estimate)
+   * - bfe_top
+     - top
+     - front end, AHB-Lite slave, configuration, assembly
+     - none
+     - 13,000 of its own
+   * - bfe_slice
+     - u_slice0 to u_slice3, west to east
+     - dispatch station, queue, mask loop, feedthrough stations
+     - 2 fakeram_256x128, 1 fakeram_256x64
+     - 20,000 each
+   * - bfe_copy
+     - u_copy
+     - lane FIFOs, arbiter, label table, egress
+     - 1 fakeram7_256x32
+     - 18,000
+
+bfe_slice and bfe_copy are hardened partitions. The four slices are copies of
+one layout. Each slice therefore carries all the feedthroughs that any place
+in the row needs. The 13 macros sit behind the wrappers bfe_neighbor_ram,
+bfe_mask_ram and bfe_label_ram. Bus widths and field positions are those of
+bfe_pkg, and this note uses its names.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Domain
+   * - core_clk
+     - 889 ps
+     - 10 ns
+     - front end, configuration registers, partitions
+   * - fabric_clk
+     - 1.667 ns, asynchronous to core_clk
+     - 10 ns
+     - AHB-Lite slave
+
+The modes are func and shift. Clock uncertainty is 27 ps for setup and 8 ps
+for hold in both. Timing is signed off at SS and FF with 5% derates on cells
+and nets, and 10% on the SRAMs, whose views are typical only.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+core_rst_n and fabric_rst_n each pass through a 16-stage reset synchronizer
+(bfe_reset_sync) in the top. Assertion is asynchronous and release comes after
+16 edges of the domain's clock. The internal reset therefore lasts at least 16
+cycles after the pin is released, however short the pulse was. These are the
+only flops with an asynchronous reset. Every other flop that needs a reset
+(control state, valid bits, counters) takes a synchronous one. Wide data
+registers, the held AHB registers and the two-flop synchronizers have none.
+
+Core reset tree
+~~~~~~~~~~~~~~~
+
+The core domain has one pipelined reset tree, built so that all core flops
+enter and leave reset in the same cycle:
+
+- A root register takes the synchronizer's output, so that its asynchronous
+  edge settles in one flop before it fans out.
+- Stage A has one register for each partition, placed in the north strip
+  above that partition's pin, and one for the top. Each partition register
+  drives core_rst_sync of its partition.
+- Each partition registers core_rst_sync once at its north edge (stage B) and
+  resets its logic from that register. The top registers its stage A again
+  (the top's stage B) for the front end and the configuration registers.
+
+The long run along the north strip is the path from the root to stage A,
+which has a whole cycle. Stage A reaches its partition pin within the budget
+of any other partition input (Partition port budgets, section
+core_rst_sync). The stage A registers are equal from reset on, and synthesis
+must keep them apart.
+
+Core-in-reset flag and the AHB handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An AHB access to a core register crosses into the core domain through a
+four-phase handshake on levels, with held data. Both levels are low in reset
+and when idle.
+
+- The fabric side loads the held address, write data and control, then raises
+  the request. It raises a request only after it has seen the acknowledge
+  low. The held registers have no reset, and a fabric reset never changes an
+  access that the core is performing.
+- The core side synchronizes the request through two flops without reset. It
+  acts on a request only after it has seen the request low since its own
+  reset ended. It then performs the access once, holds the read data and the
+  response, and raises the acknowledge.
+- The fabric side completes the AHB transfer when it sees the acknowledge,
+  then drops the request. The core drops the acknowledge when it sees the
+  request low.
+
+The core-in-reset flag is a core register that is set in reset and stays set
+until the core has seen the request low after its reset. It reaches the
+fabric side through a two-flop synchronizer and is read as STATUS[0]. An
+access while the flag is set, or one pending when it rises, gets ERROR, and
+the fabric side then drops its request. For software the core reset ends when
+STATUS[0] reads 0, which is a few fabric cycles after the core's stage B
+releases.
+
+Every crossing (request, acknowledge, held data in both directions and the
+flag) is bounded by a maximum delay of one core period, with clock latency
+ignored. Held data settles before the level that announces it, and stays
+until the other side has seen that level fall. It is sampled only while
+stable.
+
+Why 16 cycles
+~~~~~~~~~~~~~
+
+Both stretches cover one round trip of the handshake, so that each side reads
+the other's true level when its reset ends:
+
+- Core reset. The flag reaches the fabric side within one core and three
+  fabric cycles (about 5.9 ns). The fabric side answers ERROR and drops the
+  request in one more fabric cycle (1.7 ns), and the low request crosses into
+  the core in three core cycles (2.7 ns). That is about 10.3 ns, within the
+  16 core cycles (14.2 ns) of the shortest core reset. The core therefore never
+  leaves reset with a stale low request that would arm it for an access
+  already answered with ERROR.
+- Fabric reset. The request falls at reset. It crosses into the core, the
+  core drops the acknowledge, and the low acknowledge crosses back, in about
+  8.6 ns, within the 16 fabric cycles (26.7 ns) of the shortest fabric reset.
+  A new access therefore never starts while the core still reads the held
+  registers of the old one.
+
+Front end
+---------
+
+The front end is a four-stage pipeline in the top. It accepts one header a
+cycle while a slice can take it.
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+F0     Registers hdr_data and hdr_handle behind a two-entry skid buffer, so
+       that hdr_ready comes from a register.
+F1     Finds the BIER label as the first of label entries 0 to 5 with the S bit
+       set, and selects the label, its TTL and the 320 bits after it with a 6:1
+       multiplexer.
+F2     Compares the label with the eight label blocks, forms the set identifier
+       and table partition, checks BSL and TTL, sets the drop reason and
+       right-aligns the bitstring by BSL.
+F3     Chooses the slice, sets D_HOP to its index and drives the dispatch
+       register into u_slice0.disp_in.
+=====  ========================================================================
+
+The header formats, drop reasons and label-block rules are those of
+Quintet-BFE interface, sections Window format, Label blocks and Drops.
+
+Slice choice
+~~~~~~~~~~~~
+
+The load of a slice is the number of packets dispatched to it minus the done
+pulses received from it. A drop counts like a packet. F3 picks the least
+loaded slice, and ties go to the first slice at or after a rotating pointer.
+The pointer then moves to the slice after the chosen one, and starts at slice
+0 after reset. A slice whose load is QUEUE_DEPTH + 1 gets no more packets.
+When all slices are at that load, the pipeline stalls and the skid buffer
+takes the header in flight.
+
+Table commands
+~~~~~~~~~~~~~~
+
+A TBL_CMD write becomes one DISP_TABLE word on the dispatch bus. D_HOP holds
+the target, D_TTL the row, and D_BITS the staging row, LSB aligned. A table
+word takes the dispatch slot ahead of a header. Table words leave F3 no closer
+than the interface allows (Quintet-BFE interface, section Table rows).
+
+Packets in flight and drain FIFOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+INFLIGHT[t] goes up when F3 dispatches a PACKET of table partition t. For each
+slice the front end keeps a FIFO of 16 entries of {counted, table}, pushed for
+every packet or drop dispatched to that slice. The slice's drain pulse pops
+it, and INFLIGHT[table] goes down when the popped entry is counted. Up to four
+drain pulses and one dispatch can meet in one cycle, and the counter update
+takes a change from -4 to +1.
+
+A slice holds at most QUEUE_DEPTH + 1 packets by load. At most five more have
+left the loop but wait in the own-copy buffer or for the credit of their last
+descriptor, and at most two more have drain pulses on the way back. With
+QUEUE_DEPTH at 6 that is 14 entries, and the FIFO never fills. Done pulses
+serve the load count only.
+
+Mask-loop slice
+---------------
+
+Dispatch station and queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatch station registers disp_in at the west edge. A PACKET or DROP
+word whose D_HOP is 0 belongs to this slice, and disp_out carries DISP_IDLE
+in its place. Any other PACKET or DROP goes on with D_HOP decremented by one.
+DISP_TABLE words pass unchanged.
+
+The queue holds QUEUE_DEPTH entries of the dispatch fields, each entry clock
+gated. When the queue and the loop are empty, the station loads the
+bitstring register B of the loop directly (the queue bypass, one cycle).
+Otherwise the packet is queued, and the loop loads the queue head into B in
+the last cycle of the previous packet.
+
+Loop
+~~~~
+
+The loop holds one packet and takes 4 cycles an iteration, against the
+specification's limit of 5. Each iteration takes the lowest set bit p of B.
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+L0     Drives the neighbor-index RAM address {table, p[7:3]} from the
+       position register.
+L1     Selects byte p[2:0] of the 64-bit row (valid and neighbor n), and drives
+       both mask RAM addresses {table, n}.
+L2     Takes the mask M from the two mask RAMs. On an invalid entry M counts as
+       zero. Registers the copy bits B AND M, and B becomes B AND NOT (M OR bit
+       p).
+L3     Sends a copy when the copy bits are not zero. When the new B is zero the
+       packet ends, its last descriptor is marked, and the next packet loads
+       in the same cycle. Otherwise the lowest set bit of the new B is
+       registered as the next p.
+=====  ========================================================================
+
+The lowest set bit is found one stage ahead of L0, by bytes, then groups of
+eight bytes, then the four groups. For a new packet it is found from the
+dispatch station's register and kept with the packet in the queue. For the
+next iteration it is found in L3 from the new B. L0 therefore drives the RAM
+address straight from a register. The RAMs' clock to output is 218 ps in
+their typical view (240 ps with the 10% derate). L1 carries the path from one
+RAM to the next, and L2 and L3 the 256-bit logic.
+
+A packet whose last iteration sends no copy, or whose bitstring is zero,
+ends with an end descriptor. A drop takes one iteration and leaves as a
+single drop descriptor. A slice therefore sends at most one descriptor an
+iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Per slice
+     - Address
+     - Row
+   * - neighbor index
+     - fakeram_256x64
+     - 1
+     - {table, position[7:3]}
+     - 8 entries of {valid, reserved[1:0], neighbor[4:0]}
+   * - forwarding mask
+     - fakeram_256x128
+     - 2 (positions 1 to 128, 129 to 256)
+     - {table, neighbor}
+     - 128 mask bits
+   * - label table (u_copy)
+     - fakeram7_256x32
+     - 1 in u_copy
+     - {table, neighbor}
+     - {valid, reserved[2:0], port[7:0], label[19:0]}
+
+Table writes
+~~~~~~~~~~~~
+
+The slice applies TARGET_NEIGHBOR and TARGET_MASK words from its dispatch
+station, and passes all table words on. The word is copied into a pending
+write register and written in the next cycle in which its RAM is not read. The
+neighbor-index RAM is read only at the end of L0 and the mask RAMs only at the
+end of L1. A write therefore waits at most one cycle and never stalls the
+loop. Both mask halves are written in the same cycle. A write in the cycle
+after a read does not disturb the loop, because the read data has been used by
+the time the write's edge comes.
+
+Copy output and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+L3 hands each descriptor of the slice to a two-entry own-copy buffer at the
+east edge, whose output register drives lane_out lane 0. When the buffer is
+empty and a credit is left, the descriptor goes straight into the output
+register, and the idle path adds no cycle.
+
+The slice holds LANE_CREDITS (3) credits after reset. It spends one for each
+descriptor that it drives on lane 0 and gets one back for each pulse on
+credit_in[0]. A descriptor waits in the buffer while no credit is left, and L3
+waits while both entries are taken. The credit round trip of slice k, from the
+lane 0 register to the updated credit count, is 2(3 - k) + 4 cycles, at most
+10 for slice 0. Three credits last 12 cycles at one descriptor an iteration,
+so credits hold back a slice only when its FIFO in u_copy backs up.
+
+Done and drain pulses
+~~~~~~~~~~~~~~~~~~~~~
+
+- done_out[0] pulses for one cycle when a packet leaves the loop.
+- The slice keeps the last flag of each descriptor waiting for its credit, in
+  order. When credit_in[0] returns the credit of a descriptor marked last
+  (copy, end or drop), drain_out[0] pulses for one cycle.
+
+u_copy returns a credit only when it pops the descriptor, in the cycle in
+which that descriptor's label read is issued. A drain pulse therefore always
+follows the label read of the packet's last descriptor, which is what the
+INFLIGHT rule of the interface needs.
+
+Copy builder
+------------
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+C0     Writes lane_in into the lane FIFOs at the west edge, four positions of
+       LANE_CREDITS entries each. Position j comes from slice 3 - j.
+C1     A round-robin arbiter pops one descriptor and drives the label RAM
+       address {table, neighbor}. credit_out[j] pulses for the popped position.
+C2     Takes the label row, decrements the TTL and forms the descriptor. A copy
+       whose label entry is not valid becomes a NO_LABEL drop with the copy's
+       last flag.
+C3     Registers copy_desc and copy_valid, with a two-entry skid buffer so that
+       copy_ready only enables registers.
+=====  ========================================================================
+
+End and drop descriptors skip the label read and keep their place. table_in
+carries the table fields of slice 3's disp_out. A TARGET_LABEL write takes
+the label RAM in the cycle after it arrives, and the arbiter pops nothing in
+that cycle.
+
+Partition ports
+---------------
+
+Every bus and pulse port is registered on both sides. Clock, reset and scan
+pins are on the north edge, buses on the west and east edges.
+
+bfe_slice (parameter QUEUE_DEPTH, default 6, not overridden by the top):
+
+=============  ===  ================  =====  ==================================
+Port           Dir  Width             Edge   Description
+=============  ===  ================  =====  ==================================
+core_clk       in   1                 north  core clock
+core_rst_sync  in   1                 north  synchronous reset, active high,
+                                             registered once before use
+scan_en        in   1                 north  scan enable, also the SE pin of
+                                             every clock gate
+scan_in        in   8                 north  chains 0 to 7
+scan_out       out  8                 north  chains 0 to 7, tied low until the
+                                             chains are stitched
+disp_in        in   DISP_W (328)      west   dispatch word
+disp_out       out  328               east   registered dispatch word, taken
+                                             words replaced by DISP_IDLE
+lane_in        in   3 LANE_W (996)    west   lane j at [j*LANE_W +: LANE_W],
+                                             j = 0 to 2
+lane_out       out  4 LANE_W (1,328)  east   lane 0 the slice's descriptors,
+                                             lane j+1 registered lane_in lane j
+done_in        in   3                 east   done pulses of the slices to the
+                                             east
+done_out       out  4                 west   [0] this slice, [j+1] registered
+                                             done_in[j]
+drain_in       in   3                 east   drain pulses of the slices to the
+                                             east
+drain_out      out  4                 west   [0] this slice, [j+1] registered
+                                             drain_in[j]
+credit_in      in   4                 east   [0] this slice's credit, [1] to
+                                             [3] for the slices to the west
+credit_out     out  3                 west   [j] registered credit_in[j+1]
+=============  ===  ================  =====  ==================================
+
+bfe_copy:
+
+=============  ===  ================  =====  ==================================
+Port           Dir  Width             Edge   Description
+=============  ===  ================  =====  ==================================
+core_clk       in   1                 north  as in bfe_slice
+core_rst_sync  in   1                 north  as in bfe_slice
+scan_en        in   1                 north  as in bfe_slice
+scan_in        in   8                 north  as in bfe_slice
+scan_out       out  8                 north  as in bfe_slice
+lane_in        in   4 LANE_W (1,328)  west   position j from slice 3 - j
+table_in       in   TW_W (47)         west   {slice 3 disp_out[103:72], slice 3
+                                             disp_out[14:0]}
+credit_out     out  4                 west   one-cycle pulse on [j] for each
+                                             pop of position j
+copy_valid     out  1                 east   registered
+copy_ready     in   1                 east   enables the output registers only
+copy_desc      out  COPY_W (360)      east   registered copy descriptor
+=============  ===  ================  =====  ==================================
+
+Top-level connections
+~~~~~~~~~~~~~~~~~~~~~
+
+=======================================  ======================================
+Input                                    Driven by
+=======================================  ======================================
+u_slice0.disp_in                         F3 dispatch register
+u_slice(k+1).disp_in                     u_slicek.disp_out
+u_slice(k+1).lane_in                     u_slicek.lane_out lanes 0 to 2
+u_slicek.done_in, drain_in (k = 0 to 2)  u_slice(k+1).done_out[2:0],
+                                         drain_out[2:0]
+u_slicek.credit_in[2:0] (k = 0 to 2)     u_slice(k+1).credit_out
+u_slice3.credit_in                       u_copy.credit_out
+u_copy.lane_in                           u_slice3.lane_out
+u_copy.table_in                          {u_slice3.disp_out[103:72],
+                                         u_slice3.disp_out[14:0]}
+front-end done lane j, drain lane j      u_slice0.done_out[j], drain_out[j]
+u_slice0.lane_in                         tied low
+u_slice3.done_in, u_slice3.drain_in      tied low
+credit_in[3] of u_slice0 to u_slice2     tied low
+=======================================  ======================================
+
+Left open are lane_out lane 3 of u_slice0 to u_slice2, done_out[3] and
+drain_out[3] of u_slice1 to u_slice3, credit_out of u_slice0 and every bit of
+u_slice3.disp_out outside the table fields.
+
+Long buses
+----------
+
+Headers enter on the west and copies leave on the east, so the dispatch bus
+and the copy lanes cross the slice row. A bus that passes a slice is
+registered once in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Width
+     - Through each slice
+     - Direction
+   * - dispatch
+     - DISP_W (328)
+     - disp_in to disp_out, one station
+     - west to east
+   * - copy lanes
+     - LANE_W (332) each
+     - lane_in lanes 0 to 2 to lane_out lanes 1 to 3, one station each
+     - west to east
+   * - done, drain
+     - 1 each
+     - done_in[0:2] to done_out[1:3], drain alike
+     - east to west
+   * - credits
+     - 1 each
+     - credit_in[1:3] to credit_out[0:2]
+     - east to west
+   * - table fields to u_copy
+     - TW_W (47)
+     - from slice 3's disp_out
+     - west to east
+   * - copy egress
+     - COPY_W (360) plus 2
+     - u_copy to the top's east pins
+     - east
+
+Each slice thus carries 1,333 registered feedthrough bits (328, 3 x 332 and
+nine pulse lanes). A channel between slices holds 1,333 wires, and the one
+between u_slice3 and u_copy 1,379.
+
+Pins and slots
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition edge
+     - Ports
+     - Pins
+   * - slice west
+     - disp_in, lane_in, done_out, drain_out, credit_out
+     - 328 + 996 + 4 + 4 + 3 = 1,335
+   * - slice east
+     - disp_out, lane_out, done_in, drain_in, credit_in
+     - 328 + 1,328 + 3 + 3 + 4 = 1,666
+   * - slice north
+     - clock, reset, scan
+     - 19
+   * - u_copy west
+     - lane_in, table_in, credit_out
+     - 1,328 + 47 + 4 = 1,379
+   * - u_copy east
+     - copy_valid, copy_ready, copy_desc
+     - 362
+   * - u_copy north
+     - clock, reset, scan
+     - 19
+
+Pins of the west and east edges use every second track of M6 over the full
+height, and of M4 outside the band of the mask RAMs, which reach 84 um down
+from the north edge. The platform's tracks have a pitch of 64 nm on M6 and
+48 nm on M4, as in the technology LEF. Over 145 um this gives:
+
+- Every second M6 track, at 128 nm, gives 1,132 slots.
+- Every second M4 track, at 96 nm over the southern 61 um, gives 635 slots.
+- Together they give 1,767 slots a side.
+
+The slice's east edge uses 1,666 of them (94%), with 101 to spare. The
+height that just holds it is 139.4 um, and the pins, not the area, set the
+partition height at 145 um. The M6 straps of the slice grid stop short of the
+west and east pin bands, because straps that reached the edges would take
+about 210 slots.
+
+A bus bit has its pins at the same height on the west and east edges, so
+a channel wire is straight. lane_in lane j sits at the height of
+lane_out lane j+1, done_in[j] at that of done_out[j+1], and credit_in[j+1] at
+that of credit_out[j]. Feedthroughs run on M6 and, in the southern band, on
+M4. Station registers sit in the standard-cell area beside and below the
+macros. u_copy's west pins follow slice 3's east pins, and its label RAM sits
+in its north band, clear of the M4 slots.
+
+Latency and throughput
+----------------------
+
+Latency is counted from the edge that accepts a header to the first edge at
+which copy_valid of its first copy is high. Each register on the path adds
+one cycle.
+
+=======================  =====================  =======  =======
+Section                  Registers for slice k  Slice 0  Slice 3
+=======================  =====================  =======  =======
+front end (F0 to F3)     4                      4        4
+dispatch stations        k + 1                  1        4
+queue bypass             1                      1        1
+loop (L0 to L3)          4                      4        4
+copy stations            3 - k                  3        0
+copy builder (C0 to C3)  4                      4        4
+total                    17                     17       17
+=======================  =====================  =======  =======
+
+An idle slice gives 17 cycles, against the specification's limit of 20,
+and the spread between slices is 0. Each partition's idle path has a fixed
+count, and the sum cannot drift with placement.
+
+Throughput:
+
+- Headers. The front end accepts one header a cycle. The slices take one
+  single-iteration packet every 4 cycles each, which is also one a cycle.
+  The requirement is one every 2 cycles.
+- Copies. Four slices at one copy an iteration give 1.0 copy a cycle,
+  against the 0.8 required (900 M copies/s at 1.125 GHz). u_copy pops one
+  descriptor a cycle. A label-table write costs it one cycle, and with table
+  words spaced at least 8 cycles apart 0.875 descriptors a cycle remain.
+- The dispatch bus moves one word a cycle, and the copy egress one
+  descriptor a cycle.
+
+Sizes
+-----
+
+==================  =======  =========  ========  =========
+Level               Cells    Registers  Cell um2  Macro um2
+==================  =======  =========  ========  =========
+bfe_top, own logic  13,000   3,500      2,080     0
+bfe_slice, each     20,000   4,600      2,990     3,511
+bfe_copy            18,000   6,600      3,370     351
+total               111,000  28,500     17,410    14,396
+==================  =======  =========  ========  =========
+
+All figures in this table are estimates made before synthesis. Cell area
+takes each register as SDFHx1_ASAP7_75t_R (0.3645 um2, the scan
+flop that a register becomes) and other cells at 0.085 um2, a usual
+mean for ASAP7 logic of small gates, buffers and multiplexers. The slice's
+registers are mostly its stations (1,333 bits), the queue (about 1,960 bits
+at QUEUE_DEPTH 6), B, M and the lane 0 register. u_copy's are mostly its lane
+FIFOs (3,984 bits) and its output stages.
+
+The slice queue depth is the sizing parameter. One entry is about 650 cells a
+slice, and one step of QUEUE_DEPTH moves the total by about 2,600 cells.
+QUEUE_DEPTH may be 4, 5 or 6, and is chosen after the first synthesis to
+bring the whole design nearest 111,000 cells. The chosen value and the cell
+counts measured at that synthesis are recorded in the run records.
+
+SLVT cells are limited to 32% of all cells. RVT is the first flavor, for the
+registers and clock buffers, with LVT and SLVT for paths that need them.
+
+Floorplan
+---------
+
+Partition outlines
+~~~~~~~~~~~~~~~~~~
+
+Starting utilization is the synthesized cell area, scan flops and taps
+included, plus macro area, over the core area. Both partitions start at 56%.
+
+======================  ======================================  ===============
+Item                    bfe_slice                               bfe_copy
+======================  ======================================  ===============
+macros (LEF size)       2 x 16.72 x 84.00 and 16.72 x 42.00 um  8.36 x 42.00 um
+macro area              2 x 1,404.48 + 702.24 = 3,511.2 um2     351.1 um2
+cell area               2,985.7 um2                             3,374.7 um2
+core area at 56%        11,602 um2                              6,653 um2
+width at 145 um height  80.0 um                                 45.9 um
+outline                 80 x 145 um                             46 x 145 um
+======================  ======================================  ===============
+
+The outlines are fixed at RTL freeze from the synthesized netlist, by the same
+sum.
+
+In a slice the three RAMs sit side by side along the north edge, in
+orientation N or FN only. The mask halves are mirrored so that their pins (on
+one side edge, M4) face the loop logic between them. The 61 um band south of
+the mask RAMs holds the queue and most station registers.
+
+Top outline
+~~~~~~~~~~~
+
+=============================================  ==========  =========
+Region, west to east                           x, um       Width, um
+=============================================  ==========  =========
+front end, AHB slave in its north-west corner  0 to 25     25
+space to slice 0                               25 to 33    8
+u_slice0                                       33 to 113   80
+u_slice1, after an 8 um channel                121 to 201  80
+u_slice2, after an 8 um channel                209 to 289  80
+u_slice3, after an 8 um channel                297 to 377  80
+u_copy, after an 8 um channel                  385 to 431  46
+egress strip                                   431 to 445  14
+=============================================  ==========  =========
+
+The partitions span y = 4 to 149 um. Above them a 6 um north strip carries the
+clock trunk, stage A of the reset tree, scan_en and the scan hops between
+partitions. Long east-west routes of the top run only there, because M7 is
+vertical and the partitions own M1 to M6 below it. The outline is
+445 x 155 um, 2.9:1 with the long side east to west. The front end's
+cells fill about 57% of its 25 x 145 um region.
+
+================  =============================================================
+Top edge          Ports
+================  =============================================================
+west              hdr_valid, hdr_ready, hdr_data, hdr_handle (546 pins, M4 and
+                  M6)
+east              copy_valid, copy_ready, copy_desc (362 pins, M4 and M6)
+north, west half  AHB-Lite (93 pins, grouped above the front end), fabric_clk,
+                  fabric_rst_n
+north             core_clk at the middle of the edge, core_rst_n, scan_en,
+                  scan_in[8:0], scan_out[8:0]
+================  =============================================================
+
+Layers and power
+----------------
+
+Partitions route M1 to M6 and have their supply pins on M6. The top routes
+M1 to M7. M8 and M9 carry power only.
+
+- A partition grid has M1 and M2 rails and M5 vertical and M6 horizontal
+  straps. The M6 straps stop short of the west and east pin bands.
+- The top adds M7 straps over the partitions' M6 straps, and a mesh of M8
+  and M9.
+- For IR the chip's bumps are taken as VDD and VSS landings on M9, each rail
+  on a 40 um grid. VDD landings are at x = 20 + 40i and y = 20 + 40j um, VSS
+  landings 20 um further east. A landing is modeled as the M9 strap points
+  of its rail inside a 12 um square. Each square must therefore hold M9
+  straps of its rail.
+
+The static drop is at most 2% of the supply on each rail. Drops of the levels
+add. The top takes 1.2% (from the bumps to the partition pins and the top's
+cells) and each partition 0.8% (from its M6 pins to its cells). For IR the
+macros draw 2.5 mW a 256x128, 1.5 mW a 256x64 and 1 mW a 256x32, which is
+6.5 mW a slice and 27 mW in all. Logic power comes from the workload run.
+
+Clock trees and scan
+--------------------
+
+Each partition builds a tree from its north clock pin. SRAM clock pins
+hang on the register tree, not on a separate macro tree. The top's tree runs
+from core_clk along the north strip and drives the front end and the
+partitions' clock pins, balanced to the insertion delays in the partitions'
+timing views. u_copy's egress registers are balanced with the top's own port
+registers, because the copy port budgets count from the top's clock. fabric_clk
+has a small tree in the front end region.
+
+Registers with an enable and 32 bits or more are clock gated through
+bfe_clock_gate, whose ICGx1_ASAP7_75t_R takes scan_en on SE. These are the
+header skid buffer, the queue entries, the lane FIFO entries, the egress skid
+buffer and the configuration and staging registers.
+
+========  ===  =====  ==================================
+Port      Dir  Width  Description
+========  ===  =====  ==================================
+scan_en   in   1      shift enable, low in function mode
+scan_in   in   9      chains 0 to 8
+scan_out  out  9      chains 0 to 8
+========  ===  =====  ==================================
+
+Chains 0 to 7 run through the top's core flops, then u_slice0 to u_slice3,
+then u_copy. Each partition ends its chains in a lockup latch (DLLx1) at its
+scan output, which gives half a shift cycle of hold margin between
+partitions. Chain 8 holds the fabric-domain flops. The reset synchronizers
+stay off the chains, and no chain ends on the first stage of a synchronizer.
+With about 28,400 core registers a chain holds about 3,500 flops. ASAP7's
+scan flop has only an inverted output, and data inverts at each stage of a
+chain.
+
+Verification
+------------
+
+A Python reference model (model/) takes the configuration, the tables and the
+headers, and gives the descriptor sequence of each packet. The top-level
+testbench is self-checking and written from this specification and
+Quintet-BFE interface, independently of the RTL. It compares each packet's
+sequence with the model, checks order within a packet and within a slice,
+and checks the port rules. The partitions are tested where they stand, by the
+top's testbench.
+
+====================  =========================================================
+Run                   Covers
+====================  =========================================================
++test=parse           Label stack depths 0 to 5, BSL 64, 128 and 256, each
+                      front-end drop reason, label-block lookup and commits,
+                      refused commits, register access rules.
++test=vectors         Stimulus and expected descriptors written by the
+                      reference model into tests/cases, with directed tables
+                      for invalid neighbor entries, masks with bits outside B,
+                      empty bitstrings and NO_LABEL on the last copy.
++test=tables          Table writes of all three targets during multi-copy
+                      traffic, including label writes under full copy rate with
+                      each write's effect checked, and a table change through a
+                      spare partition with its INFLIGHT count drained while
+                      copy_ready is held low.
++test=core_reset      Core reset alone in mid-traffic and mid-broadcast, with
+                      tables rewritten, an AHB access pending at the reset,
+                      short reset pulses, and a header and an AHB access in the
+                      first cycle after the reset ends.
++test=fabric_reset    Fabric reset alone during AHB writes and reads while
+                      traffic runs, short pulses, and an AHB access in the
+                      first cycle after it ends.
++test=backpressure    copy_ready low for long and random stretches, held
+                      descriptors, credit stalls and their release.
++test=latency         Four isolated headers, one for each slice by the rotating
+                      pointer, and a multi-copy packet on an idle design.
++test=workload        Sustained traffic on all four slices, with the header and
+                      copy rates measured over one window. Its activity gives
+                      power.
++test=random +seed=1  Random configurations, tables, headers, table writes and
+                      copy_ready.
++test=random +seed=2  The same with another seed.
+====================  =========================================================
+
+The runs print these figures, which the goals of the sign-off limits hold:
+
+========================  ========  ============  =============================
+Figure                    Run       Goal          Meaning
+========================  ========  ============  =============================
+copies_per_kcycle         workload  at least 800  copies out per 1,000 cycles
+                                                  over the window
+headers_per_kcycle        workload  at least 500  headers accepted per 1,000
+                                                  cycles over the window
+first_copy_cycles         latency   at most 20    largest header-to-first-copy
+                                                  count over the four slices
+first_copy_spread_cycles  latency   0             largest minus smallest of
+                                                  those counts
+loop_cycles               latency   at most 5     cycles between successive
+                                                  copies of one packet, design
+                                                  otherwise idle and copy_ready
+                                                  high
+========================  ========  ============  =============================
+
+Mutants run from the first landing whose testbench passes, and coverage from
+RTL freeze. Beyond the sign-off command, project scripts run a shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, flat timing across the levels at both corners,
+and the floorplan and scan targets (utilization, keep-outs, pin sides, macro
+orientation, chains, routing layers). The last netlist of the CI flow is
+proved equal to the RTL.
+
+Open
+----
+
+- QUEUE_DEPTH and the measured cell counts follow the first synthesis.
+- The outlines are recomputed from the synthesized netlist and fixed at RTL
+  freeze.
+- The bus plan (station placement, repeaters and layers of each bus) follows
+  the first placement of a slice.
+- Loop and RAM timing rests on typical-only SRAM views, and those figures are
+  estimates.
+- Power and IR figures wait for the workload run on the final netlist.
+- If the top needs port buffers at the copy pins, u_copy's copy port
+  budget moves (Partition port budgets, section Copy egress).
+- scan_out is tied low until the chains are stitched after the first global
+  placement.
