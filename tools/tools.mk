@@ -1,0 +1,69 @@
+# VERSIONS
+# Each stage stamp starts with the version line of the tool that runs the stage.
+synth_version = gatesyn --version
+pnr_version = laypnr --version
+
+tools-check:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+# SYNTHESIS
+# $(1) level, $(2) constraints, $(3) output folder
+define synthesize
+	@mkdir -p $(3)
+	@rm -f $(3)/$(1).v
+	@echo "synthesis: $(1)"
+	@LEVEL=$(1) SDC=$(2) OUT_DIR=$(3) THREADS=$(THREADS) RTL="$(RTL)" $(if $(QUEUE_DEPTH),QUEUE_DEPTH=$(QUEUE_DEPTH)) \
+	  gatesyn tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(3)/synth.log
+	@cat $(3)/vt.rpt
+endef
+
+# PLACE AND ROUTE
+# $(1) stage script, $(2) level, $(3) netlist, $(4) constraints, $(5) output folder, $(6) log name, $(7) more variables
+define place_route
+	@mkdir -p $(5)
+	@echo "$(6): $(2)"
+	@LEVEL=$(2) NETLIST=$(3) SDC=$(4) OUT_DIR=$(5) THREADS=$(THREADS) $(7) \
+	  laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(5)/$(6).log $(1) > /dev/null \
+	  || { tail -30 $(5)/$(6).log; exit 1; }
+endef
+
+# Writes the gate netlist of a placed database, without the tap and filler cells, for the equivalence check.
+# $(1) database, $(2) netlist
+define export_netlist
+	@echo "netlist: $(2)"
+	@DB=$(1) NETLIST=$(2) laypnr -exit -no_init -no_splash -threads $(THREADS) tools/export_netlist.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+endef
+
+# EQUIVALENCE
+cell_lib_dir = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+  $(wildcard $(cell_lib_dir)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(cell_lib_dir)/$(macro).lib)
+EQUIV_BUDGET ?= 1800
+
+# eqcheck refuses a path through a link and inputs in its working folder, so it runs in the real
+# folder with its inputs one folder below.
+# $(1) level, $(2) netlist, $(3) stages folder of its synthesis, $(4) clocks, $(5) black boxes, $(6) folder
+define equivalence
+	@rm -rf $(6)
+	@mkdir -p $(6)/in
+	@echo "equivalence: $(2) against the RTL of $(1)"
+	@gatesyn ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
+	  --remove-port scan_out -o $(6)/in/ref.v --findings $(6)/in/ref.found $(RTL) > $(6)/ref.log 2>&1 \
+	  || { cat $(6)/ref.log; exit 1; }
+	@python3 tools/remove_ports.py $(2) $(6)/in/net.v --top $(1) --port scan_out
+	@cp -r $(3) $(6)/in/stages
+	@sed -e "s|@TOP@|$(1)|" \
+	  -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,\]|]|" \
+	  -e "s|@CLOCKS@|$(foreach clock,$(4),'$(clock)',)|; s|,\]|]|" \
+	  -e "s|@CONTROL_RULE@|$(if $(word 2,$(4)),off,on)|" \
+	  -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(6)/in/ref.found && echo dont_care || echo free)|" \
+	  -e "s|@THREADS@|$(THREADS)|" \
+	  -e "s|@BUDGET@|$(EQUIV_BUDGET)|" tools/eqcheck.yaml.in > $(6)/job.yaml
+	@cd $$(realpath $(6)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -h "Verdict" eqcheck.log || tail -20 eqcheck.log; exit $$status; }
+endef
