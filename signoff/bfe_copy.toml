@@ -1,0 +1,51 @@
+include = "signoff/bfe_copy.limits.toml"
+design = "designs/bfe_copy.json"
+
+[files]
+synth = "build/bfe_copy/synth/bfe_copy.v"
+def = "build/bfe_copy/pnr/final.def"
+gds = "build/bfe_copy/pnr/final.gds"
+
+# MEMORIES
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bfe_copy.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfe_copy.shift.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "copy_*"
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow, and the RTL ties scan_out low"

@@ -1,0 +1,48 @@
+include = "signoff/bfe_slice.limits.toml"
+design = "designs/bfe_slice.json"
+
+[files]
+synth = "build/bfe_slice/synth/bfe_slice.v"
+def = "build/bfe_slice/pnr/final.def"
+gds = "build/bfe_slice/pnr/final.gds"
+
+# MEMORIES
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bfe_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfe_slice.shift.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow, and the RTL ties scan_out low"

@@ -1,0 +1,126 @@
+include = "signoff/bfe_top.limits.toml"
+design = "designs/bfe_top.json"
+
+[vars]
+slice_views = "build/bfe_slice/views"
+copy_views = "build/bfe_copy/views"
+
+[files]
+synth = "build/bfe_top/synth/bfe_top.v"
+def = "build/bfe_top/pnr/final.def"
+gds = "build/bfe_top/pnr/final.gds"
+
+# MEMORIES
+# The SRAMs sit inside the partitions, and a memory inside a hardened block is named at both levels.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# PARTITIONS
+[[macro]]
+name = "bfe_slice"
+lef = "$slice_views/bfe_slice.lef"
+gds = "build/bfe_slice/pnr/final.gds"
+lib = { slow = "$slice_views/bfe_slice_ss.lib", typical = "$slice_views/bfe_slice_tt.lib", fast = "$slice_views/bfe_slice_ff.lib" }
+
+[[macro]]
+name = "bfe_copy"
+lef = "$copy_views/bfe_copy.lef"
+gds = "build/bfe_copy/pnr/final.gds"
+lib = { slow = "$copy_views/bfe_copy_ss.lib", typical = "$copy_views/bfe_copy_tt.lib", fast = "$copy_views/bfe_copy_ff.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bfe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfe_top.shift.sdc"]
+
+# PORT BUDGETS
+# The shift mode keeps the functional budgets, and the functional mode gives the scan ports half a period.
+[[timing.port]]
+name = "hdr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "copy_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.833]
+output_ns = [0.0, 0.833]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow, and the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own 16-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "the reset pins are held inactive while the chains shift, and the reset synchronizers are left out of the chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request"]
+reason = "AHB request level into the core domain, two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge", "u_config.offline"]
+reason = "acknowledge level and core-in-reset flag into the fabric domain, two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.held_address", "u_ahb_slave.held_write", "u_ahb_slave.held_wdata"]
+reason = "access fields held from before the request rises until the acknowledge is seen, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.response_rdata", "u_config.response_error"]
+reason = "response held while the acknowledge is high, taken on the synchronized acknowledge"
