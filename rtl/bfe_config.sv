@@ -48,32 +48,33 @@ module bfe_config
     EXECUTE,
     READ,
     CHECK,
+    CHECK_LAST,
     DECIDE,
     BROADCAST,
     ANSWER
   } state_t;
 
-  // Register groups that a read can select
-  typedef enum logic [2:0] {
-    SELECT_NONE,
-    SELECT_STAGE_BASE,
-    SELECT_STAGE_CFG,
-    SELECT_BLOCK,
-    SELECT_TABLE,
-    SELECT_INFLIGHT,
-    SELECT_HEADERS,
-    SELECT_DROPS
-  } select_t;
+  // Register groups that a read can select, one flag each
+  localparam int SELECT_STAGE_BASE = 0;
+  localparam int SELECT_STAGE_CFG = 1;
+  localparam int SELECT_BLOCK = 2;
+  localparam int SELECT_TABLE = 3;
+  localparam int SELECT_INFLIGHT = 4;
+  localparam int SELECT_HEADERS = 5;
+  localparam int SELECT_DROPS = 6;
+  localparam int SELECTS = 7;
 
   state_t state;
+  logic executing;                                 // state is EXECUTE
   logic request_seen;
   logic start;
   logic [WORD_ADDRESS_W-1:0] command_address;
   logic command_write;
   logic [31:0] command_data;
   logic command_clock;
-  select_t read_select;
+  logic [SELECTS-1:0] read_select;                 // one-hot, zero for an unmapped address
   logic [31:0] read_value;
+  logic read_done;
   logic answer_clock;
 
   logic [31:0] stage_base;
@@ -86,6 +87,8 @@ module bfe_config
   logic [WORDS-1:0] table_clock;
 
   logic [2:0] commit_index;
+  logic [8:0] next_low;
+  logic [16:0] next_group;
   logic [16:0] commit_group;
   logic [16:0] commit_next;
   logic [7:0] commit_first;
@@ -98,7 +101,13 @@ module bfe_config
   logic [16:0] probe_next;
   logic [7:0] probe_first;
   logic [7:0] probe_second;
-  logic probe_hit;
+  logic picked_live;                              // picked_* hold a block under check
+  logic picked_valid;
+  logic [16:0] picked_group;
+  logic [16:0] picked_next;
+  logic [7:0] picked_first;
+  logic [7:0] picked_second;
+  logic picked_hit;
   logic overlap;
   logic [4:0] top_table;
   logic commit_error;
@@ -111,10 +120,10 @@ module bfe_config
   logic [BLOCKS-1:0] block_clock;
 
   logic drop_event;
-  logic headers_clock;
-  logic drops_clock;
   logic [31:0] headers;
   logic [31:0] drops;
+  logic headers_settling;
+  logic drops_settling;
   logic [TABLES-1:0][7:0] inflight;
 
   // REQUEST SYNCHRONIZER
@@ -135,6 +144,16 @@ module bfe_config
   end
 
   assign start = state == IDLE && !offline && request_seen;
+
+  // EXECUTE is also kept as a flag of its own, because its decode enables
+  // most of the registers below.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      executing <= 1'b0;
+    end else begin
+      executing <= start;
+    end
+  end
 
   // COMMAND CAPTURE
   // The held fields are stable from before the request rose until the
@@ -184,13 +203,18 @@ module bfe_config
           end
         end
         READ: begin
-          state <= ANSWER;
-          acknowledge <= 1'b1;
+          if (read_done) begin
+            state <= ANSWER;
+            acknowledge <= 1'b1;
+          end
         end
         CHECK: begin
           if (probe[BLOCKS-1]) begin
-            state <= DECIDE;
+            state <= CHECK_LAST;
           end
+        end
+        CHECK_LAST: begin
+          state <= DECIDE;
         end
         DECIDE: begin
           state <= ANSWER;
@@ -228,69 +252,50 @@ module bfe_config
   end
 
   // READ DATA
+  // The address ranges do not overlap, so the flags are one-hot and the read
+  // is an AND-OR of the groups.
   always_ff @(posedge clk) begin
-    if (state == EXECUTE) begin
-      if (command_address == ADDR_STAGE_BASE) begin
-        read_select <= SELECT_STAGE_BASE;
-      end else if (command_address == ADDR_STAGE_CFG) begin
-        read_select <= SELECT_STAGE_CFG;
-      end else if (command_address[9:4] == ADDR_BLOCK[9:4]) begin
-        read_select <= SELECT_BLOCK;
-      end else if (command_address[9:3] == ADDR_TABLE_DATA[9:3]) begin
-        read_select <= SELECT_TABLE;
-      end else if (command_address[9:3] == ADDR_INFLIGHT[9:3]) begin
-        read_select <= SELECT_INFLIGHT;
-      end else if (command_address == ADDR_HEADERS) begin
-        read_select <= SELECT_HEADERS;
-      end else if (command_address == ADDR_DROPS) begin
-        read_select <= SELECT_DROPS;
-      end else begin
-        read_select <= SELECT_NONE;
-      end
+    if (executing) begin
+      read_select[SELECT_STAGE_BASE] <= command_address == ADDR_STAGE_BASE;
+      read_select[SELECT_STAGE_CFG] <= command_address == ADDR_STAGE_CFG;
+      read_select[SELECT_BLOCK] <= command_address[9:4] == ADDR_BLOCK[9:4];
+      read_select[SELECT_TABLE] <= command_address[9:3] == ADDR_TABLE_DATA[9:3];
+      read_select[SELECT_INFLIGHT] <= command_address[9:3] == ADDR_INFLIGHT[9:3];
+      read_select[SELECT_HEADERS] <= command_address == ADDR_HEADERS;
+      read_select[SELECT_DROPS] <= command_address == ADDR_DROPS;
     end
   end
 
   always_comb begin
+    logic [31:0] block_word;
+    block_word = '0;
+    if (command_address[0]) begin
+      block_word[CFG_VALID] = block_valid[command_address[3:1]];
+      block_word[CFG_TABLE +: 3] = block_table[command_address[3:1]];
+      block_word[CFG_SUBDOMAIN +: 8] = block_subdomain[command_address[3:1]];
+      block_word[CFG_BSL +: 2] = block_bsl[command_address[3:1]];
+      block_word[CFG_COUNT +: 4] = block_count[command_address[3:1]];
+    end else begin
+      block_word[19:0] = {block_group[command_address[3:1]], block_low[command_address[3:1]]};
+    end
+
     read_value = '0;
-    case (read_select)
-      SELECT_STAGE_BASE: begin
-        read_value = stage_base;
-      end
-      SELECT_STAGE_CFG: begin
-        read_value = stage_cfg;
-      end
-      SELECT_BLOCK: begin
-        if (command_address[0]) begin
-          read_value[CFG_VALID] = block_valid[command_address[3:1]];
-          read_value[CFG_TABLE +: 3] = block_table[command_address[3:1]];
-          read_value[CFG_SUBDOMAIN +: 8] = block_subdomain[command_address[3:1]];
-          read_value[CFG_BSL +: 2] = block_bsl[command_address[3:1]];
-          read_value[CFG_COUNT +: 4] = block_count[command_address[3:1]];
-        end else begin
-          read_value[19:0] = {block_group[command_address[3:1]], block_low[command_address[3:1]]};
-        end
-      end
-      SELECT_TABLE: begin
-        read_value = table_data[32*command_address[2:0] +: 32];
-      end
-      SELECT_INFLIGHT: begin
-        read_value[7:0] = inflight[command_address[2:0]];
-      end
-      SELECT_HEADERS: begin
-        read_value = headers;
-      end
-      SELECT_DROPS: begin
-        read_value = drops;
-      end
-      default: begin
-        read_value = '0;
-      end
-    endcase
+    read_value = read_value | (stage_base & {32{read_select[SELECT_STAGE_BASE]}});
+    read_value = read_value | (stage_cfg & {32{read_select[SELECT_STAGE_CFG]}});
+    read_value = read_value | (block_word & {32{read_select[SELECT_BLOCK]}});
+    read_value = read_value | (table_data[32*command_address[2:0] +: 32] & {32{read_select[SELECT_TABLE]}});
+    read_value = read_value | ({24'd0, inflight[command_address[2:0]]} & {32{read_select[SELECT_INFLIGHT]}});
+    read_value = read_value | (headers & {32{read_select[SELECT_HEADERS]}});
+    read_value = read_value | (drops & {32{read_select[SELECT_DROPS]}});
   end
+
+  // A read waits while a counter carry is on its way, so that every segment
+  // of a counter is taken from the same count.
+  assign read_done = state == READ && !headers_settling && !drops_settling;
 
   bfe_clock_gate u_answer_gate (
     .clk       (clk),
-    .enable    (state == READ),
+    .enable    (read_done),
     .scan_en   (scan_en),
     .gated_clk (answer_clock)
   );
@@ -300,8 +305,9 @@ module bfe_config
   end
 
   // STAGING REGISTERS
-  assign stage_base_write = reset || (state == EXECUTE && command_write && command_address == ADDR_STAGE_BASE);
-  assign stage_cfg_write = reset || (state == EXECUTE && command_write && command_address == ADDR_STAGE_CFG);
+  // No reset: the staging registers keep their contents through a core reset.
+  assign stage_base_write = executing && command_write && command_address == ADDR_STAGE_BASE;
+  assign stage_cfg_write = executing && command_write && command_address == ADDR_STAGE_CFG;
 
   bfe_clock_gate u_stage_base_gate (
     .clk       (clk),
@@ -318,17 +324,17 @@ module bfe_config
   );
 
   always_ff @(posedge stage_base_clock) begin
-    stage_base <= reset ? '0 : command_data;
+    stage_base <= command_data;
   end
 
   always_ff @(posedge stage_cfg_clock) begin
-    stage_cfg <= reset ? '0 : command_data;
+    stage_cfg <= command_data;
   end
 
   for (genvar w = 0; w < WORDS; w++) begin : g_table_word
     logic [31:0] word;
 
-    assign table_write[w] = state == EXECUTE && command_write
+    assign table_write[w] = executing && command_write
                          && command_address == ADDR_TABLE_DATA + 10'(w);
 
     bfe_clock_gate u_gate (
@@ -347,7 +353,7 @@ module bfe_config
 
   // TABLE COMMAND
   always_ff @(posedge clk) begin
-    if (state == EXECUTE) begin
+    if (executing) begin
       table_target <= command_data[9:8];
       table_row <= command_data[7:0];
     end
@@ -365,18 +371,28 @@ module bfe_config
     end
   end
 
+  // The group after the staged one is built in two cycles, with a registered
+  // carry out of its low 8 bits. LB_STAGE_BASE is written at least one whole
+  // handshake ahead of a commit, so the commit never sees the lag.
   always_ff @(posedge clk) begin
-    if (state == EXECUTE) begin
+    next_low <= {1'b0, stage_base[10:3]} + 9'd1;
+    next_group <= {stage_base[19:11] + 9'(next_low[8]), next_low[7:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (executing) begin
       commit_index <= command_data[2:0];
       commit_group <= stage_base[19:3];
-      commit_next <= stage_base[19:3] + 1'b1;
+      commit_next <= next_group;
       commit_first <= window[7:0];
       commit_second <= &stage_base[19:3] ? 8'd0 : window[15:8];
     end
   end
 
   // OVERLAP CHECK
-  // One block a cycle. The block being replaced is not counted.
+  // One block a cycle, in two steps: the block's range is picked into
+  // registers, and compared with the staged range in the next cycle. The
+  // block being replaced is not counted.
   always_comb begin
     probe_valid = 1'b0;
     probe_group = '0;
@@ -392,24 +408,46 @@ module bfe_config
     end
   end
 
-  always_comb begin
-    probe_hit = 1'b0;
-    if (commit_group == probe_group) begin
-      probe_hit = |(commit_first & probe_first) || |(commit_second & probe_second);
-    end else if (commit_group == probe_next) begin
-      probe_hit = |(commit_first & probe_second);
-    end else if (commit_next == probe_group) begin
-      probe_hit = |(commit_second & probe_first);
+  always_ff @(posedge clk) begin
+    if (executing) begin
+      probe <= BLOCKS'(1);
+    end else if (state == CHECK) begin
+      probe <= probe << 1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == EXECUTE) begin
-      probe <= BLOCKS'(1);
+    if (reset) begin
+      picked_live <= 1'b0;
+    end else begin
+      picked_live <= state == CHECK;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    picked_valid <= probe_valid;
+    picked_group <= probe_group;
+    picked_next <= probe_next;
+    picked_first <= probe_first;
+    picked_second <= probe_second;
+  end
+
+  always_comb begin
+    picked_hit = 1'b0;
+    if (commit_group == picked_group) begin
+      picked_hit = |(commit_first & picked_first) || |(commit_second & picked_second);
+    end else if (commit_group == picked_next) begin
+      picked_hit = |(commit_first & picked_second);
+    end else if (commit_next == picked_group) begin
+      picked_hit = |(commit_second & picked_first);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (executing) begin
       overlap <= 1'b0;
-    end else if (state == CHECK) begin
-      probe <= probe << 1;
-      overlap <= overlap | (probe_valid & probe_hit);
+    end else if (picked_live) begin
+      overlap <= overlap | (picked_valid & picked_hit);
     end
   end
 
@@ -497,27 +535,21 @@ module bfe_config
     end
   end
 
-  bfe_clock_gate u_headers_gate (
-    .clk       (clk),
-    .enable    (reset | accepted),
-    .scan_en   (scan_en),
-    .gated_clk (headers_clock)
+  bfe_config_counter u_headers (
+    .clk      (clk),
+    .reset    (reset),
+    .count    (accepted),
+    .value    (headers),
+    .settling (headers_settling)
   );
 
-  bfe_clock_gate u_drops_gate (
-    .clk       (clk),
-    .enable    (reset | drop_event),
-    .scan_en   (scan_en),
-    .gated_clk (drops_clock)
+  bfe_config_counter u_drops (
+    .clk      (clk),
+    .reset    (reset),
+    .count    (drop_event),
+    .value    (drops),
+    .settling (drops_settling)
   );
-
-  always_ff @(posedge headers_clock) begin
-    headers <= reset ? '0 : headers + 1'b1;
-  end
-
-  always_ff @(posedge drops_clock) begin
-    drops <= reset ? '0 : drops + 1'b1;
-  end
 
   // IN-FLIGHT COUNTS
   bfe_config_inflight u_inflight (

@@ -45,6 +45,7 @@ module bfe_frontend
   logic buffer_ready;
   logic [HDR_W-1:0] buffer_data;
   logic [HANDLE_W-1:0] buffer_handle;
+  logic [STACK_ENTRIES-1:0] buffer_first;
 
   // F1 TO F2
   logic label_valid;
@@ -60,7 +61,7 @@ module bfe_frontend
   // F2 TO F3
   logic lookup_valid;
   logic lookup_ready;
-  logic [2:0] lookup_reason;
+  logic [3:0] lookup_causes;
   logic [2:0] lookup_table;
   logic [1:0] lookup_bsl;
   logic [7:0] lookup_ttl;
@@ -82,7 +83,8 @@ module bfe_frontend
     .out_valid   (buffer_valid),
     .out_ready   (buffer_ready),
     .out_data    (buffer_data),
-    .out_handle  (buffer_handle)
+    .out_handle  (buffer_handle),
+    .out_first   (buffer_first)
   );
 
   // F1 LABEL SEARCH
@@ -94,6 +96,7 @@ module bfe_frontend
     .in_ready    (buffer_ready),
     .in_data     (buffer_data),
     .in_handle   (buffer_handle),
+    .in_first    (buffer_first),
     .out_valid   (label_valid),
     .out_ready   (label_ready),
     .out_no_bos  (label_no_bos),
@@ -130,7 +133,7 @@ module bfe_frontend
     .block_bsl     (block_bsl),
     .out_valid     (lookup_valid),
     .out_ready     (lookup_ready),
-    .out_reason    (lookup_reason),
+    .out_causes    (lookup_causes),
     .out_table     (lookup_table),
     .out_bsl       (lookup_bsl),
     .out_ttl       (lookup_ttl),
@@ -148,7 +151,7 @@ module bfe_frontend
     .scan_en       (scan_en),
     .in_valid      (lookup_valid),
     .in_ready      (lookup_ready),
-    .in_reason     (lookup_reason),
+    .in_causes     (lookup_causes),
     .in_table      (lookup_table),
     .in_bsl        (lookup_bsl),
     .in_ttl        (lookup_ttl),

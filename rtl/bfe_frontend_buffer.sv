@@ -14,10 +14,13 @@ module bfe_frontend_buffer
   output logic                out_valid,
   input  logic                out_ready,
   output logic [HDR_W-1:0]    out_data,
-  output logic [HANDLE_W-1:0] out_handle
+  output logic [HANDLE_W-1:0] out_handle,
+  output logic [STACK_ENTRIES-1:0] out_first  // one-hot BIER label entry, zero without an S bit
 );
 
-  localparam int ENTRY_W = HDR_W + HANDLE_W;
+  localparam int STACK_ENTRY_W = 32;
+  localparam int S_BIT = 23;          // below the top bit of a label stack entry
+  localparam int ENTRY_W = STACK_ENTRIES + HDR_W + HANDLE_W;
 
   logic push;
   logic pop;
@@ -27,10 +30,28 @@ module bfe_frontend_buffer
   logic [1:0] count_next;
   logic [1:0] entry_clock;
   logic [1:0][ENTRY_W-1:0] entry;
+  logic [STACK_ENTRIES-1:0] bottom;
+  logic [STACK_ENTRIES-1:0] first;
 
   assign push = hdr_valid & hdr_ready;
   assign out_valid = count != 2'd0;
   assign pop = out_valid & out_ready;
+
+  // BOTTOM OF STACK
+  // The label entry is found as the header comes in and is kept with it,
+  // which takes the search off F1.
+  for (genvar i = 0; i < STACK_ENTRIES; i++) begin : g_bottom
+    assign bottom[i] = hdr_data[HDR_W - 1 - STACK_ENTRY_W*i - S_BIT];
+  end
+
+  always_comb begin
+    logic above;
+    above = 1'b0;
+    for (int i = 0; i < STACK_ENTRIES; i++) begin
+      first[i] = bottom[i] & ~above;
+      above = above | bottom[i];
+    end
+  end
 
   // ENTRIES
   for (genvar e = 0; e < 2; e++) begin : g_entry
@@ -44,13 +65,13 @@ module bfe_frontend_buffer
     logic [ENTRY_W-1:0] value;
 
     always_ff @(posedge entry_clock[e]) begin
-      value <= {hdr_handle, hdr_data};
+      value <= {first, hdr_handle, hdr_data};
     end
 
     assign entry[e] = value;
   end
 
-  assign {out_handle, out_data} = entry[read_pointer];
+  assign {out_first, out_handle, out_data} = entry[read_pointer];
 
   // POINTERS
   always_comb begin

@@ -10,7 +10,7 @@ module bfe_frontend_dispatch
   // header from F2
   input  logic                in_valid,
   output logic                in_ready,
-  input  logic [2:0]          in_reason,
+  input  logic [3:0]          in_causes,     // drop causes, bit c-1 for reason code c
   input  logic [2:0]          in_table,
   input  logic [1:0]          in_bsl,
   input  logic [7:0]          in_ttl,
@@ -33,25 +33,32 @@ module bfe_frontend_dispatch
   output logic [DISP_W-1:0]   disp_out
 );
 
-  localparam int LOAD_W = $clog2(QUEUE_DEPTH + 2);
+  localparam int LOAD_W = QUEUE_DEPTH + 1;  // thermometer: bit i while a slice holds more than i
   localparam int SPACING = 8;                // cycles between table words
   localparam int SPACING_W = $clog2(SPACING);
 
   logic [SLICES-1:0] done_seen;
-  logic [LOAD_W-1:0] load [SLICES];
-  logic [LOAD_W-1:0] load_next [SLICES];
-  logic [SLICES-1:0] eligible;
-  logic [SLICES-1:0] best;
-  logic [SLICES-1:0] ahead [SLICES];        // ahead[s][t]: s before t from the pointer on
+  logic [SLICES-1:0][LOAD_W-1:0] load;
+  logic [SLICES-1:0][LOAD_W-1:0] load_idle;   // next load with no header dispatched
+  logic [SLICES-1:0][LOAD_W-1:0] load_taken;  // next load with a header dispatched to choice
+  logic [SLICES-1:0][LOAD_W-1:0] bound_idle;  // next load, before done, with no header dispatched
+  logic [SLICES-1:0][LOAD_W-1:0] bound_taken; // next load, before done, with a header dispatched to choice
+  logic [SLICES-1:0] eligible_idle;
+  logic [SLICES-1:0] eligible_taken;
+  logic [SLICES-1:0] pointer_taken;
+  logic [SLICES-1:0] best_idle;
+  logic [SLICES-1:0] best_taken;
   logic [SLICES-1:0] choice;                 // one-hot, for this cycle
   logic any_eligible;
   logic [SLICES-1:0] pointer;                // one-hot, first in a tie
-  logic [SLICES-1:0] pointer_next;
   logic [1:0] hop;
   logic [SPACING_W-1:0] spacing;
   logic slot_free;
+  logic slot_free_next;
   logic table_fire;
+  logic table_slot;                          // twin of table_fire for the header slot
   logic header_fire;
+  logic [2:0] reason;
   logic drop;
   logic [1:0] kind;
   logic [DISP_W-1:D_HOP] body;
@@ -60,27 +67,63 @@ module bfe_frontend_dispatch
   logic body_clock;
 
   // TABLE SLOT
+  always_comb begin
+    if (table_fire) begin
+      slot_free_next = 1'b0;
+    end else if (spacing != '0) begin
+      slot_free_next = spacing == SPACING_W'(1);
+    end else begin
+      slot_free_next = slot_free;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       spacing <= '0;
       slot_free <= 1'b1;
-    end else if (table_fire) begin
-      spacing <= SPACING_W'(SPACING - 1);
-      slot_free <= 1'b0;
-    end else if (spacing != '0) begin
-      spacing <= spacing - 1'b1;
-      slot_free <= spacing == SPACING_W'(1);
+    end else begin
+      if (table_fire) begin
+        spacing <= SPACING_W'(SPACING - 1);
+      end else if (spacing != '0) begin
+        spacing <= spacing - 1'b1;
+      end
+      slot_free <= slot_free_next;
     end
   end
 
-  assign table_fire = table_request & slot_free;
+  // The table request is granted one cycle after it is seen with a free
+  // slot, so the grant comes from a register and stays off the slice choice.
+  // table_fire drives the wide body multiplexer, and the header slot takes a
+  // twin of it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      table_fire <= 1'b0;
+      table_slot <= 1'b0;
+    end else begin
+      table_fire <= table_request & slot_free_next;
+      table_slot <= table_request & slot_free_next;
+    end
+  end
+
   assign table_accept = table_fire;
 
   // HEADER SLOT
   // A table word takes the slot, and the header waits one cycle.
-  assign header_fire = in_valid & any_eligible & ~table_fire;
+  assign header_fire = in_valid & any_eligible & ~table_slot;
   assign in_ready = header_fire;
-  assign drop = in_reason != DROP_NONE;
+
+  // DROP REASON
+  // The first cause that applies gives the code.
+  always_comb begin
+    reason = DROP_NONE;
+    for (int c = 4; c >= 1; c--) begin
+      if (in_causes[c-1]) begin
+        reason = 3'(c);
+      end
+    end
+  end
+
+  assign drop = |in_causes;
 
   assign push = header_fire;
   assign push_slice = choice;
@@ -96,13 +139,20 @@ module bfe_frontend_dispatch
     end
   end
 
+  // Loads are thermometer codes, so a step is a shift and a compare is an
+  // AND-OR. Both outcomes of the header slot are worked out, and header_fire
+  // picks one at the register.
   for (genvar s = 0; s < SLICES; s++) begin : g_load
     always_comb begin
-      load_next[s] = load[s];
-      if (header_fire && choice[s] && !done_seen[s]) begin
-        load_next[s] = load[s] + 1'b1;
-      end else if (done_seen[s] && !(header_fire && choice[s])) begin
-        load_next[s] = load[s] - 1'b1;
+      load_idle[s] = load[s];
+      load_taken[s] = load[s];
+      if (done_seen[s]) begin
+        load_idle[s] = load[s] >> 1;
+      end
+      if (choice[s] && !done_seen[s]) begin
+        load_taken[s] = {load[s][LOAD_W-2:0], 1'b1};
+      end else if (!choice[s] && done_seen[s]) begin
+        load_taken[s] = load[s] >> 1;
       end
     end
 
@@ -110,54 +160,68 @@ module bfe_frontend_dispatch
       if (reset) begin
         load[s] <= '0;
       end else begin
-        load[s] <= load_next[s];
+        load[s] <= header_fire ? load_taken[s] : load_idle[s];
       end
     end
 
-    assign eligible[s] = load_next[s] <= LOAD_W'(QUEUE_DEPTH) && drain_room[s];
+    // The choice likewise works from both outcomes of the slot. It leaves out
+    // this cycle's done pulse, which releases a slice a cycle late but keeps
+    // the done pulses off the load compares.
+    assign bound_idle[s] = load[s];
+    assign bound_taken[s] = choice[s] ? {load[s][LOAD_W-2:0], 1'b1} : load[s];
+    assign eligible_idle[s] = ~bound_idle[s][QUEUE_DEPTH] & drain_room[s];
+    assign eligible_taken[s] = ~bound_taken[s][QUEUE_DEPTH] & drain_room[s];
   end
 
   // SLICE CHOICE
   // Chosen a cycle ahead from the next loads: the least-loaded eligible
   // slice, and on equal loads the first from the pointer on.
-  assign pointer_next = header_fire ? {choice[SLICES-2:0], choice[SLICES-1]} : pointer;
-
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      for (int t = 0; t < SLICES; t++) begin
-        ahead[s][t] = 1'b0;
-        for (int k = 1; k < SLICES; k++) begin
-          if (k <= (s - t + SLICES) % SLICES) begin
-            ahead[s][t] = ahead[s][t] | pointer_next[(t + k) % SLICES];
-          end
-        end
-      end
-    end
-  end
-
-  always_comb begin
+  function automatic logic [SLICES-1:0] least_loaded(
+    input logic [SLICES-1:0][LOAD_W-1:0] loads,
+    input logic [SLICES-1:0]             eligible,
+    input logic [SLICES-1:0]             first
+  );
+    logic [SLICES-1:0] best;
+    logic ahead;
     for (int s = 0; s < SLICES; s++) begin
       best[s] = eligible[s];
       for (int t = 0; t < SLICES; t++) begin
         if (t != s) begin
-          best[s] = best[s]
-                  & (~eligible[t]
-                     | load_next[s] < load_next[t]
-                     | (load_next[s] == load_next[t] & ahead[s][t]));
+          // s comes before t from the pointer on
+          ahead = 1'b0;
+          for (int k = 1; k < SLICES; k++) begin
+            if (k <= (s - t + SLICES) % SLICES) begin
+              ahead = ahead | first[(t + k) % SLICES];
+            end
+          end
+          // s beats t with a lower load, or with an equal load ahead of t
+          if (ahead) begin
+            best[s] = best[s] & (~eligible[t] | ~|(loads[s] & ~loads[t]));
+          end else begin
+            best[s] = best[s] & (~eligible[t] | |(loads[t] & ~loads[s]));
+          end
         end
       end
     end
-  end
+    return best;
+  endfunction
+
+  assign pointer_taken = {choice[SLICES-2:0], choice[SLICES-1]};
+  assign best_idle = least_loaded(bound_idle, eligible_idle, pointer);
+  assign best_taken = least_loaded(bound_taken, eligible_taken, pointer_taken);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       choice <= '0;
       any_eligible <= 1'b0;
       pointer <= SLICES'(1);
+    end else if (header_fire) begin
+      choice <= best_taken;
+      any_eligible <= |eligible_taken;
+      pointer <= pointer_taken;
     end else begin
-      choice <= best;
-      any_eligible <= |eligible;
-      pointer <= pointer_next;
+      choice <= best_idle;
+      any_eligible <= |eligible_idle;
     end
   end
 
@@ -207,7 +271,7 @@ module bfe_frontend_dispatch
       body[D_TABLE +: 3] = drop ? 3'd0 : in_table;
       body[D_TTL +: 8] = in_ttl;
       body[D_BSL +: 2] = drop ? 2'd0 : in_bsl;
-      body[D_REASON +: 3] = in_reason;
+      body[D_REASON +: 3] = reason;
       body[D_ENTROPY +: 20] = in_entropy;
       body[D_HANDLE +: HANDLE_W] = in_handle;
       body[D_BITS +: BITS] = drop ? '0 : in_bitstring;

@@ -1,4 +1,4 @@
-// Front-end stage F1, which finds the BIER label and selects the words behind it.
+// Front-end stage F1, which selects the BIER label entry and the words behind it.
 module bfe_frontend_label
   import bfe_pkg::*;
 (
@@ -9,6 +9,7 @@ module bfe_frontend_label
   output logic                in_ready,
   input  logic [HDR_W-1:0]    in_data,
   input  logic [HANDLE_W-1:0] in_handle,
+  input  logic [STACK_ENTRIES-1:0] in_first,  // one-hot BIER label entry from F0
   output logic                out_valid,
   input  logic                out_ready,
   output logic                out_no_bos,
@@ -22,14 +23,11 @@ module bfe_frontend_label
 
   // Offsets below the top bit of a label entry
   localparam int ENTRY_W = 32;
-  localparam int S_BIT = 23;
   localparam int TTL_TOP = 24;
   localparam int BSL_TOP = 40;
   localparam int ENTROPY_TOP = 44;
   localparam int FIELD_TOP = 96;
 
-  logic [STACK_ENTRIES-1:0] bottom;
-  logic [STACK_ENTRIES-1:0] first;
   logic no_bos;
   logic [19:0] label;
   logic [7:0] ttl;
@@ -39,21 +37,7 @@ module bfe_frontend_label
   logic load;
   logic stage_clock;
 
-  // BOTTOM OF STACK
-  for (genvar i = 0; i < STACK_ENTRIES; i++) begin : g_bottom
-    assign bottom[i] = in_data[HDR_W - 1 - ENTRY_W*i - S_BIT];
-  end
-
-  always_comb begin
-    logic above;
-    above = 1'b0;
-    for (int i = 0; i < STACK_ENTRIES; i++) begin
-      first[i] = bottom[i] & ~above;
-      above = above | bottom[i];
-    end
-  end
-
-  assign no_bos = ~|bottom;
+  assign no_bos = ~|in_first;
 
   // LABEL ENTRY AND BIER HEADER
   // One-hot AND-OR select, all zero when no entry has its S bit.
@@ -64,11 +48,11 @@ module bfe_frontend_label
     entropy = '0;
     field = '0;
     for (int i = 0; i < STACK_ENTRIES; i++) begin
-      label = label | (in_data[HDR_W - 1 - ENTRY_W*i -: 20] & {20{first[i]}});
-      ttl = ttl | (in_data[HDR_W - 1 - ENTRY_W*i - TTL_TOP -: 8] & {8{first[i]}});
-      bsl = bsl | (in_data[HDR_W - 1 - ENTRY_W*i - BSL_TOP -: 4] & {4{first[i]}});
-      entropy = entropy | (in_data[HDR_W - 1 - ENTRY_W*i - ENTROPY_TOP -: 20] & {20{first[i]}});
-      field = field | (in_data[HDR_W - 1 - ENTRY_W*i - FIELD_TOP -: BITS] & {BITS{first[i]}});
+      label = label | (in_data[HDR_W - 1 - ENTRY_W*i -: 20] & {20{in_first[i]}});
+      ttl = ttl | (in_data[HDR_W - 1 - ENTRY_W*i - TTL_TOP -: 8] & {8{in_first[i]}});
+      bsl = bsl | (in_data[HDR_W - 1 - ENTRY_W*i - BSL_TOP -: 4] & {4{in_first[i]}});
+      entropy = entropy | (in_data[HDR_W - 1 - ENTRY_W*i - ENTROPY_TOP -: 20] & {20{in_first[i]}});
+      field = field | (in_data[HDR_W - 1 - ENTRY_W*i - FIELD_TOP -: BITS] & {BITS{in_first[i]}});
     end
   end
 

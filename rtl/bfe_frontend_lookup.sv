@@ -25,7 +25,7 @@ module bfe_frontend_lookup
   input  logic [BLOCKS-1:0][1:0]        block_bsl,
   output logic                          out_valid,
   input  logic                          out_ready,
-  output logic [2:0]                    out_reason,     // DROP_NONE for a packet
+  output logic [3:0]                    out_causes,     // drop causes, bit c-1 for reason code c
   output logic [2:0]                    out_table,
   output logic [1:0]                    out_bsl,
   output logic [7:0]                    out_ttl,
@@ -35,44 +35,33 @@ module bfe_frontend_lookup
 );
 
   logic [BLOCKS-1:0] match;
-  logic hit;
-  logic [2:0] table_partition;
-  logic [1:0] block_code;
-  logic [2:0] reason;
+  logic [BLOCKS-1:0] same_bsl;
+  logic [BLOCKS-1:0][2:0] partition;        // table partition if the block matches
   logic [BITS-1:0] bitstring;
   logic load;
   logic stage_clock;
+
+  // PER-BLOCK RESULTS
+  logic result_no_bos;
+  logic result_ttl_expired;
+  logic [BLOCKS-1:0] result_match;
+  logic [BLOCKS-1:0] result_same_bsl;
+  logic [BLOCKS-1:0][2:0] result_partition;
 
   // LABEL BLOCKS
   // A block covers at most 8 labels, so its range falls in two aligned groups
   // of 8. An equality compare and a mask bit per group keep magnitude
   // compares off this stage, and the table is the low label bits plus an offset.
+  //
+  // Every block's result is registered, and the matching block is picked
+  // behind the register, so that the label compares fill this stage alone.
   always_comb begin
-    table_partition = '0;
-    block_code = '0;
     for (int b = 0; b < BLOCKS; b++) begin
       match[b] = block_valid[b]
                && ((in_label[19:3] == block_group[b] && block_first[b][in_label[2:0]])
                    || (in_label[19:3] == block_next[b] && block_second[b][in_label[2:0]]));
-      table_partition = table_partition | ((in_label[2:0] + block_offset[b]) & {3{match[b]}});
-      block_code = block_code | (block_bsl[b] & {2{match[b]}});
-    end
-  end
-
-  assign hit = |match;
-
-  // DROP REASON
-  always_comb begin
-    if (in_no_bos) begin
-      reason = DROP_NO_BOS;
-    end else if (!hit) begin
-      reason = DROP_UNKNOWN_LABEL;
-    end else if (in_bsl != {2'b00, block_code}) begin
-      reason = DROP_BSL_MISMATCH;
-    end else if (in_ttl[7:1] == 7'd0) begin
-      reason = DROP_TTL_EXPIRED;
-    end else begin
-      reason = DROP_NONE;
+      same_bsl[b] = in_bsl == {2'b00, block_bsl[b]};
+      partition[b] = in_label[2:0] + block_offset[b];
     end
   end
 
@@ -98,10 +87,15 @@ module bfe_frontend_lookup
     .gated_clk (stage_clock)
   );
 
+  // A packet's BSL code equals its block's, and a drop carries none, so the
+  // header's own code is sent.
   always_ff @(posedge stage_clock) begin
-    out_reason <= reason;
-    out_table <= table_partition;
-    out_bsl <= block_code;
+    result_no_bos <= in_no_bos;
+    result_ttl_expired <= in_ttl[7:1] == 7'd0;
+    result_match <= match;
+    result_same_bsl <= same_bsl;
+    result_partition <= partition;
+    out_bsl <= in_bsl[1:0];
     out_ttl <= in_ttl;
     out_entropy <= in_entropy;
     out_handle <= in_handle;
@@ -115,5 +109,20 @@ module bfe_frontend_lookup
       out_valid <= in_valid;
     end
   end
+
+  // MATCHING BLOCK
+  // These outputs are formed behind the stage register, in dispatch's cycle.
+  // At most one block matches, so its table is an OR over the blocks.
+  always_comb begin
+    out_table = '0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      out_table = out_table | (result_partition[b] & {3{result_match[b]}});
+    end
+  end
+
+  assign out_causes[DROP_NO_BOS - 1] = result_no_bos;
+  assign out_causes[DROP_UNKNOWN_LABEL - 1] = ~|result_match;
+  assign out_causes[DROP_BSL_MISMATCH - 1] = ~|(result_match & result_same_bsl);
+  assign out_causes[DROP_TTL_EXPIRED - 1] = result_ttl_expired;
 
 endmodule
