@@ -47,6 +47,9 @@ EQUIV_BUDGET ?= 1800
 
 # eqcheck refuses a path through a link and inputs in its working folder, so it runs in the real
 # folder with its inputs one folder below.
+# The stitch feeds the black boxes' scan_in pins from the level's own chains, where the RTL feeds
+# them from its scan_in pins. Both sides tie them low, since every partition's own check proves
+# that scan_in reaches no register of its function with scan_en at 0.
 # $(1) level, $(2) netlist, $(3) stages folder of its synthesis, $(4) clocks, $(5) black boxes, $(6) folder
 define equivalence
 	@rm -rf $(6)
@@ -55,7 +58,10 @@ define equivalence
 	@gatesyn ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
 	  --remove-port scan_out -o $(6)/in/ref.v --findings $(6)/in/ref.found $(RTL) > $(6)/ref.log 2>&1 \
 	  || { cat $(6)/ref.log; exit 1; }
-	@python3 tools/remove_ports.py $(2) $(6)/in/net.v --top $(1) --port scan_out
+	$(if $(5),@python3 tools/remove_ports.py $(6)/in/ref.v $(6)/in/ref.v --top $(1) \
+	  --boxes $(6)/in/ref.v.boxes --tie-low scan_in)
+	@python3 tools/remove_ports.py $(2) $(6)/in/net.v --top $(1) --port scan_out \
+	  $(if $(5),--boxes $(6)/in/ref.v.boxes --tie-low scan_in)
 	@cp -r $(3) $(6)/in/stages
 	@sed -e "s|@TOP@|$(1)|" \
 	  -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,\]|]|" \
@@ -66,4 +72,14 @@ define equivalence
 	  -e "s|@BUDGET@|$(EQUIV_BUDGET)|" tools/eqcheck.yaml.in > $(6)/job.yaml
 	@cd $$(realpath $(6)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep -h "Verdict" eqcheck.log || tail -20 eqcheck.log; exit $$status; }
+endef
+
+# SCAN SHIFT SIMULATION
+# Runs the scan testbench of a folder (sources.f) in four states from X, with cell timing off,
+# and writes shift.log there.
+# $(1) folder
+define shift_simulation
+	@echo "simulation: $(1)"
+	@cd $(1) && poppy sim -nospecify --threads $(THREADS) -f sources.f --top scan_tb > shift.log 2>&1 \
+	  || { tail -20 shift.log; exit 1; }
 endef
