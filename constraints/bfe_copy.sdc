@@ -48,8 +48,22 @@ set_input_delay {*}$core -max 445 [get_ports core_rst_sync]
 set_input_delay {*}$core -min 0 [get_ports core_rst_sync]
 
 # SCAN CHAINS
-set scan_budget [dict get {func 445 shift 4000} $mode]
-set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
+# A chain leaves through a lockup latch that opens on the falling edge, so the hop to the next
+# partition's first flop has half a period, 417 ps after the uncertainty. The flop side gets
+# 222 ps of it, because it also holds the hold delay cells that the zero minimum budget calls
+# for. The channel gets 28 ps and the latch side 167 ps, so scan_in arrives at 640 ps and
+# scan_out must leave 250 ps before the edge.
+set_input_delay {*}$core -max [dict get {func 640 shift 4000} $mode] [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set scan_out_budget [dict get {func 250 shift 4000} $mode]
+
+# With scan_en held at 0 the gate before each scan_out holds the port at 0, so the functional
+# mode keeps the port budget of 445 ps there, with nothing to time.
+if {$mode eq "func" && [info exists scan_enable]} {
+  set scan_out_budget 445
+}
+set_output_delay {*}$core -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+set_input_delay {*}$core -max [dict get {func 445 shift 4000} $mode] [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]

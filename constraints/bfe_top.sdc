@@ -49,14 +49,32 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hre
 # Chains 0 to 7 run on the core clock and chain 8 on the fabric clock.
 set core_scan [dict get {func 445 shift 4000} $mode]
 set fabric_scan [dict get {func 833 shift 4000} $mode]
-set_input_delay {*}$core -max $core_scan [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay {*}$core -max $core_scan [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max $core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$fabric -max $fabric_scan [get_ports {scan_in[8]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$fabric -max $fabric_scan [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
+
+# The core chains end in u_copy's lockup latches, which launch on the falling edge, and cross
+# back to the pins at the west end. Outside the block scan_out is sampled only at the shift
+# clock, so where the flow times it at the functional period it takes no outside delay.
+# scan_en changes only between shift and capture, a shift period ahead of the next capture
+# edge, so it takes no outside delay there either. The top's tree then has the partitions' own
+# 445 ps to reach their scan_en pins.
+set core_scan_out [dict get {func 0 shift 4000} $mode]
+set scan_enable_budget [dict get {func 0 shift 4000} $mode]
+
+# With scan_en held at 0 it has no path, and the gate before each core scan_out holds the port
+# at 0, so the functional mode keeps the port budget of 445 ps on both, with nothing to time.
+if {$mode eq "func" && [info exists scan_enable]} {
+  set core_scan_out 445
+  set scan_enable_budget 445
+}
+set_input_delay {*}$core -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_output_delay {*}$core -max $core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # RESETS
 # core_rst_n and fabric_rst_n are asynchronous and reach only the clear pins of their 16-stage synchronizers.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
 import re
 import sys
@@ -37,8 +38,11 @@ PIN_SIDES = {
     },
 }
 
-# Flops that may stay without scan: the top's reset synchronizers.
-NON_SCAN_FLOPS = re.compile(r"^DFFASRHQN")
+# Reasons for which the stitch may leave a flop out of the chains, with the cell that it keeps.
+UNSCANNED_REASONS = {
+    "asynchronous reset": re.compile(r"^DFFASRHQN"),
+    "synchronizer first stage": re.compile(r"^DFFHQN"),
+}
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 SCAN_FLOP = re.compile(r"^SDFH")
 
@@ -126,6 +130,20 @@ def read_def(path):
     return design
 
 
+# Flops that the stitch's chain report lists as left out of the chains, with the reason.
+def read_unscanned(path):
+    unscanned = {}
+    with open(path) as report:
+        for row in csv.DictReader(report, delimiter="\t"):
+            if row["kind"] == "unscanned":
+                unscanned[row["name"]] = row["note"]
+    return unscanned
+
+
+def plain_name(name):
+    return name.replace("\\[", "[").replace("\\]", "]")
+
+
 def layer_number(layer):
     match = re.match(r"M(\d+)$", layer or "")
     return int(match.group(1)) if match else 0
@@ -142,12 +160,13 @@ def bit(port):
 
 # CHECKS
 class Checker:
-    def __init__(self, level, design, sizes, root, floorplan):
+    def __init__(self, level, design, sizes, root, floorplan, chains):
         self.level = level
         self.design = design
         self.sizes = sizes
         self.root = root
         self.floorplan = floorplan
+        self.chains = chains
         self.failures = []
         self.macros = {name: component for name, component in design["components"].items()
                        if component["master"] in sizes and sizes[component["master"]][1] > 10.0}
@@ -299,13 +318,35 @@ class Checker:
     def check_scan(self):
         flops = [(name, component["master"]) for name, component in self.design["components"].items()
                  if FLOP.match(component["master"])]
-        plain = [name for name, master in flops if not SCAN_FLOP.match(master) and not NON_SCAN_FLOPS.match(master)]
+        plain = [(name, master) for name, master in flops if not SCAN_FLOP.match(master)]
         scan = [name for name, master in flops if SCAN_FLOP.match(master)]
-        print(f"scan: {len(scan)} scan flops, {len(plain)} plain flops")
-        for name in plain[:10]:
-            self.fail(f"chains: flop {name} is not a scan flop")
-        if len(plain) > 10:
-            self.fail(f"chains: {len(plain) - 10} more flops are not scan flops")
+
+        # A flop without scan passes only where the stitch reports it as left out for one of the
+        # accepted reasons and it is still the cell that the reason calls for.
+        unscanned = {}
+        if plain:
+            if self.chains.exists():
+                unscanned = read_unscanned(self.chains)
+            else:
+                self.fail(f"chains: no chain report at {self.chains} to account for {len(plain)} flops without scan")
+        rejected = []
+        kept_out = 0
+        for name, master in plain:
+            reason = unscanned.get(plain_name(name))
+            if reason is None:
+                rejected.append(f"chains: flop {name} is not a scan flop")
+            elif reason not in UNSCANNED_REASONS:
+                rejected.append(f"chains: flop {name} is left out of the chains for a reason not accepted: {reason}")
+            elif not UNSCANNED_REASONS[reason].match(master):
+                rejected.append(f"chains: flop {name} is left out for '{reason}' but is a {master}")
+            else:
+                kept_out += 1
+        print(f"scan: {len(scan)} scan flops, {kept_out} left out of the chains by the stitch, "
+              f"{len(rejected)} other flops")
+        for message in rejected[:10]:
+            self.fail(message)
+        if len(rejected) > 10:
+            self.fail(f"chains: {len(rejected) - 10} more flops are not scan flops")
         if not scan:
             self.fail("chains: the layout has no scan flops")
         connected = {}
@@ -363,6 +404,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--floorplan", action="store_true")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--chains", type=Path,
+                        help="chain report of the scan stitch (default: reports/scan_chains.tsv beside the DEF)")
     parser.add_argument("--root", default=Path(__file__).resolve().parent.parent, type=Path)
     arguments = parser.parse_args()
 
@@ -374,8 +417,10 @@ def main():
         print(f"FAIL: cannot read {', '.join(missing) or arguments.def_file}")
         return 1
 
+    chains = arguments.chains or Path(arguments.def_file).parent / "reports" / "scan_chains.tsv"
     design = read_def(arguments.def_file)
-    failures = Checker(arguments.level, design, read_lef_sizes(lefs), arguments.root, arguments.floorplan).run()
+    failures = Checker(arguments.level, design, read_lef_sizes(lefs), arguments.root, arguments.floorplan,
+                       chains).run()
     for failure in failures:
         print(f"FAIL: {failure}")
     print(f"{arguments.level}: {'FAIL' if failures else 'PASS'} ({len(failures)} failures)")
