@@ -100,7 +100,8 @@ Label blocks
 The BIER label is looked up in eight label blocks. Block b matches when it is
 valid and ``base_label <= label < base_label + count``. The set identifier is
 ``label - base_label`` and the table partition is ``base_table + set
-identifier``. Commits that would let two valid blocks match one label, or a
+identifier``. A block whose range passes 0xFFFFF holds only the labels
+from base_label to 0xFFFFF and never wraps to label 0. Commits that would let two valid blocks match one label, or a
 table partition above 7, are refused (see the register map), so at most one
 block matches.
 
@@ -372,9 +373,10 @@ Register map
      - RO
      - Front-end drops (reasons 1 to 4), modulo 2^32.
 
-The staging registers (LB_STAGE_BASE, LB_STAGE_CFG and TBL_DATA_w) have no
-reset. They keep their contents through a core reset and are unknown at
-power-up. Write-only registers read as 0. Unmapped addresses read as 0 and ignore
+A core reset clears the staging registers (LB_STAGE_BASE, LB_STAGE_CFG and
+TBL_DATA_w) to 0. After a core reset they read as 0 until they are written
+again, even when a write to one of them was pending as the reset asserted.
+Write-only registers read as 0. Unmapped addresses read as 0 and ignore
 writes, with an OKAY response. Read-write registers return what was written.
 
 A commit with valid = 1 gets an ERROR response and changes nothing when the
@@ -483,12 +485,14 @@ Resets of one domain alone
      - Every core-domain register, in the top and in the partitions, enters
        and leaves reset in the same cycle. hdr_ready and copy_valid are low
        during reset. Packets in flight are lost. Label blocks become invalid,
-       and the counters and INFLIGHT counts become 0. The table RAM contents
-       are undefined, because a broadcast may have reached only some
-       partitions: software rewrites every table. An AHB access to a core
-       register while the core domain is in reset, or one pending when the
-       reset asserts, gets an ERROR response and has no effect. The fabric
-       side keeps running.
+       and the staging registers, the counters and the INFLIGHT counts become
+       0. The table RAM contents are undefined, because a broadcast may have
+       reached only some partitions: software rewrites every table. An AHB
+       access to a core register while the core domain is in reset, or one
+       pending when the reset asserts, gets an ERROR response and has no
+       effect after the reset. Such a write can reach its register before the
+       reset does, and the reset then clears that register. The fabric side
+       keeps running.
    * - fabric_rst_n alone
      - The AHB slave returns to idle and ahb_hreadyout is low until the
        internal fabric reset ends. The core domain keeps forwarding. An

@@ -305,30 +305,40 @@ module bfe_config
   end
 
   // STAGING REGISTERS
-  // No reset: the staging registers keep their contents through a core reset.
+  // Unlike other data registers these take the core reset, because an access
+  // that a core reset cuts is answered ERROR and may already have written
+  // one of them. The reset also opens each gate.
   assign stage_base_write = executing && command_write && command_address == ADDR_STAGE_BASE;
   assign stage_cfg_write = executing && command_write && command_address == ADDR_STAGE_CFG;
 
   bfe_clock_gate u_stage_base_gate (
     .clk       (clk),
-    .enable    (stage_base_write),
+    .enable    (reset || stage_base_write),
     .scan_en   (scan_en),
     .gated_clk (stage_base_clock)
   );
 
   bfe_clock_gate u_stage_cfg_gate (
     .clk       (clk),
-    .enable    (stage_cfg_write),
+    .enable    (reset || stage_cfg_write),
     .scan_en   (scan_en),
     .gated_clk (stage_cfg_clock)
   );
 
   always_ff @(posedge stage_base_clock) begin
-    stage_base <= command_data;
+    if (reset) begin
+      stage_base <= '0;
+    end else begin
+      stage_base <= command_data;
+    end
   end
 
   always_ff @(posedge stage_cfg_clock) begin
-    stage_cfg <= command_data;
+    if (reset) begin
+      stage_cfg <= '0;
+    end else begin
+      stage_cfg <= command_data;
+    end
   end
 
   for (genvar w = 0; w < WORDS; w++) begin : g_table_word
@@ -339,13 +349,17 @@ module bfe_config
 
     bfe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (table_write[w]),
+      .enable    (reset || table_write[w]),
       .scan_en   (scan_en),
       .gated_clk (table_clock[w])
     );
 
     always_ff @(posedge table_clock[w]) begin
-      word <= command_data;
+      if (reset) begin
+        word <= '0;
+      end else begin
+        word <= command_data;
+      end
     end
 
     assign table_data[32*w +: 32] = word;

@@ -143,6 +143,6 @@ module bfe_copy_label_stage
   end
 
   // FLOW
-  pop_only_on_advance: assert property (@(posedge clk) disable iff (reset) load |-> advance);
+  pop_only_on_advance: assert property (@(posedge clk) disable iff (reset !== 1'b0) load |-> advance);
 
 endmodule

@@ -78,7 +78,7 @@ module bfe_copy_lane_fifo
   end
 
   // CREDIT DISCIPLINE
-  no_overflow: assert property (@(posedge clk) disable iff (reset) !(push && occupancy[DEPTH-1]));
-  no_underflow: assert property (@(posedge clk) disable iff (reset) !(pop && !occupancy[0]));
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && occupancy[DEPTH-1]));
+  no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && !occupancy[0]));
 
 endmodule

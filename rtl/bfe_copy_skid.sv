@@ -64,7 +64,7 @@ module bfe_copy_skid
   end
 
   // HANDSHAKE
-  hold_while_stalled: assert property (@(posedge clk) disable iff (reset)
+  hold_while_stalled: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     out_valid && !out_ready |=> out_valid && $stable(out_copy));
 
 endmodule

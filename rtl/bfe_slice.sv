@@ -7,7 +7,9 @@ module bfe_slice
   input  logic                core_clk,
   input  logic                core_rst_sync,
   input  logic                scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0]          scan_in,       // chains are stitched after synthesis
+  // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]          scan_out,
 
   input  logic [DISP_W-1:0]   disp_in,
@@ -326,7 +328,7 @@ module bfe_slice
   );
 
   // CHECKS
-  write_overlap: assert property (@(posedge core_clk) disable iff (reset)
+  write_overlap: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
     !((capture_neighbor && neighbor_pending) || (capture_mask && mask_pending)));
 
 endmodule

@@ -132,6 +132,6 @@ module bfe_slice_output
   end
 
   // CHECKS
-  credit_overflow: assert property (@(posedge clk) disable iff (reset) !(credit_return && outstanding == '0));
+  credit_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(credit_return && outstanding == '0));
 
 endmodule

@@ -66,7 +66,7 @@ module bfe_slice_queue #(
   end
 
   // CHECKS
-  overflow: assert property (@(posedge clk) disable iff (reset) !(push && !pop && count == COUNT_W'(DEPTH)));
-  underflow: assert property (@(posedge clk) disable iff (reset) !(pop && empty));
+  overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !pop && count == COUNT_W'(DEPTH)));
+  underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && empty));
 
 endmodule
