@@ -5,7 +5,7 @@ PARTITIONS := bfe_slice bfe_copy
 
 include tools/tools.mk
 
-.PHONY: all synth early bench eq-slice ci tools-check FORCE
+.PHONY: all synth layout early bench eq-slice ci tools-check FORCE
 all: synth
 
 # SOURCES
@@ -53,11 +53,12 @@ $(BUILD)/$(1)/pnr/place.sha256: $(BUILD)/$(1)/pnr/floorplan.odb FORCE
 
 $(BUILD)/$(1)/pnr/place.odb: $(BUILD)/$(1)/pnr/place.sha256
 	$$(call place_route,flow/stages/place.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).sdc,$(BUILD)/$(1)/pnr,place)
+	$$(call stage_timing,$(1),place)
 
 abstract-$(1): $(BUILD)/$(1)/views/$(1).lef
 
-$(BUILD)/$(1)/views/inputs.sha256: $(BUILD)/$(1)/pnr/place.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/pnr/place.odb flow/stages/abstract.tcl $$(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl) \
+$(BUILD)/$(1)/views/inputs.sha256: $(BUILD)/$(1)/pnr/final.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/pnr/final.odb flow/stages/abstract.tcl $$(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl) \
 	  constraints/$(1).sdc constraints/margins.sdc,$$(pnr_version))
 
 # Each corner's view is written in a session of its own.
@@ -81,6 +82,80 @@ signoff-$(1):
 endef
 
 PARTITION_VIEWS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+PARTITION_LIBS = $(foreach level,$(PARTITIONS),$(foreach corner,ss tt ff,$(BUILD)/$(level)/views/$(level)_$(corner).lib))
+
+# LAYOUT STAGES
+# Each stage starts from the database of the one before, repairs at SS and FF together, and is
+# then timed in both modes at SS and FF, one corner a session. The top's stages follow the
+# partitions' timing views too.
+# $(1) level, $(2) stage, $(3) stage script, $(4) database that the stage starts from
+define layout_stage
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(BUILD)/$(1)/pnr/$(2).odb
+
+$(BUILD)/$(1)/pnr/$(2).sha256: $(BUILD)/$(1)/pnr/$(4).odb $$(if $$(filter bfe_top,$(1)),$$(PARTITION_VIEWS)) FORCE
+	$$(call stamp,$(BUILD)/$(1)/pnr/$(4).odb flow/stages/$(3).tcl $$(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl) \
+	  constraints/$(1).sdc constraints/margins.sdc $$(if $$(filter bfe_top,$(1)),$$(PARTITION_LIBS)),$$(pnr_version))
+
+$(BUILD)/$(1)/pnr/$(2).odb: $(BUILD)/$(1)/pnr/$(2).sha256
+	@rm -f $$@
+	$$(call place_route,flow/stages/$(3).tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).sdc,$(BUILD)/$(1)/pnr,$(2),CORNERS="SS FF")
+	$$(call stage_timing,$(1),$(2))
+endef
+
+# $(1) level, $(2) stage
+define stage_timing
+	$(call place_route,flow/stages/timing.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).func.sdc,$(BUILD)/$(1)/pnr,timing_$(2)_func_ss,STAGE=$(2) CORNER=SS)
+	$(call place_route,flow/stages/timing.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).func.sdc,$(BUILD)/$(1)/pnr,timing_$(2)_func_ff,STAGE=$(2) CORNER=FF)
+	$(call place_route,flow/stages/timing.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).shift.sdc,$(BUILD)/$(1)/pnr,timing_$(2)_shift_ss,STAGE=$(2) CORNER=SS)
+	$(call place_route,flow/stages/timing.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).shift.sdc,$(BUILD)/$(1)/pnr,timing_$(2)_shift_ff,STAGE=$(2) CORNER=FF)
+	@cat $(BUILD)/$(1)/pnr/reports/$(2)_func_ss.summary $(BUILD)/$(1)/pnr/reports/$(2)_func_ff.summary \
+	  $(BUILD)/$(1)/pnr/reports/$(2)_shift_ss.summary $(BUILD)/$(1)/pnr/reports/$(2)_shift_ff.summary
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),cts,cts,place)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),grt,global_route,cts)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),route,route,grt)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),final,finish,route)))
+
+# GDS, TIMING AND PICTURES OF A LAYOUT
+# The GDS is streamed by KLayout with the platform's layer map. A partition's GDS goes into the top's.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+block_gds_bfe_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/pnr/final.gds)
+block_lefs_bfe_top = $(PARTITION_VIEWS)
+STAGE ?= final
+
+# $(1) level
+define layout_outputs
+.PHONY: gds-$(1) timing-$(1) picture-$(1) layout-$(1)
+gds-$(1): $(BUILD)/$(1)/pnr/final.gds
+
+$(BUILD)/$(1)/pnr/final.gds: $(BUILD)/$(1)/pnr/final.odb scripts/merge_gds.py $$(block_gds_$(1))
+	@echo "gds: $(1)"
+	@$$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/$(1)/pnr/final.def --top $(1) \
+	  --technology $$(PLATFORM_DIR)/KLayout/asap7.lyt $$(foreach lef,$$(CELL_LEFS) $$(block_lefs_$(1)),--lef $$(lef)) \
+	  $$(foreach gds,$$(CELL_GDS),--cell-gds $$(gds)) $$(foreach gds,$$(block_gds_$(1)),--block-gds $$(gds)) \
+	  -o $$@ > $(BUILD)/$(1)/pnr/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/pnr/gds.log; rm -f $$@; exit 1; }
+	@tail -1 $(BUILD)/$(1)/pnr/gds.log
+
+timing-$(1):
+	$$(call stage_timing,$(1),$$(STAGE))
+
+picture-$(1): $(BUILD)/$(1)/pnr/final.odb
+	@QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$$(block_lefs_$(1))" DEF=$(BUILD)/$(1)/pnr/final.def \
+	  PICTURE=$(BUILD)/$(1)/pnr/final.png openroad -exit -no_splash flow/lib/picture.tcl > $(BUILD)/$(1)/pnr/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/pnr/picture.log; exit 1; }
+	@echo "picture: $(BUILD)/$(1)/pnr/final.png"
+
+layout-$(1): gds-$(1) $(if $(filter $(1),$(PARTITIONS)),abstract-$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_outputs,$(level))))
 
 clocks_bfe_top := core_clk fabric_clk
 clocks_bfe_slice := core_clk
@@ -101,11 +176,48 @@ $(BUILD)/%/pnr/place.def: $(BUILD)/%/pnr/place.odb ;
 
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
+# SCAN SHIFT CHECK
+# Each level's placed netlist, the top with its partitions' own, shifts a pattern through every
+# chain, and each scan output must show it after the chain's length with the chain's polarity.
+# scan-check-cut runs the slice with the scan input of one flop tied low, and passes only if the
+# check fails there.
+SCAN_DIR := $(BUILD)/scan
+SCAN_CUT ?= 3:300
+scan_parts_bfe_top := $(PARTITIONS)
+
+$(SCAN_DIR)/cells.v: scripts/scan_shift_check.py
+	@python3 scripts/scan_shift_check.py models $@
+
+# $(1) level
+define scan_check
+.PHONY: scan-check-$(1)
+$(SCAN_DIR)/$(1)/$(1).v: $(BUILD)/$(1)/pnr/place.odb
+	@mkdir -p $$(@D)
+	$$(call export_netlist,$$<,$$@)
+
+scan-check-$(1): $(SCAN_DIR)/cells.v $(foreach level,$(1) $(scan_parts_$(1)),$(SCAN_DIR)/$(level)/$(level).v)
+	@python3 scripts/scan_shift_check.py bench $(1) --out $(SCAN_DIR)/$(1) --models $(SCAN_DIR)/cells.v \
+	  $(foreach level,$(1) $(scan_parts_$(1)),--level-files $(level)=$(SCAN_DIR)/$(level)/$(level).v,$(BUILD)/$(level)/pnr/reports/scan_chains.tsv)
+	$$(call shift_simulation,$(SCAN_DIR)/$(1))
+	@python3 scripts/scan_shift_check.py judge $(SCAN_DIR)/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_check,$(level))))
+
+.PHONY: scan-check scan-check-cut
+scan-check-cut: $(SCAN_DIR)/cells.v $(SCAN_DIR)/bfe_slice/bfe_slice.v
+	@python3 scripts/scan_shift_check.py bench bfe_slice --cut $(SCAN_CUT) --out $(SCAN_DIR)/cut --models $(SCAN_DIR)/cells.v \
+	  --level-files bfe_slice=$(SCAN_DIR)/bfe_slice/bfe_slice.v,$(BUILD)/bfe_slice/pnr/reports/scan_chains.tsv
+	$(call shift_simulation,$(SCAN_DIR)/cut)
+	@python3 scripts/scan_shift_check.py judge $(SCAN_DIR)/cut --expect-fail
+
 # GROUPS
 synth: $(foreach level,$(LEVELS),synth-$(level))
+layout: $(foreach level,$(LEVELS),layout-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 bench: $(foreach level,$(LEVELS),bench-$(level))
 eq-slice: eq-bfe_slice
+scan-check: $(foreach level,$(LEVELS),scan-check-$(level)) scan-check-cut
 
 # The landing checks: benches, the main partition through global placement, its placed netlist
 # against the RTL, and each level's constraints.

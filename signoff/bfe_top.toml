@@ -1,4 +1,4 @@
-include = "signoff/bfe_top.limits.toml"
+include = ["signoff/bfe_top.limits.toml", "signoff/bfe_top.power.toml"]
 design = "designs/bfe_top.json"
 
 [vars]

@@ -1,5 +1,7 @@
 set block [ord::get_db_block]
-set core_height [expr {$partition_rows * 0.27}]
+set die_height [expr {$partition_rows * 0.27}]
+set core_top [expr {$die_height - $row_margin}]
+set core_height [expr {$core_top - $row_margin}]
 
 # OUTLINE
 # Rows beside the label RAM break into two pieces.
@@ -8,10 +10,10 @@ set row_pieces [expr {$partition_rows + $label_rows}]
 set core_width [core_width $core_height 0.56 $row_pieces]
 set die_width [expr {$core_width + 2 * $pin_band}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $core_height] \
-  -core_area [list $pin_band 0 [expr {$pin_band + $core_width}] $core_height]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $pin_band $row_margin [expr {$pin_band + $core_width}] $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
-puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $core_height $core_width $core_height]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 # MACRO PLACEMENT
 # The label RAM sits in the middle of the north edge with its pins to the west, where the
@@ -22,7 +24,7 @@ foreach inst [$block getInsts] {
   }
 }
 set ram_x [expr {round(($pin_band + ($core_width - 8.36) / 2) / 0.432) * 0.432}]
-set ram_y [expr {floor(($core_height - 42.0) / 0.048) * 0.048}]
+set ram_y [expr {floor(($core_top - 42.0) / 0.048) * 0.048}]
 place_macro -macro_name [$label_ram getName] -location [list $ram_x $ram_y] -orientation R0
 
 # WEST PINS

@@ -1,5 +1,7 @@
 set block [ord::get_db_block]
-set core_height [expr {$partition_rows * 0.27}]
+set die_height [expr {$partition_rows * 0.27}]
+set core_top [expr {$die_height - $row_margin}]
+set core_height [expr {$core_top - $row_margin}]
 
 # MACROS BY KIND
 # The mask half that holds bit positions 129 to 256 has "high" in its name.
@@ -26,10 +28,10 @@ set row_pieces [expr {$partition_rows + 2 * $macro_band_rows}]
 set core_width [core_width $core_height 0.56 $row_pieces]
 set die_width [expr {$core_width + 2 * $pin_band}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $core_height] \
-  -core_area [list $pin_band 0 [expr {$pin_band + $core_width}] $core_height]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $pin_band $row_margin [expr {$pin_band + $core_width}] $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
-puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $core_height $core_width $core_height]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 # MACRO PLACEMENT
 # West to east along the north edge: the neighbor RAM with its pins to the west margin, the low
@@ -44,8 +46,8 @@ set loop_channel [expr {$core_width - $west_margin - $east_margin - $back_gap - 
 if {$loop_channel < 8.0} {
   error "floorplan: loop channel of [format %.2f $loop_channel] um is under 8 um"
 }
-set mask_y [expr {floor(($core_height - 84.0) / 0.048) * 0.048}]
-set neighbor_y [expr {floor(($core_height - 42.0) / 0.048) * 0.048}]
+set mask_y [expr {floor(($core_top - 84.0) / 0.048) * 0.048}]
+set neighbor_y [expr {floor(($core_top - 42.0) / 0.048) * 0.048}]
 set neighbor_x [expr {$pin_band + $west_margin}]
 set mask_low_x [expr {$neighbor_x + $ram_width + $back_gap}]
 set mask_high_x [expr {$mask_low_x + $ram_width + $loop_channel}]

@@ -16,3 +16,12 @@ set m5_strap_offset 2.7
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE AND REPAIR
+set clock_layers M4-M6
+set hold_margin 10
+
+# ROUTING
+# Global routing keeps a fifth of the lower layers' tracks for pin access. Over the RAMs only
+# M5 and M6 pass, so these keep nearly all their tracks.
+set route_adjustments {M2-M4 0.20 M5-M6 0.10}

@@ -18,7 +18,7 @@ foreach name $partitions {
 set die_width [expr {$x - $channel_width + $east_margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $row_margin $die_width [expr {$die_height - $row_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 puts [format "outline: die %.3f x %.3f um, north strip %.3f um" $die_width $die_height \
   [expr {$die_height - $partition_y - $partition_rows * 0.27}]]
@@ -76,12 +76,26 @@ lappend north_ports fabric_clk fabric_rst_n core_rst_n scan_en
 foreach bus {scan_in scan_out} {
   lappend north_ports {*}[lsort -dictionary [lmap port [get_ports $bus*] {get_name $port}]]
 }
+
+# A pin keeps 0.3 um from the M7 strap pairs, whose via stacks to the rails stand at the edge.
+proc clear_of_straps {x} {
+  set phase [expr {fmod($x - $::m7_strap_offset, $::m7_strap_pitch)}]
+  set phase [expr {$phase < 0 ? $phase + $::m7_strap_pitch : $phase}]
+  return [expr {$phase > $::m7_pair_reach + 0.3 && $phase < $::m7_strap_pitch - 0.272 - 0.3}]
+}
 set x 1.02
 foreach port $north_ports {
+  while {![clear_of_straps $x]} {
+    set x [expr {$x + 0.192}]
+  }
   place_north_pin $port $x
   set x [expr {$x + 0.192}]
 }
-place_north_pin core_clk [expr {round(($die_width / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
+set x [expr {round(($die_width / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
+while {![clear_of_straps $x]} {
+  set x [expr {$x + 0.048}]
+}
+place_north_pin core_clk $x
 
 # KEEP-OUTS
 # The channels carry wires only, so their rows go. The strips north and south of the

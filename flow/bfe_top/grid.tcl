@@ -11,7 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+# The M7 pairs keep 1 um from the east edge, where the copy pins stand, since their via stacks
+# to the rails would crowd the pins' line ends. One more pair feeds the rows of the east margin.
+set block [ord::get_db_block]
+set die_width [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
+set m7_pairs [expr {int(floor(($die_width - 1.0 - $m7_strap_offset - $m7_pair_reach) / $m7_strap_pitch)) + 1}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_strap_pitch -offset $m7_strap_offset \
+  -number_of_straps $m7_pairs
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_strap_pitch \
+  -offset [expr {$die_width - 1.0 - $m7_pair_reach}] -number_of_straps 1
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}

@@ -1,8 +1,8 @@
 source $flow_dir/lib/partition.tcl
 
 # PARTITION VIEWS
-# The partitions stand in as blocks, by the abstracts of their placed layouts. Each partition's
-# views are in VIEWS if it is given, else beside the top's own build folder.
+# The partitions stand in as blocks, by the abstracts and timing views of their routed layouts.
+# Each partition's views are in VIEWS if it is given, else beside the top's own build folder.
 foreach partition {bfe_slice bfe_copy} {
   if {[info exists ::env(VIEWS)]} {
     set view_dir $::env(VIEWS)
@@ -10,7 +10,9 @@ foreach partition {bfe_slice bfe_copy} {
     set view_dir [file dirname [file dirname $::env(OUT_DIR)]]/$partition/views
   }
   read_lef $view_dir/$partition.lef
-  read_liberty $view_dir/${partition}_[string tolower $platform_corner].lib
+  foreach corner $platform_corners {
+    read_corner_liberty $corner $view_dir/${partition}_[string tolower $corner].lib
+  }
 }
 
 # LAYERS
@@ -25,6 +27,22 @@ set asynchronous_inputs {core_rst_n fabric_rst_n}
 
 # POWER GRID
 set power_grid $flow_dir/bfe_top/grid.tcl
+set m7_strap_offset 2.0         ;# middle of the first M7 strap
+set m7_strap_pitch 10.8
+set m7_pair_reach 1.296         ;# from the first strap's middle to the far edge of the second
+
+# SUPPLY BUMPS
+# The chip's bumps for the sign-off IR drop: each rail's on a 40 um grid, landing on M9 within 12 um.
+set bump_pitch 40.0
+set bump_landing 12.0
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE AND REPAIR
+set clock_layers M4-M7
+set hold_margin 10
+
+# ROUTING
+# Global routing keeps a fifth of the lower layers' tracks for pin access and M5 to M7 nearly whole.
+set route_adjustments {M2-M4 0.20 M5-M7 0.10}

@@ -1,7 +1,10 @@
 # PARTITION OUTLINE
 # The slices and the copy builder share their height and pin tracks, so a bus bit leaves one
-# partition and enters the next at the same height.
-set partition_rows 537
+# partition and enters the next at the same height. The rows keep one row from the south and
+# north edges, so that the rails and their via stacks stay inside the die and a block's abstract
+# leaves the approach to its north pins free.
+set partition_rows 537         ;# die height in rows
+set row_margin 0.27           ;# rows stop a row short of the south and north edges
 set pin_band 2.16             ;# rows and straps stop this far from the west and east edges
 set m4_pin_top 58.0           ;# M4 pins stay below the slice's macro band
 set pin_length 0.2

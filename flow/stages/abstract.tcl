@@ -10,13 +10,14 @@ set_thread_count $::env(THREADS)
 source $flow_dir/lib/platform.tcl
 source $flow_dir/$level/setup.tcl
 
-read_db $out_dir/place.odb
+read_db $out_dir/final.odb
 
 # A driving cell on the clock port would enter every arc of the view.
 set port_drivers 0
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
 write_timing_model -library_name ${level}_[string tolower $platform_corner] \
   $view_dir/${level}_[string tolower $platform_corner].lib

@@ -33,6 +33,12 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SCAN CHAINS
+# The chains are stitched by location once the flops have their places.
+if {[file exists $flow_dir/lib/scan_stitch.tcl]} {
+  source $flow_dir/lib/scan_stitch.tcl
+}
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

@@ -12,17 +12,46 @@ source $flow_dir/lib/platform.tcl
 source $flow_dir/$level/setup.tcl
 
 read_db $out_dir/$stage.odb
+if {$stage ni {floorplan place}} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_wire_rc -clock -layer M5
+
+# PARASITICS
+# Placed stages are estimated from the cells' places, the global-routed one from its routes,
+# and routed ones are extracted.
+switch $stage {
+  floorplan - place - cts {
+    estimate_parasitics -placement
+  }
+  grt {
+    estimate_parasitics -global_routing
+  }
+  default {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  }
+}
 
 # SETUP AND HOLD
-set prefix $report_dir/${stage}_$mode
+set prefix $report_dir/${stage}_${mode}_[string tolower $platform_corner]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 1 > ${prefix}_setup.rpt
 report_checks -path_delay max -group_path_count 500 -sort_by_slack -format end > ${prefix}_setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > ${prefix}_hold.rpt
 report_checks -path_delay min -group_path_count 100 -sort_by_slack -format end > ${prefix}_hold_ends.rpt
-puts "timing of $level after $stage in $mode mode:"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+if {$stage ni {floorplan place}} {
+  report_clock_latency > ${prefix}_latency.rpt
+}
+
+# SUMMARY
+# One line a run: stage, mode, corner, then worst setup slack, setup TNS, worst hold slack and
+# hold TNS in ps.
+set summary [format "%-6s %-5s %-2s %9.1f %10.1f %9.1f %10.1f" $stage $mode $platform_corner \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+set file [open ${prefix}.summary w]
+puts $file $summary
+close $file
+puts "timing: $summary"

@@ -1,0 +1,9 @@
+# TREE CELLS
+# SLVT buffers keep the insertion delay short, so the 5% derates take less from the port paths.
+set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# CORE CLOCK TREE
+set ram_clocks [detach_macro_clocks {fakeram7_256x32} clk]
+clock_tree_synthesis -buf_list $tree_buffers -max_skew 30
+hang_macro_clocks $ram_clocks

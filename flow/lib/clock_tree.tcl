@@ -1,0 +1,109 @@
+# RAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocks the RAMs well ahead of the
+# registers around them. Their clock pins leave the clock net before the tree is built, and each
+# then gets a copy of the nearest leaf buffer that no clock gate feeds, driven from that leaf's own
+# input, so that it is clocked with the registers.
+proc detach_macro_clocks {masters pin_name} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    lappend detached [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  puts "clock: [llength $detached] macro clock pins taken off the tree"
+  return $detached
+}
+
+# Whether a tree cell is reached from a clock port through buffers and inverters alone, and not
+# through a clock gate.
+proc ungated {inst} {
+  while {1} {
+    set input ""
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        set input $term
+      }
+    }
+    set net [$input getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+}
+
+# Leaf buffers are the tree's buffers and inverters that drive register clock pins. Only those
+# of the free-running tree can take a RAM.
+proc leaf_buffers {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [ungated $inst]} {
+      dict set leaves [$inst getName] $inst
+    }
+  }
+  return [dict values $leaves]
+}
+
+proc hang_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  set leaves [leaf_buffers]
+  foreach entry $detached {
+    lassign $entry iterm net_name
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+
+    set name "[$inst getName]_clock"
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach term [$best getITerms] {
+      set copy_term [$buffer findITerm [[$term getMTerm] getName]]
+      if {[$term isInputSignal]} {
+        $copy_term connect [$term getNet]
+      } elseif {[$term isOutputSignal]} {
+        $copy_term connect $net
+      }
+    }
+    $iterm connect $net
+
+    # The copy stands in the rows beside the pin, and legalization moves it to a free site.
+    set macro_box [$inst getBBox]
+    set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+    set dbu [$block getDbUnitsPerMicron]
+    $buffer setLocation [expr {$pin_x + $side * 3 * $dbu}] [expr {$pin_y - 3 * $dbu}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s hung on the leaf %s (%.1f um away)" [$inst getName] [$best getName] \
+      [expr {double($best_distance) / $dbu}]]
+  }
+}
