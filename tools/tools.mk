@@ -83,3 +83,25 @@ define shift_simulation
 	@cd $(1) && poppy sim -nospecify --threads $(THREADS) -f sources.f --top scan_tb > shift.log 2>&1 \
 	  || { tail -20 shift.log; exit 1; }
 endef
+
+# TIMING SESSION
+# Runs a timing script on netlists and parasitics that the layouts wrote, with the variables $(3),
+# and writes the exit status beside the log, so that the caller judges the run and can expect a
+# failure.
+# $(1) script, $(2) log path without its extension, $(3) variables
+define timing_session
+	@mkdir -p $(dir $(2))
+	@echo "timing: $(2)"
+	@$(3) THREADS=$(THREADS) laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2).log $(1) > /dev/null; \
+	  echo $$? > $(2).status
+endef
+
+# FOUR-STATE SIMULATION
+# Runs the testbench $(2) of a folder (sources.f) in four states from X, with cell timing off,
+# and writes the log $(3) there with the exit status beside it, for the caller to judge.
+# $(1) folder, $(2) testbench top, $(3) log name
+define four_state_simulation
+	@echo "simulation: $(1)"
+	@cd $(1) && { poppy sim -nospecify --threads $(THREADS) -f sources.f --top $(2) > $(3) 2>&1; \
+	  echo $$? > $(3).status; }
+endef
