@@ -4,6 +4,7 @@ LEVELS := bfe_top bfe_slice bfe_copy
 PARTITIONS := bfe_slice bfe_copy
 
 include tools/tools.mk
+include scripts/checks.mk
 
 .PHONY: all synth layout early bench eq-slice ci tools-check FORCE
 all: synth

@@ -1,0 +1,113 @@
+# OWN CHECKS
+# Flat timing across the levels, a four-state reset check of the top, and the targets that the
+# sign-off command does not measure. Each also runs once on a bad input and must fail there.
+CHECKS_DIR = $(BUILD)/checks
+CHECK_LEVELS = $(PARTITIONS) bfe_top
+
+.PHONY: own-checks flat-timing flat-timing-bad xcheck xcheck-bad check-targets check-targets-bad
+own-checks: flat-timing flat-timing-bad xcheck xcheck-bad check-targets check-targets-bad
+
+# FINAL NETLISTS
+# Each level's gate netlist is written again from its final database whenever the layout has
+# written new parasitics, so that the netlist and the SPEF always come from one database.
+CHECK_NETLIST_DIR = $(CHECKS_DIR)/netlists
+CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(CHECK_NETLIST_DIR)/$(level).v)
+
+$(CHECK_NETLIST_DIR)/%.v: $(BUILD)/%/pnr/final.spef
+	@mkdir -p $(@D)
+	$(call export_netlist,$(BUILD)/$*/pnr/final.odb,$@)
+
+# FLAT TIMING
+# The top links flat with the partitions' final netlists, reads the top's SPEF and each
+# partition's SPEF on every instance of it, and is timed one mode and corner a session. ASAP7
+# has one extraction rule set, so the same SPEF serves SS and FF.
+FLAT_DIR = $(CHECKS_DIR)/flat
+FLAT_RUNS = func_ss func_ff shift_ss shift_ff
+FLAT_SPEFS = bfe_top=$(BUILD)/bfe_top/pnr/final.spef \
+  $(foreach slice,0 1 2 3,u_slice$(slice)=$(BUILD)/bfe_slice/pnr/final.spef) \
+  u_copy=$(BUILD)/bfe_copy/pnr/final.spef
+FLAT_UNANNOTATED_LIMIT ?= 10
+corner_ss := SS
+corner_ff := FF
+
+# $(1) mode, $(2) corner, $(3) output folder, $(4) constraints, $(5) SPEFs
+flat_variables = TOP=bfe_top MODE=$(1) CORNER=$(corner_$(2)) SDC=$(4) OUT_DIR=$(3) \
+  NETLISTS="$(CHECK_NETLISTS)" SPEFS="$(5)" UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT)
+
+# $(1) mode, $(2) corner
+define flat_session
+.PHONY: flat-timing-$(1)-$(2)
+flat-timing-$(1)-$(2): $$(CHECK_NETLISTS)
+	$$(call timing_session,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2),$$(call flat_variables,$(1),$(2),$(FLAT_DIR)/$(1)_$(2),constraints/bfe_top.$(1).sdc,$$(FLAT_SPEFS)))
+endef
+
+$(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call flat_session,$(mode),$(corner)))))
+
+flat-timing: $(foreach run,$(FLAT_RUNS),flat-timing-$(subst _,-,$(run)))
+	@python3 scripts/flat_timing_tables.py $(FLAT_DIR) $(FLAT_RUNS)
+
+# Two bad inputs, each of which must fail the session: the copy builder's SPEF cut after its
+# first 5,000 nets, and the top's constraints with the core period tightened to 800 ps in a copy.
+FLAT_BAD_DIR = $(CHECKS_DIR)/flat-bad
+FLAT_BAD_SPEF = $(FLAT_BAD_DIR)/bfe_copy_cut.spef
+
+flat-timing-bad: $(CHECK_NETLISTS)
+	@mkdir -p $(FLAT_BAD_DIR)/constraints
+	@awk '/^\*D_NET/ && ++nets > 5000 {exit} {print}' $(BUILD)/bfe_copy/pnr/final.spef > $(FLAT_BAD_SPEF)
+	$(call timing_session,scripts/flat_timing.tcl,$(FLAT_BAD_DIR)/cut_spef,$(call flat_variables,func,ss,$(FLAT_BAD_DIR)/cut_spef,constraints/bfe_top.func.sdc,$(subst $(BUILD)/bfe_copy/pnr/final.spef,$(FLAT_BAD_SPEF),$(FLAT_SPEFS))))
+	@python3 scripts/flat_timing_tables.py $(FLAT_BAD_DIR) cut_spef --expect-fail "loaded nets have no parasitics"
+	@cp constraints/bfe_top.func.sdc constraints/margins.sdc $(FLAT_BAD_DIR)/constraints/
+	@sed -f tests/cases/flat_tight_period.sed constraints/bfe_top.sdc > $(FLAT_BAD_DIR)/constraints/bfe_top.sdc
+	$(call timing_session,scripts/flat_timing.tcl,$(FLAT_BAD_DIR)/tight_period,$(call flat_variables,func,ss,$(FLAT_BAD_DIR)/tight_period,$(FLAT_BAD_DIR)/constraints/bfe_top.func.sdc,$(FLAT_SPEFS)))
+	@python3 scripts/flat_timing_tables.py $(FLAT_BAD_DIR) tight_period --expect-fail "setup: WNS -"
+
+# FOUR-STATE RESET CHECK
+# The RTL, the synthesized netlists and the final netlists, each with the partitions' own.
+XCHECK_DIR = $(CHECKS_DIR)/xcheck
+XCHECK_CELLS = $(XCHECK_DIR)/cells.v
+xcheck_netlists_synth = $(foreach level,$(CHECK_LEVELS),--netlist $(BUILD)/$(level)/synth/$(level).v)
+xcheck_netlists_final = $(foreach netlist,$(CHECK_NETLISTS),--netlist $(netlist))
+
+xcheck: $(CHECK_NETLISTS)
+	@python3 scripts/scan_shift_check.py models $(XCHECK_CELLS)
+	@python3 scripts/xcheck/xcheck.py prepare --out $(XCHECK_DIR)/rtl
+	$(call four_state_simulation,$(XCHECK_DIR)/rtl,bfe_xcheck_tb,xcheck.log)
+	@python3 scripts/xcheck/xcheck.py prepare --out $(XCHECK_DIR)/synth --models $(XCHECK_CELLS) $(xcheck_netlists_synth)
+	$(call four_state_simulation,$(XCHECK_DIR)/synth,bfe_xcheck_tb,xcheck.log)
+	@python3 scripts/xcheck/xcheck.py prepare --out $(XCHECK_DIR)/final --models $(XCHECK_CELLS) $(xcheck_netlists_final)
+	$(call four_state_simulation,$(XCHECK_DIR)/final,bfe_xcheck_tb,xcheck.log)
+	@python3 scripts/xcheck/xcheck.py judge $(foreach run,rtl synth final,$(XCHECK_DIR)/$(run)/xcheck.log)
+
+# The bad input is a copy of the header buffer without the reset of its count and pointers, kept
+# in the check's own folder.
+XCHECK_BAD_DIR = $(CHECKS_DIR)/xcheck-bad
+
+xcheck-bad:
+	@mkdir -p $(XCHECK_BAD_DIR)
+	@sed -f tests/cases/xcheck_buffer_reset_removed.sed rtl/bfe_frontend_buffer.sv > $(XCHECK_BAD_DIR)/bfe_frontend_buffer.sv
+	@! cmp -s rtl/bfe_frontend_buffer.sv $(XCHECK_BAD_DIR)/bfe_frontend_buffer.sv || { echo "xcheck-bad: the edit changed nothing"; exit 1; }
+	@python3 scripts/xcheck/xcheck.py prepare --out $(XCHECK_BAD_DIR) \
+	  --replace rtl/bfe_frontend_buffer.sv=$(XCHECK_BAD_DIR)/bfe_frontend_buffer.sv
+	$(call four_state_simulation,$(XCHECK_BAD_DIR),bfe_xcheck_tb,xcheck.log)
+	@python3 scripts/xcheck/xcheck.py judge --expect-fail $(XCHECK_BAD_DIR)/xcheck.log
+
+# TARGETS
+# The clock arrivals come from the functional flat sessions, which run first.
+TARGETS_CASES = tests/cases
+
+check-targets: flat-timing-func-ss flat-timing-func-ff
+	@python3 scripts/check_targets.py --build $(BUILD) --flat $(FLAT_DIR) \
+	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(CHECK_NETLIST_DIR)/$(level).v)
+
+# Small layouts and netlists that miss every target once.
+check-targets-bad:
+	@python3 scripts/check_targets.py --build $(BUILD) \
+	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(TARGETS_CASES)/targets_$(subst bfe_,,$(level)).v) \
+	  --floorplan bfe_slice=$(TARGETS_CASES)/targets_slice_floorplan.def \
+	  --floorplan bfe_copy=$(TARGETS_CASES)/targets_no_floorplan.def \
+	  --top-def $(TARGETS_CASES)/targets_top.def --partition-lef $(TARGETS_CASES)/targets_partitions.lef \
+	  --flat $(TARGETS_CASES)/targets_flat \
+	  --expect-fail "SLVT is" --expect-fail "SRAM macros" --expect-fail "bfe_slice starts at" \
+	  --expect-fail "cannot read the floorplan of bfe_copy" --expect-fail "the top is 2.00:1" \
+	  --expect-fail "between u_slice3 and u_copy" --expect-fail "lists 1 instances" \
+	  --expect-fail "no clock report"

@@ -1,0 +1,1 @@
+s/if (reset) begin/if (1'b0) begin/

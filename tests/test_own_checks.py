@@ -1,0 +1,80 @@
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests/cases"
+
+
+def run(*arguments):
+    return subprocess.run([sys.executable, *map(str, arguments)], capture_output=True, text=True, cwd=ROOT)
+
+
+def test_targets_missed_on_bad_layouts():
+    # Each case misses one target: an SLVT-heavy slice, no label RAM in the copy builder, a
+    # nearly empty floorplan, a missing one, a 2:1 top with a 14 um channel, and one clock report
+    # of two with the top alone.
+    result = run(ROOT / "scripts/check_targets.py",
+                 "--netlist", f"bfe_top={CASES / 'targets_top.v'}",
+                 "--netlist", f"bfe_slice={CASES / 'targets_slice.v'}",
+                 "--netlist", f"bfe_copy={CASES / 'targets_copy.v'}",
+                 "--floorplan", f"bfe_slice={CASES / 'targets_slice_floorplan.def'}",
+                 "--floorplan", f"bfe_copy={CASES / 'targets_no_floorplan.def'}",
+                 "--top-def", CASES / "targets_top.def",
+                 "--partition-lef", CASES / "targets_partitions.lef",
+                 "--flat", CASES / "targets_flat")
+    assert result.returncode == 1, result.stdout + result.stderr
+    expected = [
+        "FAIL: cells: SLVT is 78.3% of all cells, at most 32.0%",
+        "FAIL: cells: 12 SRAM macros, not 13",
+        "FAIL: utilization: bfe_slice starts at 1.5%, target 56.0% within 1.0",
+        "FAIL: utilization: cannot read the floorplan of bfe_copy",
+        "FAIL: outline: the top is 2.00:1",
+        "FAIL: outline: the channel between u_slice3 and u_copy is 14.000 um, at most 10.0",
+        "lists 1 instances, not the top and its 5 partitions",
+        "FAIL: clocks: no clock report at",
+    ]
+    for line in expected:
+        assert line in result.stdout, result.stdout
+    assert "targets: FAIL (8 failures)" in result.stdout, result.stdout
+
+
+def test_flat_session_without_verdict_fails(tmp_path):
+    # A session that crashed leaves an exit status and no problems.txt. That is a failure, and
+    # never the failure that a bad-input run expects.
+    (tmp_path / "func_ss").mkdir()
+    (tmp_path / "func_ss.status").write_text("1\n")
+    result = run(ROOT / "scripts/flat_timing_tables.py", tmp_path, "func_ss")
+    assert result.returncode == 1, result.stdout
+    assert "ended with status 1 before its verdict" in result.stdout, result.stdout
+    result = run(ROOT / "scripts/flat_timing_tables.py", tmp_path, "func_ss", "--expect-fail", "setup: WNS -")
+    assert result.returncode == 1, result.stdout
+
+
+def test_flat_session_that_never_ran_fails(tmp_path):
+    result = run(ROOT / "scripts/flat_timing_tables.py", tmp_path, "func_ss", "func_ff")
+    assert result.returncode == 1, result.stdout
+    assert "func_ff: the session did not run" in result.stdout, result.stdout
+
+
+def test_xcheck_needs_the_bench_verdict(tmp_path):
+    # A run that stopped before the bench printed anything fails, also where a failure is expected.
+    log = tmp_path / "xcheck.log"
+    log.write_text("error: no module named bfe_top\n")
+    (tmp_path / "xcheck.log.status").write_text("1\n")
+    result = run(ROOT / "scripts/xcheck/xcheck.py", "judge", log)
+    assert result.returncode == 1, result.stdout
+    assert "before the bench's verdict" in result.stdout, result.stdout
+    result = run(ROOT / "scripts/xcheck/xcheck.py", "judge", "--expect-fail", log)
+    assert result.returncode == 1, result.stdout
+
+
+def test_xcheck_unknown_output_fails(tmp_path):
+    log = tmp_path / "xcheck.log"
+    log.write_text("XCHECK FAIL at 48.895 ns, core cycle 55: hdr_ready is unknown (x)\n"
+                   "XCHECK FAIL: stopped after 10 unknown outputs\n")
+    (tmp_path / "xcheck.log.status").write_text("1\n")
+    result = run(ROOT / "scripts/xcheck/xcheck.py", "judge", log)
+    assert result.returncode == 1, result.stdout
+    result = run(ROOT / "scripts/xcheck/xcheck.py", "judge", "--expect-fail", log)
+    assert result.returncode == 0, result.stdout
