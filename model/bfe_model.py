@@ -228,6 +228,9 @@ class Engine:
 
     # CORE RESET
     def core_reset(self):
+        self.stage_base = 0
+        self.stage_cfg = 0
+        self.table_data = [0] * 8
         self.blocks = [LabelBlock() for _ in range(8)]
         self.headers = 0
         self.drops = 0

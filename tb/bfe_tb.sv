@@ -12,6 +12,7 @@ module bfe_tb;
   localparam int LABEL_BEHIND = 12;    // descriptors that can sit past the label read in u_copy
   localparam int RESET_SETTLE = 8;     // core cycles from the reset pin to the reset tree's output
   localparam int SYNC_STAGES = 16;
+  localparam int CORE_WAITS_MIN = 6;   // fewest wait states of a core-register access, two flops each way
 
   // PACKET STATES
   localparam byte QUEUED = 0;
@@ -97,8 +98,18 @@ module bfe_tb;
   logic [CHAINS:0]   scan_out;
 
   logic              ahb_other_wait = 1'b0;
+  logic              ahb_selected = 1'b0;
+  logic              ahb_bus_reset = 1'b1;
 
-  assign ahb_hready = ahb_hreadyout & !ahb_other_wait;
+  // AHB-LITE MULTIPLEXOR
+  // The slave that owns the data phase gives the bus ready. Outside its data phases another slave
+  // gives it, so an address phase can be taken while ahb_hreadyout is low. The rest of the fabric
+  // waits for this slave after a fabric reset.
+  assign ahb_hready = ahb_selected ? ahb_hreadyout : !ahb_other_wait && !ahb_bus_reset;
+
+  always @(posedge fabric_clk)
+    if (ahb_hready === 1'b1)
+      ahb_selected <= ahb_hsel;
 
   bfe_top dut (
     .core_clk      (core_clk),
@@ -252,6 +263,19 @@ module bfe_tb;
   int ahb_pipelined_pct = 50;          // transfers whose address phase overlaps the previous data phase
   bit ahb_error_pending = 1'b0;
 
+  // DROP FLOOD
+  // A flood header carries FLOOD_TAG in its handle, so it never meets a packet of the scoreboard.
+  localparam int FLOOD_TAG = 19;
+  localparam int FLOOD_MAX = 1 << FLOOD_TAG;
+  int flood_left = 0;
+  int flood_sent = 0;
+  int flood_open = 0;
+  int flood_drops = 0;                 // flood headers accepted since the last core reset
+  bit flood_offered = 1'b0;
+  bit flood_seen [FLOOD_MAX];
+  logic [511:0] flood_window [4];
+  logic [359:0] flood_expect [4];
+
   // MODEL CASE
   logic [575:0] model_stimulus [MAX_STIMULUS];
   logic [359:0] model_expect [MAX_MODEL_EXPECT];
@@ -325,6 +349,13 @@ module bfe_tb;
         $display("BENCH FAIL: stopped after %0d errors in test %s", errors, test_name);
         $finish;
       end
+    endfunction
+
+    // A stalled design fails every later wait too, so the run ends at the first stall.
+    function void stop(input string message);
+      fail(message);
+      $display("BENCH FAIL: stopped at a stall in test %s", test_name);
+      $finish;
     endfunction
 
     function string show(input logic [359:0] desc);
@@ -782,12 +813,17 @@ module bfe_tb;
       end
     endfunction
 
+    // A core reset clears the staging registers, whatever access was pending at it.
     function void forget_core_state();
       tables_stale = 1'b1;
-      for (int w = 0; w < 8; w++)
-        tbl_known[w] = 1'b0;
-      stage_base_known = 1'b0;
-      stage_cfg_known = 1'b0;
+      for (int w = 0; w < 8; w++) begin
+        tbl_data[w] = '0;
+        tbl_known[w] = 1'b1;
+      end
+      stage_base = '0;
+      stage_cfg = '0;
+      stage_base_known = 1'b1;
+      stage_cfg_known = 1'b1;
       if (lb_versions >= MAX_VERSIONS) begin
         fail("bench: too many label-block versions");
         return;
@@ -809,6 +845,7 @@ module bfe_tb;
       core_fall = cycle;
       core_resets++;
       headers_since_reset = 0;
+      flood_drops = 0;
       for (int index = first_open; index < packets; index++)
         if (pkt_state[index] == OPEN)
           pkt_lossy[index] = 1'b1;
@@ -872,7 +909,7 @@ module bfe_tb;
         -> drive_inputs;
       end
       waits = 0;
-      while (ahb_hreadyout !== 1'b1 || ahb_other_wait_next) begin
+      while (!bus_ready()) begin
         @(negedge fabric_clk);
         waits++;
         if (waits > 4000) begin
@@ -911,12 +948,32 @@ module bfe_tb;
         end
       end
       done = cycle;
+      if (response != CUT && (address[11:2] == A_ID[11:2] || address[11:2] == A_STATUS[11:2]) && size == 3'd2
+          && (response != OKAY || waits != 0))
+        fail($sformatf("access to %03x answered with response %0d after %0d wait states, not OKAY at once", address, response, waits));
+      if (response == OKAY && address[11:2] != A_ID[11:2] && address[11:2] != A_STATUS[11:2] && core_register(address)
+          && waits < CORE_WAITS_MIN)
+        fail($sformatf("access to %03x answered after %0d wait states, fewer than the handshake's %0d", address, waits, CORE_WAITS_MIN));
       ahb_chain = response != CUT && chance(ahb_pipelined_pct, 3);
       if (trace)
         $display("TRACE %0.3f ns AHB %s %03x data %08x response %0d after %0d wait states",
                  $realtime, write ? "write" : "read", address, write ? data : rdata, response, waits);
       last_progress = cycle;
     endtask
+
+    function bit core_register(input logic [11:0] address);
+      return address[11:2] == A_STAGE_BASE[11:2] || address[11:2] == A_STAGE_CFG[11:2] || address[11:2] == A_COMMIT[11:2]
+             || (address >= A_LB && address < A_LB + 64) || (address >= A_TBL_DATA && address < A_TBL_DATA + 32)
+             || address[11:2] == A_TBL_CMD[11:2] || (address >= A_INFLIGHT && address < A_INFLIGHT + 32)
+             || address[11:2] == A_HEADERS[11:2] || address[11:2] == A_DROPS[11:2];
+    endfunction
+
+    // The bus ready at the coming rising edge, from inputs just driven.
+    function bit bus_ready();
+      if (ahb_selected)
+        return ahb_hreadyout === 1'b1;
+      return !ahb_other_wait_next && !ahb_bus_reset;
+    endfunction
 
     task ahb_idle_transfer(input logic [1:0] trans);
       if (!ahb_chain)
@@ -926,7 +983,7 @@ module bfe_tb;
       ahb_haddr_next = 12'h100;
       ahb_hwrite_next = 1'b1;
       -> drive_inputs;
-      while (ahb_hreadyout !== 1'b1)
+      while (!bus_ready())
         @(negedge fabric_clk);
       @(negedge fabric_clk);
       ahb_hsel_next = 1'b0;
@@ -1002,6 +1059,8 @@ module bfe_tb;
         fail($sformatf("read of %03x: response %0d", address, response));
         return;
       end
+      if (address[11:2] == A_STATUS[11:2] && data[31:1] != 0)
+        fail($sformatf("STATUS reads %08x, with bits above 0 set", data));
       if (address >= A_INFLIGHT && address < A_INFLIGHT + 32)
         check_inflight(int'(address[4:2]), data, taken, done);
       else if (expected_read(address, expected) && data !== expected)
@@ -1019,10 +1078,7 @@ module bfe_tb;
     task check_quiet_registers();
       logic [31:0] data;
       int drops;
-      drops = 0;
-      for (int index = 0; index < packets; index++)
-        if (pkt_state[index] == DONE && pkt_drop[index] && pkt_accept[index] > core_ready_cycle)
-          drops++;
+      drops = front_end_drops();
       reg_read(A_HEADERS, data);
       if (data != headers_since_reset)
         fail($sformatf("HEADERS reads %0d, expected %0d", data, headers_since_reset));
@@ -1358,12 +1414,13 @@ module bfe_tb;
     task wait_drain(input int limit = 60000);
       int waited;
       waited = 0;
-      while ((outstanding > 0 || hdr_queue.size() > 0 || hdr_valid) && waited < limit) begin
+      while ((outstanding > 0 || hdr_queue.size() > 0 || hdr_valid || flood_left > 0 || flood_open > 0) && waited < limit) begin
         @(negedge core_clk);
         waited++;
       end
       if (waited >= limit)
-        fail($sformatf("%0d packets still open and %0d queued after %0d cycles", outstanding, hdr_queue.size(), limit));
+        stop($sformatf("%0d packets still open, %0d queued and %0d flood drops open after %0d cycles",
+                       outstanding, hdr_queue.size(), flood_left + flood_open, limit));
     endtask
 
     task wait_queue(input int depth);
@@ -1791,8 +1848,87 @@ module bfe_tb;
       for (int b = 4; b < 8; b++)
         set_block(b, 0, 0, 0, 0, 1'b0);
       wait_drain();
+
+      // COUNTERS PAST 2^16
+      flood_templates(5000, 150, 3);
+      drop_flood(66000, 6);
       wait_cycles(64);
       check_quiet_registers();
+    endtask
+
+    // DROP FLOOD
+
+    function logic [31:0] flood_handle(input int number);
+      return {12'(number * 157), 1'b1, 19'(number)};
+    endfunction
+
+    // The four front-end drop reasons, each predicted once from the label blocks in force.
+    function void flood_templates(input int unknown_label, input int label, input int bsl_code);
+      int start;
+      int bsl_bits;
+      bsl_bits = bsl_width(2'(bsl_code));
+      flood_window[0] = no_bos_window();
+      flood_window[1] = make_window(unknown_label, rand_range(2, 255), bsl_code, rand256() & ~({256{1'b1}} << bsl_bits), bsl_bits, 3);
+      flood_window[2] = make_window(label, rand_range(2, 255), (bsl_code + 1) % 4, rand256() & ~({256{1'b1}} << bsl_bits), bsl_bits, 5);
+      flood_window[3] = make_window(label, 1, bsl_code, rand256() & ~({256{1'b1}} << bsl_bits), bsl_bits, 1);
+      for (int k = 0; k < 4; k++) begin
+        start = expect_used;
+        if (predict(flood_window[k], 32'd0, lb_versions - 1) >= 0 || expect_used != start + 1)
+          fail($sformatf("bench: flood header %0d is not a front-end drop", k));
+        flood_expect[k] = encode(expect_mem[start], 32'd0);
+        if (int'(flood_expect[k][C_REASON +: 3]) != k + 1)
+          fail($sformatf("bench: flood header %0d gives drop reason %0d", k, flood_expect[k][C_REASON +: 3]));
+        expect_used = start;
+      end
+    endfunction
+
+    function void take_flood(input logic [359:0] desc);
+      int number;
+      logic [359:0] expected;
+      number = int'(desc[C_HANDLE +: FLOOD_TAG]);
+      expected = flood_expect[number % 4];
+      expected[C_HANDLE +: 32] = flood_handle(number);
+      if (number >= flood_sent || flood_seen[number]) begin
+        fail($sformatf("flood drop %0d seen twice or before its header: %s", number, show(desc)));
+        return;
+      end
+      flood_seen[number] = 1'b1;
+      flood_open--;
+      if (desc != expected)
+        fail($sformatf("flood drop %0d differs\n  expected %s\n  seen     %s", number, show(expected), show(desc)));
+      last_progress = cycle;
+    endfunction
+
+    function int front_end_drops();
+      int drops;
+      drops = flood_drops;
+      for (int index = 0; index < packets; index++)
+        if (pkt_state[index] == DONE && pkt_drop[index] && pkt_accept[index] > core_ready_cycle)
+          drops++;
+      return drops;
+    endfunction
+
+    // Drops back to back, with HEADERS and DROPS read while they run. A read must fall between the
+    // counts at the start and the end of its access, less a few cycles for the counting pipeline.
+    task drop_flood(input int headers, input int reads);
+      logic [31:0] data;
+      int low;
+      int high;
+      flood_left = headers;
+      for (int r = 0; r < reads; r++) begin
+        wait_cycles(headers / (reads + 1));
+        low = headers_since_reset - 8;
+        reg_read(A_HEADERS, data);
+        high = headers_since_reset;
+        if (int'(data) < low || int'(data) > high)
+          fail($sformatf("HEADERS read %0d during a flood, expected %0d to %0d", data, low, high));
+        low = front_end_drops() - 8;
+        reg_read(A_DROPS, data);
+        high = front_end_drops();
+        if (int'(data) < low || int'(data) > high)
+          fail($sformatf("DROPS read %0d during a flood, expected %0d to %0d", data, low, high));
+      end
+      wait_drain(4 * headers);
     endtask
 
     // TABLE AND LABEL-BLOCK UPDATES DURING TRAFFIC
@@ -1924,18 +2060,33 @@ module bfe_tb;
         fail("the first access after a core reset was cut");
       wait_status_clear();
       reg_check(A_LB + 4);
+      if (response == OKAY)
+        shadow_write(A_STAGE_BASE, stage_value);
       reg_read(A_STAGE_BASE, data);
       if (response == OKAY && data != stage_value)
         fail($sformatf("write answered OKAY after the core reset did not take effect (%08x)", data));
-      if (response == ERROR && data == stage_value)
-        fail("write answered ERROR after the core reset took effect");
-      stage_base = data;
-      stage_base_known = 1'b1;
+      if (response == ERROR && data != 0)
+        fail($sformatf("write answered ERROR after the core reset left %08x in LB_STAGE_BASE", data));
     endtask
 
-    // The reset pin falls in the first data-phase cycle, or that many core cycles later.
+    task read_staging();
+      reg_check(A_STAGE_BASE);
+      reg_check(A_STAGE_CFG);
+      for (int w = 0; w < 8; w++)
+        reg_check(A_TBL_DATA + 12'(4 * w));
+    endtask
+
+    task fill_staging();
+      reg_write(A_STAGE_BASE, rand32() | 32'h1);
+      reg_write(A_STAGE_CFG, rand32() | 32'h1);
+      for (int w = 0; w < 8; w++)
+        reg_write(A_TBL_DATA + 12'(4 * w), rand32() | 32'h1);
+    endtask
+
+    // The reset pin falls fabric_cycles after the access starts (2 is the first data-phase cycle),
+    // and then delay core cycles later.
     task cut_by_core_reset(input bit write, input logic [11:0] address, input logic [31:0] value,
-                           input int cycles, input int delay = 0);
+                           input int cycles, input int delay = 0, input int fabric_cycles = 2);
       logic [31:0] data;
       int response;
       longint taken;
@@ -1944,7 +2095,7 @@ module bfe_tb;
       fork
         ahb_access(write, address, value, 3'd2, data, response, taken, done);
         begin
-          repeat (2) @(negedge fabric_clk);
+          repeat (fabric_cycles) @(negedge fabric_clk);
           repeat (delay) @(negedge core_clk);
           core_reset_pulse(cycles);
         end
@@ -1957,6 +2108,7 @@ module bfe_tb;
     task test_core_reset();
       logic [31:0] data;
       int response;
+      int version;
       longint taken;
       longint done;
       int first;
@@ -2010,17 +2162,20 @@ module bfe_tb;
       setup_small(0, 600);
       traffic_groups_on(600, 1, 8, 1, 8);
       wait_cycles(300);
-      for (int delay = 0; delay < 10; delay++) begin
-        reg_write(A_STAGE_BASE, 32'h00123);
-        cut_by_core_reset(1'b1, A_STAGE_BASE, 32'h00ABC, 20, delay);
+      // Every staging register reads 0 after the reset, whether the cut write reached it or not.
+      // The first two resets fall before the data phase.
+      for (int point = 0; point < 12; point++) begin
+        fill_staging();
+        if (point % 3 == 0)
+          cut_by_core_reset(1'b1, A_STAGE_BASE, 32'h00ABC, 20, point < 2 ? 0 : point - 2, point < 2 ? point : 2);
+        else if (point % 3 == 1)
+          cut_by_core_reset(1'b1, A_STAGE_CFG, 32'h8001_0012, 20, point < 2 ? 0 : point - 2, point < 2 ? point : 2);
+        else
+          cut_by_core_reset(1'b1, A_TBL_DATA + 12'(4 * (point % 8)), 32'hCAFE_F00D, 20, point - 2);
         traffic_on = 1'b0;
         wait_core_ready();
         wait_status_clear();
-        reg_read(A_STAGE_BASE, data);
-        if (cut_response == ERROR && data == 32'h00ABC)
-          fail($sformatf("a write answered ERROR at a core reset %0d core cycles into its data phase took effect", delay));
-        stage_base = data;
-        stage_base_known = 1'b1;
+        read_staging();
       end
       stage_block(700, 1, 1, 1);
       cut_by_core_reset(1'b1, A_COMMIT, 32'd1, 20);
@@ -2065,6 +2220,26 @@ module bfe_tb;
         void'(send(make_window(800, 64, 1, 256'h1, 64, 0)));
         wait_drain();
       end
+
+      // ROWS AND BLOCKS FROM THE CLEARED STAGING
+      // Straight after a reset only the nonzero staging words are written, so a word that kept its
+      // old contents would show in a mask row or in a block's configuration.
+      fill_staging();
+      wait_cycles(20);
+      core_reset_pulse(20);
+      wait_core_ready();
+      wait_status_clear();
+      read_staging();
+      reg_write(A_STAGE_BASE, 32'd900);
+      commit_staged(6, response, version);
+      reg_check(A_LB + 48);
+      reg_check(A_LB + 52);
+      set_block(6, 900, 1, 3, 7);
+      load_groups(7, 256, 8, 0);
+      for (int i = 0; i < 8; i++)
+        void'(send(make_window(900, 64, 3, group_bits(256, 8, rand_range(1, 8)), 256, i % STACK_ENTRIES)));
+      void'(send(make_window(900, 64, 3, {256{1'b1}}, 256, 0)));
+      wait_drain();
 
       // TRAFFIC AFTER THE RESETS
       setup_small(0, 600);
@@ -2138,7 +2313,7 @@ module bfe_tb;
       $display("NOTE %0d of 15 cut staging writes took effect", applied);
 
       // COMMITS CUT BY THE RESET
-      for (int delay = 2; delay <= 11; delay += 3) begin
+      for (int delay = 0; delay <= 11; delay++) begin
         stage_block(610 + delay, 1, 1, 1);
         fork
           commit_staged(2, response, version);
@@ -2394,6 +2569,7 @@ module bfe_tb;
       traffic_on = 1'b0;
       hdr_pct = 100;
       hdr_gap = 0;
+      ready_pct = 100;
       wait_drain();
       wait_cycles(64);
       check_quiet_registers();
@@ -2518,6 +2694,12 @@ module bfe_tb;
         hdr_valid = 1'b1;
         hdr_data = pkt_window[hdr_queue[0]];
         hdr_handle = pkt_handle[hdr_queue[0]];
+        flood_offered = 1'b0;
+      end else if (!hdr_pause && flood_left > 0) begin
+        hdr_valid = 1'b1;
+        hdr_data = flood_window[flood_sent % 4];
+        hdr_handle = bench.flood_handle(flood_sent);
+        flood_offered = 1'b1;
       end
     end
     copy_ready = (!ready_hold_low && bench.chance(ready_pct, 2)) || ready_pulses > 0;
@@ -2554,7 +2736,11 @@ module bfe_tb;
       if (copy_valid === 1'b1) begin
         if (!copy_pending)
           desc_first = cycle;
-        if (copy_ready) begin
+        if (copy_ready && copy_desc[C_HANDLE + FLOOD_TAG]) begin
+          bench.take_flood(copy_desc);
+          if (ready_pulses > 0)
+            ready_pulses--;
+        end else if (copy_ready) begin
           bench.take_descriptor(copy_desc, desc_first);
           if (ready_pulses > 0)
             ready_pulses--;
@@ -2567,14 +2753,24 @@ module bfe_tb;
     end
 
     // header ingress
-    if (hdr_valid && hdr_ready === 1'b1) begin
+    if (hdr_valid && hdr_ready === 1'b1 && flood_offered) begin
+      flood_sent++;
+      flood_left--;
+      flood_open++;
+      if (!core_down) begin
+        headers_since_reset++;
+        flood_drops++;
+      end
+      hdr_taken = 1'b1;
+      last_progress = cycle;
+    end else if (hdr_valid && hdr_ready === 1'b1) begin
       bench.accept_header(hdr_queue[0]);
       void'(hdr_queue.pop_front());
       hdr_taken = 1'b1;
     end
 
     if (cycle - last_progress > 40000 && (outstanding > 0 || hdr_queue.size() > 0)) begin
-      bench.fail($sformatf("no progress for 40000 cycles with %0d packets open and %0d queued", outstanding, hdr_queue.size()));
+      bench.stop($sformatf("no progress for 40000 cycles with %0d packets open and %0d queued", outstanding, hdr_queue.size()));
       last_progress = cycle;
     end
   end
@@ -2584,7 +2780,13 @@ module bfe_tb;
   always @(negedge fabric_clk) begin
     if (!fabric_rst_n && fabric_cycle >= fabric_fall + 3 && ahb_hreadyout !== 1'b0)
       bench.fail("ahb_hreadyout high while the fabric domain is in reset");
-    if (fabric_rst_n && fabric_down) begin
+    if (!fabric_rst_n) begin
+      ahb_error_pending = 1'b0;
+      ahb_bus_reset = 1'b1;
+    end else if (ahb_hreadyout === 1'b1) begin
+      ahb_bus_reset = 1'b0;
+    end
+    if (fabric_rst_n && fabric_rst_n_next && fabric_down) begin
       if (ahb_hreadyout === 1'b1) begin
         fabric_down = 1'b0;
         if (fabric_cycle < fabric_rise + SYNC_STAGES)
@@ -2596,6 +2798,8 @@ module bfe_tb;
         bench.fail("ahb_hreadyout or ahb_hresp unknown");
       if (ahb_error_pending && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1) && fabric_rst_n)
         bench.fail("ERROR response without its second cycle");
+      if (!ahb_error_pending && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1)
+        bench.fail("ERROR response without its first cycle");
       ahb_error_pending = ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1;
     end
   end
@@ -2624,7 +2828,7 @@ module bfe_tb;
       rng[stream] = 64'h2545F4914F6CDD1D ^ (64'(seed) * 64'h9E3779B97F4A7C15) ^ (64'(stream + 1) << 40);
     fabric_phase_ns = 0.05 + 0.01 * (bench.rand32() % 150);
     clocks_go = 1'b1;
-    limit_ns = 400000;
+    limit_ns = 200000;
     fork
       begin
         #(limit_ns * 1ns);
