@@ -72,7 +72,7 @@ early-$(1): $$(early_input_$(1))
 	signoff run signoff/$(1).toml --early $$< --out $(BUILD)/signoff_early/$(1) -j $$(THREADS)
 
 bench-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff_bench/$(1) -j $$(THREADS)
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants --out $(BUILD)/signoff_bench/$(1) -j $$(THREADS)
 
 eq-$(1): $$(eq_input_$(1))
 	$$(if $$(filter synth,$$(EQ_STAGE)),,$$(call export_netlist,$(BUILD)/$(1)/pnr/$$(EQ_STAGE).odb,$(BUILD)/$(1)/pnr/$$(EQ_STAGE).v))
@@ -220,8 +220,18 @@ bench: $(foreach level,$(LEVELS),bench-$(level))
 eq-slice: eq-bfe_slice
 scan-check: $(foreach level,$(LEVELS),scan-check-$(level)) scan-check-cut
 
-# The landing checks: benches, the main partition through global placement, its placed netlist
-# against the RTL, and each level's constraints.
-ci: bench synth place-bfe_slice eq-slice early
+# FLOORPLAN AND SCAN TARGETS
+.PHONY: floorplan-check-bfe_slice unit-tests
+floorplan-check-bfe_slice: $(BUILD)/bfe_slice/pnr/place.odb
+	python3 scripts/check_floorplan.py bfe_slice $(BUILD)/bfe_slice/pnr/floorplan.def --floorplan
+	python3 scripts/check_floorplan.py bfe_slice $(BUILD)/bfe_slice/pnr/place.def
+
+# The system Python holds the test runner.
+unit-tests:
+	/usr/bin/python3 -m pytest -q tests
+
+# The landing checks: benches with mutants, the main partition through global placement with its
+# floorplan, scan and equivalence checks, and each level's constraints.
+ci: unit-tests bench synth place-bfe_slice floorplan-check-bfe_slice scan-check-bfe_slice scan-check-cut eq-slice early
 
 FORCE:
