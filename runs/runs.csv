@@ -1,0 +1,8 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+placement-1,39328e5,bfe_slice,place,8.3,0,7.7,44,,11588,17142
+placement-1,39328e5,bfe_copy,place,116.0,0,11.5,0,,5700,
+placement-1,39328e5,bfe_top,place,-9.0,-10.0,8.9,2,,65278,
+layout-results,fa992e6,bfe_slice,final,18.5,0,13.6,0,0,11713,22520
+layout-results,fa992e6,bfe_copy,final,15.4,0,9.3,0,0,5700,18282
+layout-results,fa992e6,bfe_top,final,56.4,0,16.7,9,0,65814,21174
+checks-flat-timing,28f31cb,flat,final,46.2,0,4.2,,,,129536
