@@ -83,9 +83,10 @@ proc hang_macro_clocks {detached} {
       }
     }
 
-    set name "[$inst getName]_clock"
-    set buffer [odb::dbInst_create $block [$best getMaster] $name]
-    set net [odb::dbNet_create $block $name]
+    # The buffer and its net take different names: a netlist can't hold a cell and a wire of one
+    # name.
+    set buffer [odb::dbInst_create $block [$best getMaster] "[$inst getName]_clock_buffer"]
+    set net [odb::dbNet_create $block "[$inst getName]_clock"]
     $net setSigType CLOCK
     foreach term [$best getITerms] {
       set copy_term [$buffer findITerm [[$term getMTerm] getName]]
