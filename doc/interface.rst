@@ -159,6 +159,12 @@ copy_valid is low while the core domain is in reset. Once raised, copy_valid
 and copy_desc hold until the descriptor is taken. copy_ready may be low for
 any number of cycles. One descriptor can leave in every cycle.
 
+copy_desc is not cleared. Outside reset it changes only at an edge after
+which copy_valid is high, so while copy_valid is low it holds the last
+descriptor sent. Its register has no reset, so copy_desc is unknown after
+power-up until the first descriptor, and a core reset leaves it as it was.
+The receiver must ignore copy_desc while copy_valid is low.
+
 Descriptor format
 ~~~~~~~~~~~~~~~~~
 
@@ -303,11 +309,79 @@ AHB-Lite slave
      - out
      - Registered. 0 OKAY, 1 ERROR (two-cycle response).
 
-Addresses must be word aligned; ahb_haddr[1:0] is ignored. Every access to a
-core register passes through a four-phase handshake into the core domain, so
-it takes about ten wait states. The ID and STATUS registers are answered on
-the fabric side with no wait state. ahb_hreadyout is low while the fabric
-domain is in reset, so no transfer completes then.
+Addresses must be word aligned, and ahb_haddr[1:0] is ignored. ID, STATUS and
+unmapped addresses are answered on the fabric side with no wait state.
+ahb_hreadyout is low while the fabric domain is in reset, so no transfer
+completes then.
+
+Wait states of core registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every access to a core register crosses to the core clock and back through a
+four-phase handshake (Quintet-BFE specification, section Core-in-reset flag
+and the AHB handshake):
+
+- The fabric side raises the request one fabric cycle after the address phase
+  of a read, and two after that of a write, which first takes ahb_hwdata.
+- The request passes two core flops. The core then performs the access and
+  raises the acknowledge.
+- The acknowledge passes two fabric flops, and ahb_hreadyout rises at the
+  next edge.
+
+The wait states are therefore 2 plus the fabric cycles from the address phase
+to the first fabric edge after the acknowledge rises. A read is acknowledged
+more than four core cycles after its request rises, and a write more than
+three, though the request of a write comes one fabric cycle later. Either way
+the acknowledge rises more than three fabric cycles (5.0 ns) after the
+address phase, so the first fabric edge after it is the fourth at the
+earliest. Every core-register access therefore takes at least 6 wait states.
+
+At the specified clock periods the count depends, within the bounds below, on
+the phase of the two clocks. The core cycles run from the first core edge
+that samples the request to the edge that raises the acknowledge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Core cycles
+     - Wait states, alone
+     - Wait states, right after another core access
+   * - Read
+     - 4
+     - 6
+     - 8
+   * - Read of HEADERS or DROPS while a carry is on its way
+     - 5 to 7
+     - 6 to 8
+     - 8 to 10
+   * - Write of a staging register (or a write that has no effect)
+     - 3
+     - 6 or 7
+     - 7 or 8
+   * - TBL_CMD
+     - 5
+     - 7 or 8
+     - 8 or 9
+   * - LB_COMMIT
+     - 13
+     - 11 or 12
+     - 12 or 13
+
+An access counts as alone when the acknowledge of the previous core access
+has already been seen low. When its address phase comes at the edge that ends
+the previous core access, the fabric side must first see that acknowledge
+fall, which delays the request by two cycles for a read and one for a write.
+A refused commit adds one wait state, the first cycle of its two-cycle ERROR
+response. The figures take each synchronizer flop to capture a level at the
+first edge after it changes, as in simulation. A flop that resolves late can
+add one cycle to a crossing.
+
+The testbench fails an OKAY answer from a core register that comes after
+fewer than 6 wait states. In the testbench runs +test=parse, +test=tables,
++test=core_reset and +test=random +seed=1, on the RTL and testbench of commit
+3933f8b, OKAY answers from core registers took 6 to 13 wait states (13 only
+for LB_COMMIT), and refused commits took 12 to 14.
 
 Register map
 ~~~~~~~~~~~~

@@ -24,7 +24,7 @@ Levels and instances
      - Instances
      - Contents
      - Macros
-     - Cells (estimate)
+     - Cells (plan)
    * - bfe_top
      - top
      - front end, AHB-Lite slave, configuration, assembly
@@ -45,7 +45,8 @@ bfe_slice and bfe_copy are hardened partitions. The four slices are copies of
 one layout. Each slice therefore carries all the feedthroughs that any place
 in the row needs. The 13 macros sit behind the wrappers bfe_neighbor_ram,
 bfe_mask_ram and bfe_label_ram. Bus widths and field positions are those of
-bfe_pkg, and this note uses its names.
+bfe_pkg, and this note uses its names. The measured cell counts are given in
+Sizes.
 
 Clocks, modes and resets
 ------------------------
@@ -80,6 +81,12 @@ cycles after the pin is released, however short the pulse was. These are the
 only flops with an asynchronous reset. Every other flop that needs a reset
 (control state, valid bits, counters) takes a synchronous one. Wide data
 registers, the held AHB registers and the two-flop synchronizers have none.
+
+The staging registers (LB_STAGE_BASE, LB_STAGE_CFG and TBL_DATA) and the
+label blocks are the exception among data registers. They take the core reset
+and clear to 0, and the reset opens their clock gates. An access that a core
+reset cuts is answered ERROR but may already have written a staging register,
+and the reset must leave no trace of it.
 
 Core reset tree
 ~~~~~~~~~~~~~~~
@@ -157,45 +164,87 @@ the other's true level when its reset ends:
 Front end
 ---------
 
-The front end is a four-stage pipeline in the top. It accepts one header a
-cycle while a slice can take it.
+The front end is a four-stage pipeline in the top, one register at the end
+of each stage. It accepts one header a cycle while a slice can take it.
 
 =====  ========================================================================
 Stage  Work
 =====  ========================================================================
-F0     Registers hdr_data and hdr_handle behind a two-entry skid buffer, so
-       that hdr_ready comes from a register.
-F1     Finds the BIER label as the first of label entries 0 to 5 with the S bit
-       set, and selects the label, its TTL and the 320 bits after it with a 6:1
-       multiplexer.
-F2     Compares the label with the eight label blocks, forms the set identifier
-       and table partition, checks BSL and TTL, sets the drop reason and
-       right-aligns the bitstring by BSL.
-F3     Chooses the slice, sets D_HOP to its index and drives the dispatch
-       register into u_slice0.disp_in.
+F0     Searches label entries 0 to 5 of the incoming hdr_data for the first
+       with its S bit set, giving a one-hot vector that is zero when no entry
+       has it. Registers hdr_data, hdr_handle and the vector in a two-entry
+       skid buffer, so that hdr_ready comes from a register.
+F1     Selects the BIER label, its TTL, the BSL field, the entropy and the
+       256-bit bitstring field with an AND-OR multiplexer on the one-hot
+       vector, and registers them.
+F2     Compares the label with each of the eight label blocks, compares the
+       BSL field with each block's BSL code, forms each block's table
+       partition, checks the TTL and right-aligns the bitstring by the BSL
+       field. Registers these results for every block, matching or not.
+F3     Picks the matching block's table partition (an OR over the blocks),
+       forms the drop causes from the registered results, and selects and
+       encodes the drop reason.
+       Chooses the slice, sets D_HOP to its index and drives the dispatch
+       register into u_slice0.disp_in. A drop leaves with its table, BSL and
+       bitstring at 0.
 =====  ========================================================================
 
 The header formats, drop reasons and label-block rules are those of
-Quintet-BFE interface, sections Window format, Label blocks and Drops.
+Quintet-BFE interface, sections Window format, Label blocks and Drops. The
+drop reason is the lowest code whose cause is set, so NO_BOS comes before
+UNKNOWN_LABEL, and UNKNOWN_LABEL before BSL_MISMATCH.
+
+Label-block lookup
+~~~~~~~~~~~~~~~~~~
+
+A block holds at most 8 labels, so its range falls in two aligned groups of 8
+labels. The commit stores each block in that form: the group of the base
+label (base label bits 19:3) and the next group, a mask of the block's labels
+in each, and the offset from label bits 2:0 to the table partition (base
+table minus base label, modulo 8). F2 then needs a 17-bit equality compare
+and a mask bit for each group, and adds the offset to label bits 2:0 for the
+table partition. There is no magnitude compare in the stage.
 
 Slice choice
 ~~~~~~~~~~~~
 
 The load of a slice is the number of packets dispatched to it minus the done
-pulses received from it. A drop counts like a packet. F3 picks the least
-loaded slice, and ties go to the first slice at or after a rotating pointer.
-The pointer then moves to the slice after the chosen one, and starts at slice
-0 after reset. A slice whose load is QUEUE_DEPTH + 1 gets no more packets.
-When all slices are at that load, the pipeline stalls and the skid buffer
-takes the header in flight.
+pulses received from it. A drop counts like a packet. Loads are kept as
+thermometer codes. F3 picks the least loaded eligible slice, and ties go to
+the first slice at or after a rotating pointer. The pointer then moves to the
+slice after the chosen one, and starts at slice 0 after reset.
+
+A slice is eligible when its load is at most QUEUE_DEPTH and its drain FIFO
+has at least two free entries. A slice therefore holds at most
+QUEUE_DEPTH + 1 packets. When no slice is eligible, the pipeline stalls and
+the skid buffer takes the header in flight.
+
+The choice is a register, formed a cycle ahead from the next loads, and it
+leaves out the done pulse of that cycle to keep the done pulses off the load
+compares. A done pulse is registered as it arrives and lowers the load at the
+next edge, and the choice sees the lower load one cycle after that. A slice is
+thus released one cycle later than the load alone would allow.
 
 Table commands
 ~~~~~~~~~~~~~~
 
 A TBL_CMD write becomes one DISP_TABLE word on the dispatch bus. D_HOP holds
-the target, D_TTL the row, and D_BITS the staging row, LSB aligned. A table
-word takes the dispatch slot ahead of a header. Table words leave F3 no closer
-than the interface allows (Quintet-BFE interface, section Table rows).
+the target, D_TTL the row, and D_BITS the staging row, LSB aligned. The grant
+is a register. F3 grants a table request at the edge after it sees the
+request with a free slot, and a registered copy of the grant keeps the header
+out of that cycle's dispatch slot, so the table word goes first and the header
+waits one cycle. Table words leave F3 at least 8 cycles apart, as the
+interface requires (Quintet-BFE interface, section Table rows).
+
+Counters
+~~~~~~~~
+
+HEADERS counts headers at F0 and DROPS counts front-end drops at F3, each
+event registered before it is counted. Each counter is four 8-bit segments
+joined by registered carries, so a carry reaches the next segment one cycle
+after its own segment wraps, and the count can lag by up to three cycles. A
+read of either counter waits while a carry is on its way, so that every
+segment comes from the same count.
 
 Packets in flight and drain FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,8 +259,9 @@ takes a change from -4 to +1.
 A slice holds at most QUEUE_DEPTH + 1 packets by load. At most five more have
 left the loop but wait in the own-copy buffer or for the credit of their last
 descriptor, and at most two more have drain pulses on the way back. With
-QUEUE_DEPTH at 6 that is 14 entries, and the FIFO never fills. Done pulses
-serve the load count only.
+QUEUE_DEPTH at 6 that is 14 entries, and the FIFO never fills. The margin of
+two entries in the slice choice is a guard only. Done pulses serve the load
+count only.
 
 Mask-loop slice
 ---------------
@@ -534,25 +584,36 @@ in its north band, clear of the M4 slots.
 Latency and throughput
 ----------------------
 
-Latency is counted from the edge that accepts a header to the first edge at
-which copy_valid of its first copy is high. Each register on the path adds
-one cycle.
+Every register on the path from hdr_data to copy_desc adds one cycle. On an
+idle design the path of slice k holds these registers:
 
-=======================  =====================  =======  =======
-Section                  Registers for slice k  Slice 0  Slice 3
-=======================  =====================  =======  =======
-front end (F0 to F3)     4                      4        4
-dispatch stations        k + 1                  1        4
-queue bypass             1                      1        1
-loop (L0 to L3)          4                      4        4
-copy stations            3 - k                  3        0
-copy builder (C0 to C3)  4                      4        4
-total                    17                     17       17
-=======================  =====================  =======  =======
+=======================  ===================================  =====  =====  =====
+Section                  Registers                            Slice  Slice  Slice
+                                                              k      0      3
+=======================  ===================================  =====  =====  =====
+front end                F0 skid entry, F1, F2, F3 dispatch   4      4      4
+dispatch stations        disp_out of slices 0 to k            k + 1  1      4
+queue bypass             loop's packet registers, B and p     1      1      1
+loop                     neighbor RAM (L0), mask RAMs (L1),   4      4      4
+                         copy bits (L2), lane 0 (L3)
+copy stations            lane stations of slices k+1 to 3     3 - k  3      0
+copy builder             lane FIFO entry (C0), label read     4      4      4
+                         (C1), descriptor (C2), egress (C3)
+total                                                         17     17     17
+=======================  ===================================  =====  =====  =====
 
-An idle slice gives 17 cycles, against the specification's limit of 20,
-and the spread between slices is 0. Each partition's idle path has a fixed
-count, and the sum cannot drift with placement.
+The count is the same for every slice, and each partition's idle path has a
+fixed count, so the sum cannot drift with placement.
+
+The edge that accepts a header is the edge that writes the first of these
+registers, the F0 skid entry, and the edge that writes the seventeenth, the
+egress register, raises copy_valid. copy_valid of the first copy therefore
+rises 16 cycles after the accept edge, and a receiver with copy_ready high
+takes the copy 17 cycles after it. The testbench counts from the accept edge
+to the edge that raises copy_valid. Its latency run (+test=latency at commit
+3933f8b) measured 16 cycles on each of the four slices, a spread of 0, and 4
+cycles between successive copies of one packet. Both counts are within the
+specification's limit of 20.
 
 Throughput:
 
@@ -566,31 +627,43 @@ Throughput:
 - The dispatch bus moves one word a cycle, and the copy egress one
   descriptor a cycle.
 
+The workload run (+test=workload at commit 3933f8b) measured 1,000 copies
+and 665 headers per 1,000 cycles, against 800 and 500 required.
+
 Sizes
 -----
 
-==================  =======  =========  ========  =========
-Level               Cells    Registers  Cell um2  Macro um2
-==================  =======  =========  ========  =========
-bfe_top, own logic  13,000   3,500      2,080     0
-bfe_slice, each     20,000   4,600      2,990     3,511
-bfe_copy            18,000   6,600      3,370     351
-total               111,000  28,500     17,410    14,396
-==================  =======  =========  ========  =========
+We counted cells twice: in the synthesized netlists at QUEUE_DEPTH 6, and
+in the routed layouts, which add port buffers, clock buffers, repair buffers
+and hold cells. Counts exclude taps and fillers, and the whole design counts the
+slice four times.
 
-All figures in this table are estimates made before synthesis. Cell area
-takes each register as SDFHx1_ASAP7_75t_R (0.3645 um2, the scan
-flop that a register becomes) and other cells at 0.085 um2, a usual
-mean for ASAP7 logic of small gates, buffers and multiplexers. The slice's
-registers are mostly its stations (1,333 bits), the queue (about 1,960 bits
-at QUEUE_DEPTH 6), B, M and the lane 0 register. u_copy's are mostly its lane
-FIFOs (3,984 bits) and its output stages.
+==========================  =======  ===========  =======  ==========
+Level                       Plan     Synthesized  Routed   Hold cells
+==========================  =======  ===========  =======  ==========
+bfe_top, own logic          13,000   10,751       21,174   6,875
+bfe_slice, each             20,000   12,876       22,520   4,988
+bfe_copy                    18,000   9,640        18,282   6,100
+whole design, four slices   111,000  71,895       129,536  32,927
+==========================  =======  ===========  =======  ==========
 
-The slice queue depth is the sizing parameter. One entry is about 650 cells a
-slice, and one step of QUEUE_DEPTH moves the total by about 2,600 cells.
-QUEUE_DEPTH may be 4, 5 or 6, and is chosen after the first synthesis to
-bring the whole design nearest 111,000 cells. The chosen value and the cell
-counts measured at that synthesis are recorded in the run records.
+The synthesized counts are those of the run queue-depth (Queue depth and cell
+count), with the slice at commit b191350, the copy builder at c5f52eb and the
+top at 4902ac6. The routed counts are those of the run layout-results (Layout
+3, section Layout) at commit fa992e6.
+
+Synthesized, the design is 35% under the plan. Both partitions are mostly
+registers (the slice holds 5,291 flops of its 12,876 cells and the copy
+builder 5,516 of its 9,640), and their wide logic is AND and AND-NOT of
+256-bit words, selects and a find-first-set, which maps into few complex
+gates. Routed, the design is 17% over the plan. About a quarter of the routed
+cells are hold cells, most of them on port inputs and on scan paths into SI
+pins.
+
+The slice queue depth is the sizing parameter, and may be 4, 5 or 6. One
+entry costs about 660 cells a slice in synthesis, so the whole range moves
+the total by only 5,300 cells. We chose QUEUE_DEPTH = 6, the largest depth
+and the one nearest 111,000 cells.
 
 SLVT cells are limited to 32% of all cells. RVT is the first flavor, for the
 registers and clock buffers, with LVT and SLVT for paths that need them.
@@ -601,22 +674,31 @@ Floorplan
 Partition outlines
 ~~~~~~~~~~~~~~~~~~
 
-Starting utilization is the synthesized cell area, scan flops and taps
-included, plus macro area, over the core area. Both partitions start at 56%.
+Both partitions are 537 rows (144.990 um) high, which the pins set (see Pins
+and slots). Rows stop one row short of the north and south edges, so the core
+is 144.45 um high. The core width is the area of the floorplan (synthesized
+cells with scan flops swapped in, port buffers, taps and macros) over 56% of
+that height, rounded up to a multiple of 0.432 um. A pin band of 2.16 um on
+the west and east edges gives the die width.
 
-======================  ======================================  ===============
+======================  ======================================  ====================
 Item                    bfe_slice                               bfe_copy
-======================  ======================================  ===============
+======================  ======================================  ====================
 macros (LEF size)       2 x 16.72 x 84.00 and 16.72 x 42.00 um  8.36 x 42.00 um
 macro area              2 x 1,404.48 + 702.24 = 3,511.2 um2     351.1 um2
-cell area               2,985.7 um2                             3,374.7 um2
-core area at 56%        11,602 um2                              6,653 um2
-width at 145 um height  80.0 um                                 45.9 um
-outline                 80 x 145 um                             46 x 145 um
-======================  ======================================  ===============
+cells, buffers, taps    2,658.8 um2                             2,467.0 um2
+core at 56%             76.464 x 144.45 um (11,045.2 um2)       34.992 x 144.45 um
+                                                                (5,054.6 um2)
+starting utilization    55.9%                                   55.8%
+outline                 80.784 x 144.990 um                     39.312 x 144.990 um
+======================  ======================================  ====================
 
-The outlines are fixed at RTL freeze from the synthesized netlist, by the same
-sum.
+The areas and utilizations are those of the run checks-targets (Checks 3,
+section Starting utilization and outline) at commit 28f31cb, and the outlines
+those of the layouts of the run layout-results at commit fa992e6. The copy
+builder is 39.3 um wide against the plan's 46 um, because its netlist holds
+9,640 cells against the estimate of 18,000. The outlines are fixed at RTL
+freeze from the synthesized netlist, by the same sum.
 
 In a slice the three RAMs sit side by side along the north edge, in
 orientation N or FN only. The mask halves are mirrored so that their pins (on
@@ -626,25 +708,25 @@ the mask RAMs holds the queue and most station registers.
 Top outline
 ~~~~~~~~~~~
 
-=============================================  ==========  =========
-Region, west to east                           x, um       Width, um
-=============================================  ==========  =========
-front end, AHB slave in its north-west corner  0 to 25     25
-space to slice 0                               25 to 33    8
-u_slice0                                       33 to 113   80
-u_slice1, after an 8 um channel                121 to 201  80
-u_slice2, after an 8 um channel                209 to 289  80
-u_slice3, after an 8 um channel                297 to 377  80
-u_copy, after an 8 um channel                  385 to 431  46
-egress strip                                   431 to 445  14
-=============================================  ==========  =========
+=============================================  ==================  =========
+Region, west to east                           x, um               Width, um
+=============================================  ==================  =========
+front end, AHB slave in its north-west corner  0 to 25.056         25.056
+u_slice0                                       25.056 to 105.840   80.784
+u_slice1, after a channel                      114.048 to 194.832  80.784
+u_slice2, after a channel                      203.040 to 283.824  80.784
+u_slice3, after a channel                      292.032 to 372.816  80.784
+u_copy, after a channel                        381.024 to 420.336  39.312
+east margin                                    420.336 to 424.656  4.320
+=============================================  ==================  =========
 
-The partitions span y = 4 to 149 um. Above them a 6 um north strip carries the
-clock trunk, stage A of the reset tree, scan_en and the scan hops between
-partitions. Long east-west routes of the top run only there, because M7 is
-vertical and the partitions own M1 to M6 below it. The outline is
-445 x 155 um, 2.9:1 with the long side east to west. The front end's
-cells fill about 57% of its 25 x 145 um region.
+The four channels are 8.208 um wide, within the specification's limit of
+10 um. The partitions span y = 3.84 to 148.83 um. Above them a 6.15 um north
+strip carries the clock trunk, stage A of the reset tree, scan_en and the scan
+hops between partitions. Long east-west routes of the top run only there,
+because M7 is vertical and the partitions own M1 to M6 below it. The outline is
+424.656 x 154.980 um, 2.74:1 with the long side east to west (run
+layout-results at commit fa992e6).
 
 ================  =============================================================
 Top edge          Ports
@@ -788,9 +870,7 @@ proved equal to the RTL.
 Open
 ----
 
-- QUEUE_DEPTH and the measured cell counts follow the first synthesis.
-- The outlines are recomputed from the synthesized netlist and fixed at RTL
-  freeze.
+- The outlines are fixed at RTL freeze.
 - The bus plan (station placement, repeaters and layers of each bus) follows
   the first placement of a slice.
 - Loop and RAM timing rests on typical-only SRAM views, and those figures are
@@ -798,5 +878,3 @@ Open
 - Power and IR figures wait for the workload run on the final netlist.
 - If the top needs port buffers at the copy pins, u_copy's copy port
   budget moves (Partition port budgets, section Copy egress).
-- scan_out is tied low until the chains are stitched after the first global
-  placement.

@@ -111,3 +111,21 @@ check-targets-bad:
 	  --expect-fail "cannot read the floorplan of bfe_copy" --expect-fail "the top is 2.00:1" \
 	  --expect-fail "between u_slice3 and u_copy" --expect-fail "lists 1 instances" \
 	  --expect-fail "no clock report"
+
+# BUS PLAN
+# The generated tables of doc/bus_plan.rst, read from the final layouts and netlists and the flat
+# timing tables as they stand, so that nothing is rebuilt. The bad input is the top's routed DEF
+# cut before its NETS section.
+BUS_PLAN_BAD_DIR = $(CHECKS_DIR)/bus-plan-bad
+
+.PHONY: bus-plan bus-plan-bad
+bus-plan:
+	@python3 scripts/bus_plan.py --build $(BUILD) --flat $(FLAT_DIR) --update doc/bus_plan.rst
+
+bus-plan-bad:
+	@mkdir -p $(BUS_PLAN_BAD_DIR)
+	@awk '/^NETS /{exit} {print}' $(BUILD)/bfe_top/pnr/final.def > $(BUS_PLAN_BAD_DIR)/bfe_top.def
+	@! python3 scripts/bus_plan.py --build $(BUILD) --flat $(FLAT_DIR) \
+	  --def bfe_top=$(BUS_PLAN_BAD_DIR)/bfe_top.def > $(BUS_PLAN_BAD_DIR)/bus_plan.log 2>&1 \
+	  || { echo "bus-plan-bad: a DEF without nets passed"; exit 1; }
+	@grep "no NETS section" $(BUS_PLAN_BAD_DIR)/bus_plan.log
