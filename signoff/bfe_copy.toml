@@ -51,6 +51,11 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow, and the RTL ties scan_out low"
 
 [[allow]]
+what = "unread_input"
+names = ["table_in[4]", "table_in[5]", "table_in[6]"]
+reason = "table_in carries slice 3's disp_out[14:0] whole, and bits 6:4 are its table partition field, which a table word leaves unused"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the ends of the core chains, open while core_clk is low, so the next chain segment on another clock tree takes each bit half a cycle late"

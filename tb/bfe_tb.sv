@@ -2639,6 +2639,15 @@ module bfe_tb;
 
   bench_procedures bench = new;
 
+  // ASSERTIONS
+  // The design's own assertions start when the core reset is first released, since a register may
+  // hold any value before its first reset.
+  initial begin
+    $assertoff;
+    @(posedge core_rst_n);
+    $asserton;
+  end
+
   // CLOCKS
 
   // Each half period is rounded to the picosecond, the high half down, so the period stays exact.
@@ -2709,7 +2718,10 @@ module bfe_tb;
                cycle, copy_valid, copy_ready, copy_desc[C_HANDLE +: 32], copy_desc[C_KIND +: 2], copy_desc[C_LAST], hdr_valid, hdr_ready);
 
     // reset windows
-    if (core_down && cycle >= core_fall + RESET_SETTLE) begin
+    // Until the power-up reset has reached the registers, the outputs may show any value.
+    if (cycle < RESET_SETTLE) begin
+      copy_pending = 1'b0;
+    end else if (core_down && cycle >= core_fall + RESET_SETTLE) begin
       for (int index = first_open; index < packets; index++)
         if (pkt_state[index] == OPEN && pkt_lossy[index])
           bench.close_packet(index, LOST);
