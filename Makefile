@@ -1,4 +1,5 @@
 THREADS ?= 4
+SIGNOFF_JOBS ?= 8
 BUILD := build
 LEVELS := bfe_top bfe_slice bfe_copy
 PARTITIONS := bfe_slice bfe_copy
@@ -72,14 +73,14 @@ early-$(1): $$(early_input_$(1))
 	signoff run signoff/$(1).toml --early $$< --out $(BUILD)/signoff_early/$(1) -j $$(THREADS)
 
 bench-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,mutants --out $(BUILD)/signoff_bench/$(1) -j $$(THREADS)
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_bench/$(1) -j $$(THREADS)
 
 eq-$(1): $$(eq_input_$(1))
 	$$(if $$(filter synth,$$(EQ_STAGE)),,$$(call export_netlist,$(BUILD)/$(1)/pnr/$$(EQ_STAGE).odb,$(BUILD)/$(1)/pnr/$$(EQ_STAGE).v))
 	$$(call equivalence,$(1),$$(eq_netlist_$(1)),$(BUILD)/$(1)/synth/stages,$$(clocks_$(1)),$$(boxes_$(1)),$(BUILD)/eq/$(1))
 
 signoff-$(1):
-	signoff run signoff/$(1).toml -j $$(THREADS)
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS)
 endef
 
 PARTITION_VIEWS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
@@ -233,5 +234,23 @@ unit-tests:
 # The landing checks: benches with mutants, the main partition through global placement with its
 # floorplan, scan and equivalence checks, and each level's constraints.
 ci: unit-tests bench synth place-bfe_slice floorplan-check-bfe_slice scan-check-bfe_slice scan-check-cut eq-slice early
+
+# SIGN-OFF
+# Every level is built and checked by the own checks, and the sign-off command then runs on one
+# level at a time, the partitions first, since the top's run reads their verdicts. Each level runs
+# even when one before it fails, and the target fails if any of them does.
+.PHONY: signoff power-sources-check
+signoff: layout scan-check own-checks power-sources-check
+	@failed=""; for level in $(PARTITIONS) bfe_top; do \
+	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed at$$failed"; exit 1; fi
+
+# The top's supply sources are committed beside its sign-off file, and must equal those that the
+# last layout wrote.
+power-sources-check: $(BUILD)/bfe_top/pnr/final.odb
+	@tail -n +2 signoff/bfe_top.power.toml | cmp -s - $(BUILD)/bfe_top/pnr/reports/power_sources.toml \
+	  || { echo "power-sources-check: signoff/bfe_top.power.toml differs from the layout's bump sources"; exit 1; }
+	@echo "power-sources-check: the committed sources match the layout"
 
 FORCE:

@@ -1,0 +1,39 @@
+name,figure,value
+bfe_copy,bench_copies_per_kcycle,1000
+bfe_copy,bench_first_copy_cycles,16
+bfe_copy,bench_first_copy_spread_cycles,0
+bfe_copy,bench_headers_per_kcycle,665
+bfe_copy,bench_loop_cycles,4
+bfe_copy,bench_workload_from_ns,3058
+bfe_copy,bench_workload_to_ns,8392
+bfe_copy,cell_area_um2,3088.25
+bfe_copy,core_area_um2,5054.59
+bfe_copy,die_area_um2,5699.85
+bfe_copy,excepted_endpoints,0
+bfe_copy,exceptions,1
+bfe_copy,hold_slack_ns,0.010417
+bfe_copy,period_ns,0.889
+bfe_copy,power_mw,7.04389
+bfe_copy,setup_slack_ns,0.021089
+bfe_copy,synth_cells,9639
+bfe_copy,timed_endpoints,22938
+bfe_copy,wire_length_um,106578
+bfe_slice,bench_copies_per_kcycle,1000
+bfe_slice,bench_first_copy_cycles,16
+bfe_slice,bench_first_copy_spread_cycles,0
+bfe_slice,bench_headers_per_kcycle,665
+bfe_slice,bench_loop_cycles,4
+bfe_slice,bench_workload_from_ns,3058
+bfe_slice,bench_workload_to_ns,8392
+bfe_slice,cell_area_um2,3353.95
+bfe_slice,core_area_um2,11045.2
+bfe_slice,die_area_um2,11712.9
+bfe_slice,excepted_endpoints,0
+bfe_slice,exceptions,1
+bfe_slice,hold_slack_ns,0.014549
+bfe_slice,period_ns,0.889
+bfe_slice,power_mw,17.9988
+bfe_slice,setup_slack_ns,0.019688
+bfe_slice,synth_cells,12873
+bfe_slice,timed_endpoints,25256
+bfe_slice,wire_length_um,252298
