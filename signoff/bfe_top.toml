@@ -93,6 +93,16 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow, and the RTL ties scan_out low"
 
 [[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
+reason = "AHB-Lite fields that the slave does not need: registers are word-aligned 32-bit words, SEQ is served as NONSEQ, bursts as single transfers, and protection is not checked"
+
+[[allow]]
+what = "unread_input"
+names = ["hdr_data[489]", "hdr_data[490]", "hdr_data[491]"]
+reason = "the traffic class of the first label entry, which forwarding does not use"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the ends of the core chains, open while core_clk is low, so the next chain segment on another clock tree takes each bit half a cycle late"

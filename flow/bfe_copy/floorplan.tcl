@@ -24,6 +24,17 @@ foreach inst [$block getInsts] {
   }
 }
 set ram_x [expr {round(($pin_band + ($core_width - 8.36) / 2) / 0.432) * 0.432}]
+
+# The RAM's west pins end 24 nm inside its edge. An M5 strap whose west edge falls just inside
+# that edge puts its M4 via pads within 40 nm of them, so the RAM steps west while a strap edge
+# lies within 0.1 um west or 0.3 um east of its own.
+while {1} {
+  set phase [expr {fmod($ram_x - ($pin_band + $m5_strap_offset - 0.06), $strap_pitch)}]
+  if {$phase >= 0.1 && $phase <= $strap_pitch - 0.3} {
+    break
+  }
+  set ram_x [expr {$ram_x - 0.432}]
+}
 set ram_y [expr {floor(($core_top - 42.0) / 0.048) * 0.048}]
 place_macro -macro_name [$label_ram getName] -location [list $ram_x $ram_y] -orientation R0
 

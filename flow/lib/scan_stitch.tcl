@@ -406,6 +406,21 @@ dict for {clock chains} $scan_chains {
       lappend rows [list $chain [incr position] lockup $lockup [$lockup_master getName] ""]
     }
 
+    # Entry gate: the first partition's scan input follows the chain only while scan_en is high,
+    # as the gated scan outputs of the partitions after it do. With scan_en held low every
+    # partition's scan input is then 0, as the RTL ties it.
+    if {[llength $partitions] > 0 && $clock in $scan_lockup} {
+      set gate scan_in_gate_$chain
+      set instance [odb::dbInst_create $block $gate_master $gate]
+      [$instance findITerm A] connect $net
+      [$instance findITerm B] connect $enable_net
+      set net [odb::dbNet_create $block ${gate}_y]
+      [$instance findITerm Y] connect $net
+      $instance setLocation {*}[place_near [center [[$block findInst [lindex $partitions 0]] findITerm $scan_in]] $gate_master]
+      $instance setPlacementStatus PLACED
+      lappend rows [list $chain [incr position] gate $gate [$gate_master getName] ""]
+    }
+
     # Partitions in order, whose scan outputs and inputs the netlist already joins.
     if {[llength $partitions] > 0} {
       set entry [[$block findInst [lindex $partitions 0]] findITerm $scan_in]
