@@ -10,6 +10,7 @@ module bfe_tb;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam int LABEL_LANDING = 30;   // core cycles from TBL_CMD completion to the row write
   localparam int LABEL_BEHIND = 12;    // descriptors that can sit past the label read in u_copy
+  localparam int LANE_HOLD = 7;        // one slice's descriptors that copy_ready low holds: skid 2, lane FIFO 3, own-copy buffer 2
   localparam int RESET_SETTLE = 8;     // core cycles from the reset pin to the reset tree's output
   localparam int SYNC_STAGES = 16;
   localparam int CORE_WAITS_MIN = 6;   // fewest wait states of a core-register access, two flops each way
@@ -232,6 +233,8 @@ module bfe_tb;
   int ready_pulses = 0;                // descriptors let through while copy_ready is held low
   bit copy_pending = 1'b0;
   logic [COPY_W-1:0] copy_last_desc = '0;
+  bit copy_shown = 1'b0;               // a descriptor has been on copy_desc since power-up
+  logic [COPY_W-1:0] copy_prev_desc;   // copy_desc at the previous falling edge
   longint desc_first = 0;
 
   // TRAFFIC
@@ -1641,6 +1644,7 @@ module bfe_tb;
       int count;
       int dr1 [5];
       int dr7 [3];
+      int rewrite [SLICES];
       logic [11:0] unmapped [12];
 
       // REGISTER MAP
@@ -1742,6 +1746,20 @@ module bfe_tb;
       expect_step(dr7[1], 2, COPY_COPY, 1'b1, 7, 256'd1 << 50);
       expect_length(dr7[2], 2);
       expect_step(dr7[2], 1, COPY_COPY, 1'b1, 6, 256'd1 << 40);
+
+      // NEIGHBOR ROW WRITTEN AFTER THE MASKS
+      // Row 68 is a neighbor-index row of table 2 and also the mask row of its neighbor 4, so a
+      // neighbor write that also reached the mask RAMs, then or in a later free cycle, would change
+      // the copy of neighbor 4 on every slice.
+      write_row(TARGET_NEIGHBOR, 68, {192'd0, nbr_rows[68]});
+      wait_cycles(LABEL_LANDING);
+      for (int s = 0; s < SLICES; s++)
+        rewrite[s] = send(make_window(200, 9, 1, 256'hFFFF, 64, s));
+      wait_drain();
+      for (int s = 0; s < SLICES; s++) begin
+        expect_length(rewrite[s], 1);
+        expect_step(rewrite[s], 0, COPY_COPY, 1'b1, 4, 256'hFFFF);
+      end
 
       // PARSING AND FRONT-END DROPS
       count = 0;
@@ -2107,6 +2125,7 @@ module bfe_tb;
 
     task test_core_reset();
       logic [31:0] data;
+      logic [COPY_W-1:0] held;
       int response;
       int version;
       longint taken;
@@ -2157,6 +2176,38 @@ module bfe_tb;
         wait_cycles(64);
         check_quiet_registers();
       end
+
+      // DESCRIPTORS HELD BEHIND COPY_READY THROUGH THE RESET
+      // copy_ready stays low from well before the reset, so the skid buffer and the stages behind it
+      // are full. copy_desc must keep the descriptor on it until the first one after the reset.
+      setup_small(0, 600);
+      traffic_groups_on(600, 1, 8, 4, 8);
+      wait_cycles(200);
+      ready_hold_low = 1'b1;
+      wait_cycles(200);
+      traffic_on = 1'b0;
+      held = copy_desc;
+      if (copy_valid !== 1'b1)
+        fail("bench: no descriptor waits on copy_ready before the reset");
+      fork
+        core_reset_pulse(20);
+        for (int c = 0; c < 400; c++) begin
+          @(negedge core_clk);
+          if (c > RESET_SETTLE && !core_down && copy_valid === 1'b1)
+            break;
+          if (copy_desc !== held) begin
+            fail($sformatf("copy_desc changed %0d cycles after the reset pin fell, with copy_ready low and no descriptor sent\n  held %s\n  now  %s",
+                           c, show(held), show(copy_desc)));
+            break;
+          end
+        end
+      join
+      ready_hold_low = 1'b0;
+      wait_core_ready();
+      wait_status_clear();
+      wait_drain();
+      wait_cycles(64);
+      check_quiet_registers();
 
       // MID-ACCESS: A WRITE, A COMMIT AND A READ PENDING AT THE RESET
       setup_small(0, 600);
@@ -2395,7 +2446,15 @@ module bfe_tb;
     // BACK-PRESSURE ON COPY_READY
 
     task test_backpressure();
+      localparam int RUN = 32;           // invalid entries in a row
       int low_cycles;
+      logic [255:0] value;
+      logic [255:0] lead;
+      logic [255:0] run_bits;
+      int position;
+      int final_position;
+      int index;
+      int last_copy [4][SLICES];
       set_block(0, 700, 1, 2, 0);
       load_groups(0, 128, 16, 0);
       traffic_groups_on(700, 2, 16, 1, 16);
@@ -2426,6 +2485,60 @@ module bfe_tb;
       traffic_on = 1'b0;
       wait_drain();
       wait_cycles(64);
+
+      // INVALID ENTRIES BEHIND A FULL LANE
+      // In table 1 positions 0 to LANE_HOLD have a neighbor each, the next RUN entries are invalid
+      // and the rest belong to one more neighbor. An iteration without a copy does not wait for a
+      // full lane, so a run met after LANE_HOLD copies is passed while copy_ready is low and adds
+      // no time once it rises. One copy later the run can only start after the rise.
+      final_position = LANE_HOLD + 1 + RUN;
+      set_block(1, 710, 1, 1, 1);
+      for (int row = 0; row < 8; row++) begin
+        value = '0;
+        for (int e = 0; e < 8; e++) begin
+          position = row * 8 + e;
+          if (position <= LANE_HOLD)
+            value[8*e +: 8] = {3'b100, 5'(position)};
+          else if (position < final_position)
+            value[8*e +: 8] = {1'b0, 7'(rand32())};
+          else
+            value[8*e +: 8] = {3'b100, 5'(LANE_HOLD + 1)};
+        end
+        write_row(TARGET_NEIGHBOR, 32 + row, value);
+      end
+      for (int n = 0; n <= LANE_HOLD + 1; n++) begin
+        value = n <= LANE_HOLD ? 256'd1 << n : ~({256{1'b1}} << 64) & ({256{1'b1}} << final_position);
+        write_row(TARGET_MASK, 32 + n, value);
+        write_row(TARGET_LABEL, 32 + n, label_value(1'b1));
+      end
+      run_bits = ~({256{1'b1}} << RUN) << (LANE_HOLD + 1);
+      ready_pct = 100;
+
+      // Packets sent from idle take the slices in turn, so entry s of every pass is on one slice.
+      for (int pass = 0; pass < 4; pass++)
+        for (int s = 0; s < SLICES; s++) begin
+          lead = ~({256{1'b1}} << (pass < 2 ? LANE_HOLD : LANE_HOLD + 1));
+          ready_hold_low = 1'b1;
+          index = send(make_window(710, 64, 1, lead | (pass % 2 == 1 ? run_bits : '0) | (256'd1 << final_position), 64, s));
+          while (pkt_state[index] == QUEUED || cycle < pkt_accept[index] + 4 * (final_position + 40))
+            @(negedge core_clk);
+          @(posedge core_clk);
+          ready_hold_low = 1'b0;
+          wait_drain();
+          wait_cycles(32);
+          expect_length(index, (pass < 2 ? LANE_HOLD : LANE_HOLD + 1) + 1);
+          last_copy[pass][s] = int'(pkt_last_valid[index] - pkt_accept[index]);
+        end
+      for (int s = 0; s < SLICES; s++) begin
+        $display("NOTE last copy behind a full lane, entry %0d: %0d and %0d cycles without and with the run, %0d and %0d one copy later",
+                 s, last_copy[0][s], last_copy[1][s], last_copy[2][s], last_copy[3][s]);
+        if (last_copy[1][s] != last_copy[0][s])
+          fail($sformatf("entry %0d: %0d invalid entries met while the lane was full delayed the last copy by %0d cycles after copy_ready rose",
+                         s, RUN, last_copy[1][s] - last_copy[0][s]));
+        if (last_copy[3][s] - last_copy[2][s] < 2 * RUN)
+          fail($sformatf("bench: entry %0d: %0d invalid entries after %0d copies delayed the last copy by only %0d cycles, so the lane holds more than LANE_HOLD",
+                         s, RUN, LANE_HOLD + 1, last_copy[3][s] - last_copy[2][s]));
+      end
       check_quiet_registers();
     endtask
 
@@ -2745,7 +2858,10 @@ module bfe_tb;
       // copy egress; a reset may take a held descriptor away
       if (copy_pending && !core_down && (copy_valid !== 1'b1 || copy_desc !== copy_last_desc))
         bench.fail($sformatf("copy descriptor changed before it was taken\n  held %s\n  now  %s", bench.show(copy_last_desc), bench.show(copy_desc)));
+      if (copy_shown && !core_down && copy_valid === 1'b0 && copy_desc !== copy_prev_desc)
+        bench.fail($sformatf("copy_desc changed while copy_valid is low\n  was %s\n  now %s", bench.show(copy_prev_desc), bench.show(copy_desc)));
       if (copy_valid === 1'b1) begin
+        copy_shown = 1'b1;
         if (!copy_pending)
           desc_first = cycle;
         if (copy_ready && copy_desc[C_HANDLE + FLOOD_TAG]) begin
@@ -2763,6 +2879,7 @@ module bfe_tb;
         copy_pending = 1'b0;
       end
     end
+    copy_prev_desc = copy_desc;
 
     // header ingress
     if (hdr_valid && hdr_ready === 1'b1 && flood_offered) begin
