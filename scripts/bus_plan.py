@@ -716,12 +716,15 @@ def build_tables(arguments):
         for name in names:
             repeaters.update(segments[name]["repeaters"])
             microns += sum(segments[name]["microns"].values())
-        setup = min((worst(flat[name], "setup_func_ss_ps")[0], name) for name in names
-                    if worst(flat[name], "setup_func_ss_ps")[0] is not None)
-        hold = min((worst(flat[name], "hold_func_ff_ps")[0], name) for name in names
-                   if worst(flat[name], "hold_func_ff_ps")[0] is not None)
+        # A bus that scan_en holds constant in func mode has no func path.
+        setup = min(((worst(flat[name], "setup_func_ss_ps")[0], name) for name in names
+                     if worst(flat[name], "setup_func_ss_ps")[0] is not None), default=None)
+        hold = min(((worst(flat[name], "hold_func_ff_ps")[0], name) for name in names
+                    if worst(flat[name], "hold_func_ff_ps")[0] is not None), default=None)
         rows.append([bus, len(names), sum(len(flat[name]) for name in names), f"{microns:.0f}",
-                     repeater_text(repeaters), f"{setup[0]:.1f}", setup[1], f"{hold[0]:.1f}", hold[1]])
+                     repeater_text(repeaters),
+                     f"{setup[0]:.1f}" if setup else "no path", setup[1] if setup else "-",
+                     f"{hold[0]:.1f}" if hold else "no path", hold[1] if hold else "-"])
     lines += ["Buses", "~~~~~", ""]
     lines += ["Each bus over all its segments: the top's wire and repeaters, and the worst setup and hold "
               "slack in func mode with the segment where it falls.", ""]
