@@ -226,7 +226,7 @@ module bfe_top
   // West to east: dispatch and copy lanes run east, done, drain and
   // credits run west, each through one station per slice.
   assign lane[0] = '0;
-  assign chain[0] = scan_in[CHAINS-1:0];
+  assign chain[0] = '0;                          // the layout joins scan_in to the chains
 
   for (genvar k = 0; k < SLICES; k++) begin : g_slice
     if (k < SLICES - 1) begin : g_inner

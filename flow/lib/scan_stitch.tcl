@@ -320,6 +320,27 @@ proc place_near {point master} {
   return [list $x $y]
 }
 
+proc untie {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  $iterm disconnect
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      check_fail "scan: [[$iterm getInst] getName] [[$iterm getMTerm] getName] was driven by [$inst getName], not by a tie cell"
+      return
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+}
+
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -369,13 +390,11 @@ dict for {clock chains} $scan_chains {
     lappend rows [list $chain [incr position] port $scan_in - ""]
     set points [list [center [$block findBTerm $scan_in]]]
 
-    # Chain entry: the scan input port, or the net that fed the first partition.
+    # Chain entry: the scan input port. The first partition's scan input, which the netlist ties
+    # low, is taken off its tie and joins the chain after the top's own flops.
+    set net [port_net $scan_in]
     if {[llength $partitions] > 0} {
-      set entry [[$block findInst [lindex $partitions 0]] findITerm $scan_in]
-      set net [$entry getNet]
-      $entry disconnect
-    } else {
-      set net [port_net $scan_in]
+      untie [[$block findInst [lindex $partitions 0]] findITerm $scan_in]
     }
 
     foreach flop $order {
@@ -438,19 +457,18 @@ dict for {clock chains} $scan_chains {
     }
 
     # Output gate: scan_out follows the chain only while scan_en is high. With scan_en held low in
-    # the functional mode the port is a constant, and the path that the lockup latch launches on
-    # the falling edge ends at the gate.
-    if {$clock in $scan_lockup} {
-      set gate scan_out_gate_$chain
-      set instance [odb::dbInst_create $block $gate_master $gate]
-      [$instance findITerm A] connect $net
-      [$instance findITerm B] connect $enable_net
-      set net [odb::dbNet_create $block ${gate}_y]
-      [$instance findITerm Y] connect $net
-      $instance setLocation {*}[place_near [center [$block findBTerm $scan_out]] $gate_master]
-      $instance setPlacementStatus PLACED
-      lappend rows [list $chain [incr position] gate $gate [$gate_master getName] ""]
-    }
+    # the functional mode the port is a constant, as the RTL ties it, and the path that a lockup
+    # latch launches on the falling edge ends at the gate. Chains without a latch get one too, so
+    # that no scan output shows a register's unknown state after power-up.
+    set gate scan_out_gate_$chain
+    set instance [odb::dbInst_create $block $gate_master $gate]
+    [$instance findITerm A] connect $net
+    [$instance findITerm B] connect $enable_net
+    set net [odb::dbNet_create $block ${gate}_y]
+    [$instance findITerm Y] connect $net
+    $instance setLocation {*}[place_near [center [$block findBTerm $scan_out]] $gate_master]
+    $instance setPlacementStatus PLACED
+    lappend rows [list $chain [incr position] gate $gate [$gate_master getName] ""]
     finish_chain $net $chain
     lappend points [center [$block findBTerm $scan_out]]
     lappend rows [list $chain [incr position] port $scan_out - ""]
