@@ -78,10 +78,12 @@ foreach bus {scan_in scan_out} {
 }
 
 # A pin keeps 0.3 um from the M7 strap pairs, whose via stacks to the rails stand at the edge.
+# Over the front end the pairs stand at half the pitch.
 proc clear_of_straps {x} {
-  set phase [expr {fmod($x - $::m7_strap_offset, $::m7_strap_pitch)}]
-  set phase [expr {$phase < 0 ? $phase + $::m7_strap_pitch : $phase}]
-  return [expr {$phase > $::m7_pair_reach + 0.3 && $phase < $::m7_strap_pitch - 0.272 - 0.3}]
+  set pitch [expr {$x < $::front_end_width ? $::m7_strap_pitch / 2 : $::m7_strap_pitch}]
+  set phase [expr {fmod($x - $::m7_strap_offset, $pitch)}]
+  set phase [expr {$phase < 0 ? $phase + $pitch : $phase}]
+  return [expr {$phase > $::m7_pair_reach + 0.3 && $phase < $pitch - 0.272 - 0.3}]
 }
 set x 1.02
 foreach port $north_ports {

@@ -20,6 +20,12 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_strap_p
   -number_of_straps $m7_pairs
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_strap_pitch \
   -offset [expr {$die_width - 1.0 - $m7_pair_reach}] -number_of_straps 1
+# The front end's rows draw most of the top's own current, and with pairs 10.8 um apart its
+# rails dropped 1.4% between them. A second set of pairs stands halfway between the first over
+# the front-end region.
+set front_end_pairs [expr {int(floor(($front_end_width - 1.0 - $m7_strap_offset - $m7_strap_pitch / 2 - $m7_pair_reach) / $m7_strap_pitch)) + 1}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_strap_pitch \
+  -offset [expr {$m7_strap_offset + $m7_strap_pitch / 2}] -number_of_straps $front_end_pairs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
