@@ -641,24 +641,29 @@ slice four times.
 ==========================  =======  ===========  =======  ==========
 Level                       Plan     Synthesized  Routed   Hold cells
 ==========================  =======  ===========  =======  ==========
-bfe_top, own logic          13,000   10,751       21,174   6,875
+bfe_top, own logic          13,000   10,756       20,167   5,756
 bfe_slice, each             20,000   12,876       22,520   4,988
-bfe_copy                    18,000   9,640        18,282   6,100
-whole design, four slices   111,000  71,895       129,536  32,927
+bfe_copy                    18,000   9,640        18,411   6,167
+whole design, four slices   111,000  71,900       128,658  31,875
 ==========================  =======  ===========  =======  ==========
 
-The synthesized counts are those of the run queue-depth (Queue depth and cell
-count), with the slice at commit b191350, the copy builder at c5f52eb and the
-top at 4902ac6. The routed counts are those of the run layout-results (Layout
-3, section Layout) at commit fa992e6.
+All counts come from the build of commit abda790 (synthesis logs and the
+final databases, run signoff-1). The top gained ten tie cells in synthesis
+when the RTL tied u_slice0's scan inputs low, and the top's and the copy
+builder's routed counts moved with the layout changes of that run.
 
 Synthesized, the design is 35% under the plan. Both partitions are mostly
 registers (the slice holds 5,291 flops of its 12,876 cells and the copy
 builder 5,516 of its 9,640), and their wide logic is AND and AND-NOT of
 256-bit words, selects and a find-first-set, which maps into few complex
-gates. Routed, the design is 17% over the plan. About a quarter of the routed
-cells are hold cells, most of them on port inputs and on scan paths into SI
-pins.
+gates. Routed, the design is 16% over the plan, and a quarter of the routed
+cells are hold cells. Of these, 45% delay scan paths into SI pins, where a
+flop's output feeds the next flop of its chain directly and the clock gates
+put the two on different branches of the tree. Another 38% sit behind port
+inputs, because every level is closed against a minimum input delay of 0.
+A trial on the slice with a minimum input delay of 13 ps and a minimum output
+delay of -10 ps on its bus ports removed only 114 of its 4,988 hold cells, and
+we kept the zero budgets.
 
 The slice queue depth is the sizing parameter, and may be 4, 5 or 6. One
 entry costs about 660 cells a slice in synthesis, so the whole range moves
@@ -795,6 +800,13 @@ With about 28,400 core registers a chain holds about 3,500 flops. ASAP7's
 scan flop has only an inverted output, and data inverts at each stage of a
 chain.
 
+The RTL ties every partition's scan_in and every scan_out low, and the
+layout stitches the chains. An AND gate with scan_en stands at the end of
+every chain, before each scan_out pin, and before u_slice0's scan_in pins,
+where the top's own flops hand over. With scan_en low every scan output and
+every partition's scan input is therefore 0, as in the RTL, and the
+functional mode has no path through the chains.
+
 Verification
 ------------
 
@@ -867,14 +879,31 @@ and the floorplan and scan targets (utilization, keep-outs, pin sides, macro
 orientation, chains, routing layers). The last netlist of the CI flow is
 proved equal to the RTL.
 
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit 8ee0105, whose change tied
+u_slice0's scan inputs low, as the sign-off equivalence called for. The last
+functional change came before it, at commit dbc501f.
+A later RTL change needs a reason from a report, a review or a failing test,
+and the run record that gives it.
+
+The outlines were fixed from the frozen netlist as Partition outlines
+describes, and the top outline from them:
+
+==========  ======================  =========  ===========
+Level       Outline, um             Die, um2   Starting
+                                               utilization
+==========  ======================  =========  ===========
+bfe_slice   80.784 x 144.990        11,712.9   55.9%
+bfe_copy    39.312 x 144.990        5,699.8    55.8%
+bfe_top     424.656 x 154.980       65,813.2   -
+==========  ======================  =========  ===========
+
 Open
 ----
 
-- The outlines are fixed at RTL freeze.
-- The bus plan (station placement, repeaters and layers of each bus) follows
-  the first placement of a slice.
 - Loop and RAM timing rests on typical-only SRAM views, and those figures are
   estimates.
-- Power and IR figures wait for the workload run on the final netlist.
-- If the top needs port buffers at the copy pins, u_copy's copy port
-  budget moves (Partition port budgets, section Copy egress).
+- Power and IR figures rest on the macro power that the sign-off
+  configuration states for the SRAMs, since their views hold none.

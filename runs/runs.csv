@@ -6,3 +6,7 @@ layout-results,fa992e6,bfe_slice,final,18.5,0,13.6,0,0,11713,22520
 layout-results,fa992e6,bfe_copy,final,15.4,0,9.3,0,0,5700,18282
 layout-results,fa992e6,bfe_top,final,56.4,0,16.7,9,0,65814,21174
 checks-flat-timing,28f31cb,flat,final,46.2,0,4.2,,,,129536
+signoff-1,abda790,bfe_slice,final,19.7,0,14.5,0,0,11713,22520
+signoff-1,abda790,bfe_copy,final,8.7,0,13.4,0,0,5700,18411
+signoff-1,abda790,bfe_top,final,43.6,0,14.5,0,0,65813,20167
+signoff-1,abda790,flat,final,45.4,0,6.6,,,,128658
