@@ -203,7 +203,20 @@ foreach clock [dict keys $scan_flops] {
 # through the western half of its stripe and back north through the eastern half, since
 # the scan pins are on the north edge. Inside a half the flops are visited in bands of
 # eight rows, alternating west and east.
+#
+# Inside a window of four bands the flops behind one clock gate follow each other. A hop between two clock
+# gates' branches has the skew between them: in the first layouts 2,088 of the slice's 2,923
+# such hops needed hold cells, against 2 of its 2,354 hops within one branch.
 set band_height [expr {round(8 * 0.27 * $dbu)}]
+
+# The clock gate that drives a flop's clock pin, or "" for a flop on the free-running tree.
+proc clock_gate_of {inst} {
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
 
 proc serpentine {flops band_height direction} {
   set bands [dict create]
@@ -220,10 +233,33 @@ proc serpentine {flops band_height direction} {
   return $order
 }
 
+# Each gate's flops in a window of bands go together, in the order of the gates' first flops.
+# The sort is stable, so each gate's flops keep the serpentine's order.
+proc group_by_gate {order window direction} {
+  set windows [dict create]
+  foreach flop $order {
+    dict lappend windows [expr {[lindex $flop 2] / $window}] $flop
+  }
+  set grouped {}
+  foreach key [lsort -integer -$direction [dict keys $windows]] {
+    set rank [dict create]
+    set ranked {}
+    foreach flop [dict get $windows $key] {
+      set gate [lindex $flop 3]
+      if {![dict exists $rank $gate]} {
+        dict set rank $gate [dict size $rank]
+      }
+      lappend ranked [linsert $flop end [dict get $rank $gate]]
+    }
+    lappend grouped {*}[lsort -integer -index 4 $ranked]
+  }
+  return $grouped
+}
+
 proc chain_orders {insts count band_height} {
   set flops {}
   foreach inst $insts {
-    lappend flops [list $inst {*}[center $inst]]
+    lappend flops [list $inst {*}[center $inst] [clock_gate_of $inst]]
   }
   set flops [lsort -integer -index 1 $flops]
   set orders {}
@@ -234,7 +270,9 @@ proc chain_orders {insts count band_height} {
     set start $end
     set half [expr {([llength $stripe] + 1) / 2}]
     set down [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band_height decreasing]
+    set down [group_by_gate $down [expr {4 * $band_height}] decreasing]
     set up [serpentine [lrange $stripe $half end] $band_height increasing]
+    set up [group_by_gate $up [expr {4 * $band_height}] increasing]
     lappend orders [lmap flop [concat $down $up] {lindex $flop 0}]
   }
   return $orders
