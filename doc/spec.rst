@@ -641,29 +641,29 @@ slice four times.
 ==========================  =======  ===========  =======  ==========
 Level                       Plan     Synthesized  Routed   Hold cells
 ==========================  =======  ===========  =======  ==========
-bfe_top, own logic          13,000   10,756       20,167   5,756
-bfe_slice, each             20,000   12,876       22,520   4,988
-bfe_copy                    18,000   9,640        18,411   6,167
-whole design, four slices   111,000  71,900       128,658  31,875
+bfe_top, own logic          13,000   10,756       18,421   3,951
+bfe_slice, each             20,000   12,876       21,236   3,685
+bfe_copy                    18,000   9,640        16,506   4,270
+whole design, four slices   111,000  71,900       119,871  22,961
 ==========================  =======  ===========  =======  ==========
 
-All counts come from the build of commit abda790 (synthesis logs and the
-final databases, run signoff-1). The top gained ten tie cells in synthesis
-when the RTL tied u_slice0's scan inputs low, and the top's and the copy
-builder's routed counts moved with the layout changes of that run.
+All counts come from the build of commit 2b357d3 (synthesis logs and the
+final databases, run signoff-1, round 4). The top gained ten tie cells in
+synthesis when the RTL tied u_slice0's scan inputs low.
 
 Synthesized, the design is 35% under the plan. Both partitions are mostly
 registers (the slice holds 5,291 flops of its 12,876 cells and the copy
 builder 5,516 of its 9,640), and their wide logic is AND and AND-NOT of
 256-bit words, selects and a find-first-set, which maps into few complex
-gates. Routed, the design is 16% over the plan, and a quarter of the routed
-cells are hold cells. Of these, 45% delay scan paths into SI pins, where a
-flop's output feeds the next flop of its chain directly and the clock gates
-put the two on different branches of the tree. Another 38% sit behind port
-inputs, because every level is closed against a minimum input delay of 0.
-A trial on the slice with a minimum input delay of 13 ps and a minimum output
-delay of -10 ps on its bus ports removed only 114 of its 4,988 hold cells, and
-we kept the zero budgets.
+gates. Routed, the design is 8% over the plan, and a fifth of the routed
+cells are hold cells. Of these, 51% sit behind port inputs, because every
+level is closed against a minimum input delay of 0, and 19% delay scan paths
+into SI pins. The scan chains keep each clock gate's flops together, since a
+hop between two gates' branches carries their skew. That took the hold cells
+from 31,875 to 22,961. A trial on the slice with a minimum input delay of
+13 ps and a minimum output delay of -10 ps on its bus ports, before that
+change, removed only 114 of its 4,988 hold cells, and we kept the zero
+budgets.
 
 The slice queue depth is the sizing parameter, and may be 4, 5 or 6. One
 entry costs about 660 cells a slice in synthesis, so the whole range moves

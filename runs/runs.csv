@@ -10,3 +10,7 @@ signoff-1,abda790,bfe_slice,final,19.7,0,14.5,0,0,11713,22520
 signoff-1,abda790,bfe_copy,final,8.7,0,13.4,0,0,5700,18411
 signoff-1,abda790,bfe_top,final,43.6,0,14.5,0,0,65813,20167
 signoff-1,abda790,flat,final,45.4,0,6.6,,,,128658
+signoff-1-round4,2b357d3,bfe_slice,final,14.6,0,13.1,0,0,11713,21236
+signoff-1-round4,2b357d3,bfe_copy,final,14.6,0,13.7,0,0,5700,16506
+signoff-1-round4,2b357d3,bfe_top,final,36.9,0,17.9,0,0,65813,18421
+signoff-1-round4,2b357d3,flat,final,30.9,0,8.7,,,,119871

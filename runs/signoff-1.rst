@@ -6,11 +6,14 @@ level at a time, partitions first (``signoff run signoff/NAME.toml``, slice
 and copy builder with 8 cores, the top with 6). Each run judges the routed
 GDS, DEF and netlist in the func and shift modes at SS, TT and FF, the
 testbench and its mutants on the RTL, and the gate-level simulation of the
-synthesized and the final netlists. The layouts came from ``make layout`` on
-an empty build folder. It took 2 min 42 s for all three levels on 4 threads.
+synthesized and the final netlists. The layouts came from ``make layout``,
+which took 2 min 42 s for all three levels on 4 threads from an empty build
+folder.
 
-It took three rounds. The faults that the first two found, and their fixes,
-are below. The third round, at commit abda790, passed on every level.
+It took four rounds. The faults that the first two found, and their fixes,
+are below. The third round, at commit abda790, passed on every level. The
+fourth changed the order of the scan chains to save hold cells, and passed
+again at commit 2b357d3. Its figures are the README's.
 
 Round 1
 -------
@@ -74,8 +77,7 @@ Round 2
 Round 3
 -------
 
-Every level passed at commit abda790. The figures are in runs/signoff.csv,
-written by ``--record``.
+Every level passed at commit abda790.
 
 .. list-table:: Sign-off figures, round 3 (slack in ps)
    :header-rows: 1
@@ -154,14 +156,131 @@ Own checks on the same layouts (``make own-checks scan-check``):
 Hold cells
 ----------
 
-A quarter of the routed cells are hold cells (31,875). We counted them by
+A quarter of the round 3 cells were hold cells (31,875). We counted them by
 the pin that each chain of hold cells ends on, with an odb script run on the
-final databases (not committed): 45% end on SI pins of scan flops, and 38%
-sit behind port inputs. A trial on the slice, in a separate build folder
-and not committed, raised the minimum input delay of its bus inputs from 0
-to 13 ps and set -10 ps on its bus outputs. It removed only 114 of the
-slice's 4,988 hold cells and took its FF hold from +13.6 to +8.4 ps, so the
-budgets stay at 0.
+final databases (not committed): 45% ended on SI pins of scan flops, and 38%
+sat behind port inputs. The same script split the slice's scan hops by the
+clock gate behind each end: 2,088 of 2,923 hops between two gates' branches
+had hold cells, and 2 of 2,354 hops within one branch.
+
+Two trials on the budgets, in a separate build folder and not committed, left
+the zero minimum delays in place:
+
+.. list-table:: Budget trials on the partitions (hold cells)
+   :header-rows: 1
+
+   * - Trial
+     - Minimum delays
+     - bfe_slice
+     - bfe_copy
+   * - none, round 3
+     - 0 on every port
+     - 4,988
+     - 6,167
+   * - 1, round 3 chains
+     - slice bus inputs 13 ps, bus outputs -10 ps
+     - 4,874
+     - not run
+   * - 2, round 4 chains
+     - slice bus inputs 25 ps, outputs -30 ps; copy lane and table inputs
+       20 ps, credit outputs -30 ps
+     - 3,586 (against 3,685)
+     - 4,047 (against 4,270)
+
+The port-input hold cells stay because the gated port registers are clocked
+20 to 25 ps after the mean arrival that the budgets count from, and their
+hold time and the 8 ps uncertainty come on top.
+
+Round 4
+-------
+
+The stitch now keeps the flops behind one clock gate together inside each
+window of four serpentine bands (commit 2b357d3). No RTL or constraint
+changed. Hold cells fell from 31,875 to 22,961 and placed cells from 128,658
+to 119,871:
+
+.. list-table:: Cells and hold cells, round 3 against round 4
+   :header-rows: 1
+
+   * - Level
+     - Cells, round 3
+     - Cells, round 4
+     - Hold cells, round 3
+     - Hold cells, round 4
+     - Scan hops between gates, round 4
+   * - bfe_slice
+     - 22,520
+     - 21,236
+     - 4,988
+     - 3,685
+     - 676 (468 with hold cells)
+   * - bfe_copy
+     - 18,411
+     - 16,506
+     - 6,167
+     - 4,270
+     - 2,005 (1,147)
+   * - bfe_top
+     - 20,167
+     - 18,421
+     - 5,756
+     - 3,951
+     - 835 (586)
+
+Every level passed again, and runs/signoff.csv holds these figures, written
+by ``--record``:
+
+.. list-table:: Sign-off figures, round 4 (slack in ps)
+   :header-rows: 1
+
+   * - Figure
+     - bfe_slice
+     - bfe_copy
+     - bfe_top
+   * - Checks passed
+     - 27
+     - 27
+     - 29
+   * - Setup, func SS
+     - +14.6
+     - +14.6
+     - +36.9
+   * - Hold, func FF
+     - +13.1
+     - +13.7
+     - +17.9
+   * - Setup, shift SS
+     - +836.2
+     - +847.6
+     - +504.6
+   * - Static IR drop, VDD
+     - 0.32%
+     - 0.27%
+     - 1.08%
+   * - Power, mW (TT)
+     - 18.0
+     - 7.1
+     - 83.9
+
+Own checks on the round 4 layouts: flat timing +30.9 ps setup at func SS and
++8.7 ps hold at func FF (shift +499.7 and +8.5 ps), the four-state reset
+check, the scan shift check and the targets all pass (SLVT 15.5% of 119,871
+cells), and each bad input fails. The top's mutants are as in round 3.
+
+The top's checks in round 4, as printed but without their times::
+
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    SIGNOFF PASS bfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Not checked
 -----------
