@@ -286,7 +286,9 @@ Not checked
 -----------
 
 - The deck runs on a sample of windows (138 of 688 at the top). Beyond it, we
-  checked only M4 horizontal spacing over the whole of each GDS.
+  searched only M4 horizontal spacing over the whole of each GDS, with the
+  diagnostic script of round 1, which found nothing in the round 3 and
+  round 4 layouts.
 - ASAP7 has no LVS deck. The sign-off command traced the GDS's metal and vias
   to the cells' pins and extracted no devices.
 - The SRAM views are typical only, and their power is the configuration's
