@@ -282,6 +282,19 @@ The top's checks in round 4, as printed but without their times::
     PASS  levels       2 of 2 items passed
     SIGNOFF PASS bfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit b1c1d19, with an empty build
+folder, rebuilt every level, ran the own checks and the scan shift check, and
+gave SIGNOFF PASS on bfe_slice, bfe_copy and bfe_top, with each record check
+within the committed figures. It took 27 minutes. ``.ci/run`` in another
+fresh clone of the same commit, with an empty HOME, passed.
+
+The deck's windows were also drawn with ``--seed 2`` and ``--seed 3`` on the
+slice and the copy builder (``--only drc``), and every draw passed. The top's windows were drawn once more with ``--seed 2`` (138 other windows
+of its 688), and that draw passed too.
+
 Not checked
 -----------
 
