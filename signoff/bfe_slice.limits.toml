@@ -23,3 +23,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze from 56% starting utilization: 80.784 x 144.990 um.
+[[goal]]
+figure = "die_area_um2"
+min = 11712
+max = 11714

@@ -87,3 +87,9 @@ max = 0
 [[goal]]
 figure = "bench_loop_cycles"
 max = 5
+
+# Outline fixed at RTL freeze from the partitions' outlines: 424.656 x 154.980 um.
+[[goal]]
+figure = "die_area_um2"
+min = 65812
+max = 65815
