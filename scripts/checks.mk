@@ -129,3 +129,28 @@ bus-plan-bad:
 	  --def bfe_top=$(BUS_PLAN_BAD_DIR)/bfe_top.def > $(BUS_PLAN_BAD_DIR)/bus_plan.log 2>&1 \
 	  || { echo "bus-plan-bad: a DEF without nets passed"; exit 1; }
 	@grep "no NETS section" $(BUS_PLAN_BAD_DIR)/bus_plan.log
+
+# HOLD CELLS
+# Hold cells of each level by the pins that they serve, against their share of the placed cells.
+# The table is written for every level before the verdict, so a level over the limit still
+# leaves the whole table. The bad input is the slice netlist with the output net of its first
+# delay cell renamed, so that the cell drives nothing.
+HOLD_CELLS_TSV = $(CHECKS_DIR)/hold_cells.tsv
+HOLD_CELLS_BAD_DIR = $(CHECKS_DIR)/hold-cells-bad
+HOLD_CELLS_BAD_NETLIST = $(HOLD_CELLS_BAD_DIR)/bfe_slice.v
+
+.PHONY: hold-cells hold-cells-bad
+hold-cells: $(CHECK_NETLISTS)
+	@python3 scripts/hold_cells.py --out $(HOLD_CELLS_TSV) \
+	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(CHECK_NETLIST_DIR)/$(level).v)
+
+hold-cells-bad: $(CHECK_NETLIST_DIR)/bfe_slice.v
+	@mkdir -p $(HOLD_CELLS_BAD_DIR)
+	@awk '!done && /^ *HB[0-9]xp67_[^ ]+ hold[0-9]+ \(/ {cut = 1} \
+	  cut && /\.Y\(/ {sub(/\.Y\([^)]*/, "&_cut"); cut = 0; done = 1} {print}' $< > $(HOLD_CELLS_BAD_NETLIST)
+	@! cmp -s $< $(HOLD_CELLS_BAD_NETLIST) || { echo "hold-cells-bad: the edit changed nothing"; exit 1; }
+	@! python3 scripts/hold_cells.py --netlist bfe_slice=$(HOLD_CELLS_BAD_NETLIST) \
+	  > $(HOLD_CELLS_BAD_DIR)/hold_cells.log 2>&1 \
+	  || { echo "hold-cells-bad: a delay cell without loads passed"; exit 1; }
+	@grep -E "^FAIL: bfe_slice: hold cell hold[0-9]+ drives nothing" $(HOLD_CELLS_BAD_DIR)/hold_cells.log \
+	  || { cat $(HOLD_CELLS_BAD_DIR)/hold_cells.log; echo "hold-cells-bad: the cut net was not reported"; exit 1; }
