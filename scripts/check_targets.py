@@ -205,8 +205,12 @@ def check_outline(report, top_def, partition_lefs):
 
 # CLOCK ARRIVALS
 # The flat timing sessions give, for each level's instances, the mean clock arrival of all its
-# registers and of its port registers. The figures are reported, and their bars are the slack
-# of flat timing and the sign-off's own clock checks.
+# registers, of its port registers and of each of its clock gates' branches. Every partition's
+# registers must arrive within CLOCK_BALANCE of the top's own at each corner. Port skew and the
+# spread of the gated branches are reported.
+CLOCK_BALANCE = 10.0         # ps between a partition's mean register arrival and the top's
+
+
 def check_clocks(report, flat):
     for corner in CORNERS:
         path = flat / f"func_{corner}" / "clocks.tsv"
@@ -219,17 +223,23 @@ def check_clocks(report, flat):
         if TOP not in instances or len(instances) < 6:
             report.fail(f"clocks: {path} lists {len(instances)} instances, not the top and its 5 partitions")
             continue
-        top_mean = float(next(row for row in rows if row["instance"] == TOP)["port_mean_ps"])
+        top_insertion = float(next(row for row in rows if row["instance"] == TOP)["insertion_ps"])
         print(f"Clock arrival at core_clk registers, func mode, {corner.upper()} (ps)")
-        print(f"{'instance':10} {'registers':>9} {'insertion':>9} {'pin':>7} {'own':>7} {'port regs':>9} "
-              f"{'port mean':>9} {'port skew':>9} {'vs top':>7}")
+        print(f"{'instance':10} {'registers':>9} {'insertion':>9} {'vs top':>7} {'pin':>7} {'own':>7} "
+              f"{'port regs':>9} {'port mean':>9} {'port skew':>9} {'branches':>8} {'spread':>7}")
         for row in rows:
             insertion = float(row["insertion_ps"])
             pin = float(row["clock_pin_ps"])
             mean = float(row["port_mean_ps"])
             skew = float(row["port_max_ps"]) - float(row["port_min_ps"])
-            print(f"{row['instance']:10} {int(row['registers']):9} {insertion:9.1f} {pin:7.1f} {insertion - pin:7.1f} "
-                  f"{int(row['port_registers']):9} {mean:9.1f} {skew:9.1f} {mean - top_mean:7.1f}")
+            branches = row.get("branches", "")
+            spread = f"{float(row['branch_spread_ps']):7.1f}" if row.get("branch_spread_ps") else f"{'':7}"
+            print(f"{row['instance']:10} {int(row['registers']):9} {insertion:9.1f} {insertion - top_insertion:7.1f} "
+                  f"{pin:7.1f} {insertion - pin:7.1f} {int(row['port_registers']):9} {mean:9.1f} {skew:9.1f} "
+                  f"{branches:>8} {spread}")
+            if row["instance"] != TOP and abs(insertion - top_insertion) > CLOCK_BALANCE:
+                report.fail(f"clocks: {row['instance']} registers arrive {insertion - top_insertion:+.1f} ps from "
+                            f"the top's at {corner.upper()}, at most {CLOCK_BALANCE:.0f}")
         print()
 
 

@@ -110,7 +110,7 @@ check-targets-bad:
 	  --expect-fail "SLVT is" --expect-fail "SRAM macros" --expect-fail "bfe_slice starts at" \
 	  --expect-fail "cannot read the floorplan of bfe_copy" --expect-fail "the top is 2.00:1" \
 	  --expect-fail "between u_slice3 and u_copy" --expect-fail "lists 1 instances" \
-	  --expect-fail "no clock report"
+	  --expect-fail "u_slice2 registers arrive"
 
 # BUS PLAN
 # The generated tables of doc/bus_plan.rst, read from the final layouts and netlists and the flat

@@ -289,6 +289,66 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
   }
 }
 
+# GATED BRANCHES
+# Each register belongs to the clock gate that buffers and inverters alone lead back to, or to its
+# level's free-running tree.
+set branch_of_net {}
+proc branch_of {pin} {
+  set net [get_nets -of_objects $pin]
+  set walked {}
+  set branch free
+  while {$net ne ""} {
+    set name [get_full_name $net]
+    if {[dict exists $::branch_of_net $name]} {
+      set branch [dict get $::branch_of_net $name]
+      break
+    }
+    lappend walked $name
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      set branch [get_full_name $cell]
+      break
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      break
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  foreach name $walked {
+    dict set ::branch_of_net $name $branch
+  }
+  return $branch
+}
+
+set branches {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro]} {
+    continue
+  }
+  set time [arrival $pin]
+  if {$time ne ""} {
+    dict lappend branches [list [level_of [get_full_name $pin]] [branch_of $pin]] $time
+  }
+}
+
+set file [open $out_dir/branches.tsv w]
+puts $file "instance\tbranch\tregisters\tmean_ps\tmin_ps\tmax_ps"
+set branch_means {}
+dict for {key times} $branches {
+  lassign $key instance branch
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict lappend branch_means $instance $mean
+  puts $file [format "%s\t%s\t%d\t%.1f\t%.1f\t%.1f" $instance $branch [llength $times] $mean \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+close $file
+
 set port_arrivals {}
 dict for {name cell} $port_registers {
   foreach pin [get_pins -of_objects $cell] {
@@ -299,7 +359,7 @@ dict for {name cell} $port_registers {
 }
 
 set file [open $out_dir/clocks.tsv w]
-puts $file "instance\tregisters\tinsertion_ps\tclock_pin_ps\tport_registers\tport_mean_ps\tport_min_ps\tport_max_ps"
+puts $file "instance\tregisters\tinsertion_ps\tclock_pin_ps\tport_registers\tport_mean_ps\tport_min_ps\tport_max_ps\tbranches\tbranch_spread_ps"
 foreach instance [concat [list $top] [dict keys $partitions]] {
   set clock_pin [expr {$instance eq $top ? 0.0 : [arrival [get_pins $instance/core_clk]]}]
   set times [expr {[dict exists $insertion $instance] ? [dict get $insertion $instance] : {}}]
@@ -308,10 +368,12 @@ foreach instance [concat [list $top] [dict keys $partitions]] {
     problem "clocks: $instance has no clocked registers or no port registers"
     continue
   }
-  puts $file [format "%s\t%d\t%.1f\t%.1f\t%d\t%.1f\t%.1f\t%.1f" $instance [llength $times] \
+  set means [dict get $branch_means $instance]
+  puts $file [format "%s\t%d\t%.1f\t%.1f\t%d\t%.1f\t%.1f\t%.1f\t%d\t%.1f" $instance [llength $times] \
     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $clock_pin [llength $ports] \
     [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}] [tcl::mathfunc::min {*}$ports] \
-    [tcl::mathfunc::max {*}$ports]]
+    [tcl::mathfunc::max {*}$ports] [llength $means] \
+    [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
 }
 close $file
 

@@ -12,8 +12,8 @@ def run(*arguments):
 
 def test_targets_missed_on_bad_layouts():
     # Each case misses one target: an SLVT-heavy slice, no label RAM in the copy builder, a
-    # nearly empty floorplan, a missing one, a 2:1 top with a 14 um channel, and one clock report
-    # of two with the top alone.
+    # nearly empty floorplan, a missing one, a 2:1 top with a 14 um channel, a clock report with
+    # the top alone, and one with slice 2 clocked 25 ps after the top.
     result = run(ROOT / "scripts/check_targets.py",
                  "--netlist", f"bfe_top={CASES / 'targets_top.v'}",
                  "--netlist", f"bfe_slice={CASES / 'targets_slice.v'}",
@@ -32,7 +32,7 @@ def test_targets_missed_on_bad_layouts():
         "FAIL: outline: the top is 2.00:1",
         "FAIL: outline: the channel between u_slice3 and u_copy is 14.000 um, at most 10.0",
         "lists 1 instances, not the top and its 5 partitions",
-        "FAIL: clocks: no clock report at",
+        "FAIL: clocks: u_slice2 registers arrive +25.0 ps from the top's at FF, at most 10",
     ]
     for line in expected:
         assert line in result.stdout, result.stdout
