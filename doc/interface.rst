@@ -499,7 +499,10 @@ Scan
      - Description
    * - scan_en
      - in
-     - Scan enable. Low in functional operation.
+     - Scan enable. Low in functional operation. It acts only at the rising
+       edges of core_clk and fabric_clk, through the clock gates' latches and
+       the scan flops, so a pulse that is low at every rising edge of both
+       clocks changes no register.
    * - scan_in[8:0]
      - in
      - Scan chain inputs. Chains 0 to 7 are core-domain chains, chain 8 is

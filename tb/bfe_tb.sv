@@ -96,6 +96,7 @@ module bfe_tb;
   logic              ahb_hreadyout;
   logic [31:0]       ahb_hrdata;
   logic              ahb_hresp;
+  logic              scan_en = 1'b0;
   logic [CHAINS:0]   scan_out;
 
   logic              ahb_other_wait = 1'b0;
@@ -136,7 +137,7 @@ module bfe_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .scan_in       ('0),
     .scan_out      (scan_out)
   );
@@ -252,6 +253,13 @@ module bfe_tb;
   int traffic_base [4];
   int traffic_count [4];
   int traffic_bsl [4];
+
+  // SCAN ENABLE PULSES
+  bit scan_pulsing = 1'b0;
+  int scan_pulses = 0;
+  real fabric_rise_ns = 0.0;
+  real pulse_start_ns = 0.0;
+  real next_fabric_ns = 0.0;
 
   // MEASUREMENT
   int cut_response = 0;
@@ -2486,6 +2494,36 @@ module bfe_tb;
       wait_drain();
       wait_cycles(64);
 
+      // SCAN ENABLE BETWEEN RISING EDGES
+      // A clock gate takes ENA and SE while its clock is low and holds them from the rising edge, so
+      // scan_en pulses that miss every rising edge must change nothing. The pulses run while the
+      // queues fill behind copy_ready low, and through a label write, which leaves a word unlike any
+      // queued job on every dispatch station. A queue entry whose gate ran on the falling edge would
+      // take the station's word over its job, and the scoreboard would see the job go wrong.
+      traffic_groups_on(700, 2, 16, 1, 16);
+      ready_hold_low = 1'b1;
+      scan_pulses = 0;
+      scan_pulsing = 1'b1;
+      low_cycles = 0;
+      repeat (200) begin
+        @(negedge core_clk);
+        if (hdr_ready === 1'b0)
+          low_cycles++;
+      end
+      write_row(TARGET_LABEL, 7 * 32 + 31, label_value(1'b1));
+      wait_cycles(50);
+      scan_pulsing = 1'b0;
+      $display("NOTE %0d scan_en pulses between rising edges, hdr_ready low for %0d of the first 200 cycles",
+               scan_pulses, low_cycles);
+      if (low_cycles < 100)
+        fail($sformatf("bench: hdr_ready was low for only %0d of 200 cycles, so the queues were not full under the scan_en pulses", low_cycles));
+      if (scan_pulses < 100)
+        fail($sformatf("bench: only %0d scan_en pulses", scan_pulses));
+      ready_hold_low = 1'b0;
+      traffic_on = 1'b0;
+      wait_drain();
+      wait_cycles(64);
+
       // INVALID ENTRIES BEHIND A FULL LANE
       // In table 1 positions 0 to LANE_HOLD have a neighbor each, the next RUN entries are invalid
       // and the rest belong to one more neighbor. An iteration without a copy does not wait for a
@@ -2797,6 +2835,29 @@ module bfe_tb;
 
   always @(posedge fabric_clk)
     ahb_chain = 1'b0;
+
+  // SCAN ENABLE PULSES
+  // Each pulse rises a quarter period after a rising edge of core_clk and falls a quarter period
+  // before the next one. A cycle in which fabric_clk rises near the pulse is skipped, because the
+  // fabric-domain clock gates take SE up to their own rising edge.
+  always @(posedge fabric_clk)
+    fabric_rise_ns = $realtime;
+
+  always @(posedge core_clk) begin
+    if (scan_pulsing) begin
+      pulse_start_ns = $realtime;
+      next_fabric_ns = fabric_rise_ns + fabric_period_ns;
+      while (next_fabric_ns <= pulse_start_ns)
+        next_fabric_ns += fabric_period_ns;
+      if (next_fabric_ns < pulse_start_ns + 0.1 * core_period_ns || next_fabric_ns > pulse_start_ns + 0.9 * core_period_ns) begin
+        #(core_period_ns / 4.0);
+        scan_en = 1'b1;
+        #(core_period_ns / 2.0);
+        scan_en = 1'b0;
+        scan_pulses++;
+      end
+    end
+  end
 
   // CORE-SIDE MONITOR AND DRIVERS
 
