@@ -154,3 +154,44 @@ hold-cells-bad: $(CHECK_NETLIST_DIR)/bfe_slice.v
 	  || { echo "hold-cells-bad: a delay cell without loads passed"; exit 1; }
 	@grep -E "^FAIL: bfe_slice: hold cell hold[0-9]+ drives nothing" $(HOLD_CELLS_BAD_DIR)/hold_cells.log \
 	  || { cat $(HOLD_CELLS_BAD_DIR)/hold_cells.log; echo "hold-cells-bad: the cut net was not reported"; exit 1; }
+
+# COUNTER UNIT TEST
+# The event counter alone, preloaded below each carry and below the wrap. It passes with exit
+# status 0, a COUNTER PASS line and no COUNTER FAIL line. The bad input is a copy of the counter
+# with bit 31 of value held at 0, and passes only when the bench reports the mismatch, so that a
+# compile error is never taken for the expected failure. The bench is listed first, so that its
+# time unit also covers the counter.
+COUNTER_DIR = $(CHECKS_DIR)/counter
+COUNTER_BAD_DIR = $(CHECKS_DIR)/counter-bad
+COUNTER_BENCH = tb/bfe_config_counter_tb.sv
+COUNTER_MISMATCH = COUNTER FAIL.*value [0-9a-f]{8}, expected [0-9a-f]{8}
+
+.PHONY: counter-test counter-test-bad
+counter-test:
+	@mkdir -p $(COUNTER_DIR)
+	@printf '%s\n' $(abspath $(COUNTER_BENCH) rtl/bfe_config_counter.sv) > $(COUNTER_DIR)/sources.f
+	$(call four_state_simulation,$(COUNTER_DIR),bfe_config_counter_tb,counter.log)
+	@grep -h "COUNTER \(PASS\|FAIL\)" $(COUNTER_DIR)/counter.log | head -12; \
+	  status=$$(cat $(COUNTER_DIR)/counter.log.status); \
+	  if [ "$$status" = 0 ] && grep -q "^COUNTER PASS" $(COUNTER_DIR)/counter.log \
+	    && ! grep -q "COUNTER FAIL" $(COUNTER_DIR)/counter.log; then \
+	    echo "counter-test: PASS"; \
+	  else \
+	    tail -20 $(COUNTER_DIR)/counter.log; echo "counter-test: FAIL (status $$status)"; exit 1; \
+	  fi
+
+counter-test-bad:
+	@mkdir -p $(COUNTER_BAD_DIR)
+	@sed -f tests/cases/counter_top_bit_low.sed rtl/bfe_config_counter.sv > $(COUNTER_BAD_DIR)/bfe_config_counter.sv
+	@! cmp -s rtl/bfe_config_counter.sv $(COUNTER_BAD_DIR)/bfe_config_counter.sv || { echo "counter-test-bad: the edit changed nothing"; exit 1; }
+	@printf '%s\n' $(abspath $(COUNTER_BENCH) $(COUNTER_BAD_DIR)/bfe_config_counter.sv) > $(COUNTER_BAD_DIR)/sources.f
+	$(call four_state_simulation,$(COUNTER_BAD_DIR),bfe_config_counter_tb,counter.log)
+	@grep -h "COUNTER \(PASS\|FAIL\)" $(COUNTER_BAD_DIR)/counter.log | head -4; \
+	  status=$$(cat $(COUNTER_BAD_DIR)/counter.log.status); \
+	  if [ "$$status" != 0 ] && grep -qE "$(COUNTER_MISMATCH)" $(COUNTER_BAD_DIR)/counter.log \
+	    && ! grep -q "COUNTER PASS" $(COUNTER_BAD_DIR)/counter.log; then \
+	    echo "counter-test-bad: failed as expected, with status $$status"; \
+	  else \
+	    tail -20 $(COUNTER_BAD_DIR)/counter.log; \
+	    echo "counter-test-bad: FAIL, expected the bench to report a mismatch (status $$status)"; exit 1; \
+	  fi
