@@ -16,6 +16,7 @@ PROBLEMS_SHOWN = 20
 HOLD = re.compile(r"^hold\d+$")
 BUFFER_MASTER = re.compile(r"^BUF")
 BUFFER_NAME = re.compile(r"^input\d+$")
+OUTPUT_BUFFER = re.compile(r"^output\d+$")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 RAM = re.compile(r"^fakeram")
 DEFAULT_LEFS = ("asap7sc7p5t_28_*_1x_220121a.lef", "fakeram*.lef")
@@ -26,16 +27,17 @@ PORT = "port input"
 SCAN = "scan input"
 MEMORY = "RAM input"
 BLOCK = "block input"
+OUTPUT = "port output"
 INTERNAL = "internal functional"
-CLASSES = (PORT, SCAN, MEMORY, BLOCK, INTERNAL)
+CLASSES = (PORT, SCAN, MEMORY, BLOCK, OUTPUT, INTERNAL)
 RULE = (
     "Every hold cell belongs to one hold tree: a hold cell whose input no hold cell drives, with "
     "all the hold cells that it drives through other hold cells. The tree takes one class, in this "
     f"order of precedence: '{PORT}' when the tree's input, traced back through hold cells and "
     f"plain buffers (BUF*, input*), comes from an input port of the level, then by the pins that "
     f"the tree finally drives: '{SCAN}' (SI pins of scan flops), '{MEMORY}' (SRAM macro pins), "
-    f"'{BLOCK}' (pins of a partition instance, top only) and '{INTERNAL}' (any other pin or an "
-    "output port). A tree that drives pins of several kinds takes the kind of most of its pins, "
+    f"'{BLOCK}' (pins of a partition instance, top only), '{OUTPUT}' (an output port, or an output "
+    f"buffer output*) and '{INTERNAL}' (any other pin). A tree that drives pins of several kinds takes the kind of most of its pins, "
     "and a tie goes to the kind earlier in that order. Such trees are counted as mixed."
 )
 COLUMNS = ("level", "placed cells", "hold cells", "share %") + CLASSES + ("hold trees", "mixed trees")
@@ -419,8 +421,8 @@ def source_is_port(design, cell, net):
 
 
 def sink_kind(design, instance, bit):
-    if not instance:
-        return INTERNAL
+    if not instance or OUTPUT_BUFFER.match(instance):
+        return OUTPUT
     master = design.masters[instance]
     if SCAN_FLOP.match(master) and bit == "SI":
         return SCAN

@@ -33,7 +33,8 @@ def test_slice_classes(tmp_path):
     assert row["scan input"] == "4"
     assert row["RAM input"] == "1"
     assert row["block input"] == "0"
-    assert row["internal functional"] == "2"
+    assert row["port output"] == "1"
+    assert row["internal functional"] == "1"
     assert row["hold trees"] == "9"
     assert row["mixed trees"] == "2"
 
