@@ -19,7 +19,7 @@ set place_density 0.60
 
 # CLOCK TREE AND REPAIR
 set clock_layers M4-M6
-set hold_margin 10
+set hold_margin 5            ;# flat timing reads hold inside a level up to 5 ps worse
 
 # ROUTING
 # Global routing keeps a fifth of the lower layers' tracks for pin access. Over the RAMs only

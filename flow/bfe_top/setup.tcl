@@ -11,7 +11,14 @@ foreach partition {bfe_slice bfe_copy} {
   }
   read_lef $view_dir/$partition.lef
   foreach corner $platform_corners {
-    read_corner_liberty $corner $view_dir/${partition}_[string tolower $corner].lib
+    set view $view_dir/${partition}_[string tolower $corner].lib
+    read_corner_liberty $corner $view
+    set file [open $view]
+    if {![regexp {min_clock_tree_path;.*?values\("([0-9.]+)"\)} [read $file] -> insertion]} {
+      error "setup: $view gives no clock insertion"
+    }
+    close $file
+    dict set partition_insertion $partition $corner $insertion
   }
 }
 
@@ -41,7 +48,7 @@ set place_density 0.60
 
 # CLOCK TREE AND REPAIR
 set clock_layers M4-M7
-set hold_margin 10
+set hold_margin 5            ;# flat timing reads hold inside a level up to 5 ps worse
 
 # ROUTING
 # Global routing keeps a fifth of the lower layers' tracks for pin access and M5 to M7 nearly whole.

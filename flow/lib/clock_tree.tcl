@@ -108,3 +108,59 @@ proc hang_macro_clocks {detached} {
       [expr {double($best_distance) / $dbu}]]
   }
 }
+
+# PARTITION CLOCK BALANCE
+# The tree builder clocks a partition's pin early by about the partition's clock-to-output delay,
+# which left the partitions' registers 12 to 35 ps ahead of the top's own. Buffers before each
+# partition's clock pin make up the gap between the top's mean register arrival and the
+# partition's, which is its pin's arrival plus the insertion that its timing view gives, at the
+# slow corner. A buffer that would bring the partition past the top is left out, because routing
+# later moves the partitions' pins a few ps later against the top's registers.
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {[scan [string range $text [string first "(core_clk ^) r " $text]+15 end] %f:%f early late] != 2} {
+    error "clock: no arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc balance_partition_clocks {insertion cell corners} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set registers [::clock_arrival::sinks core_clk]
+  set targets {}
+  foreach corner $corners {
+    dict set targets $corner [::clock_arrival::mean [dict get $registers $corner]]
+  }
+  set slow [lindex $corners 0]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $insertion $master]} {
+      continue
+    }
+    set name [$inst getName]
+    set pin [get_pins $name/core_clk]
+    lassign [[$inst findITerm core_clk] getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    set step 10.0
+    while {1} {
+      set gap [expr {[dict get $targets $slow] - [pin_arrival $pin $slow] - [dict get $insertion $master $slow]}]
+      if {$gap < $step || $added >= 6} {
+        break
+      }
+      set before [pin_arrival $pin $slow]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name ${name}_clock_delay \
+        -net_name ${name}_clock_delay -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.5}]]]
+      set_dont_touch $buffer
+      estimate_parasitics -placement
+      set step [expr {[pin_arrival $pin $slow] - $before}]
+      incr added
+    }
+    set gaps {}
+    foreach corner $corners {
+      lappend gaps $corner [format %.1f [expr {[dict get $targets $corner] - [pin_arrival $pin $corner] - [dict get $insertion $master $corner]}]]
+    }
+    puts "clock: $name takes $added delay buffers, left from the top's mean arrival: $gaps ps"
+  }
+}
