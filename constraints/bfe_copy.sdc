@@ -26,21 +26,23 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# Each bus holds for the share of its driver's earliest launch at FF that the driver guarantees,
-# as the slice's budgets give it.
-set lane_hold 40
-set table_hold 55
-set credit_hold 45
+# Each bus holds for a share of its driver's earliest launch at FF, which the driver guarantees
+# with a negative minimum output delay. The driver's check counts the hold uncertainty on top of
+# the share, so the receiver's minimum input delay is the share plus that uncertainty.
+set lane_hold 30
+set table_hold 45
+set credit_hold 40
+set hold_uncertainty 8
 
 # COPY LANES AND CREDITS
 set_input_delay {*}$core -max 445 [get_ports lane_in*]
-set_input_delay {*}$core -min $lane_hold [get_ports lane_in*]
+set_input_delay {*}$core -min [expr {$lane_hold + $hold_uncertainty}] [get_ports lane_in*]
 set_output_delay {*}$core -max 445 [get_ports credit_out*]
 set_output_delay {*}$core -min -$credit_hold [get_ports credit_out*]
 
 # LABEL TABLE WRITES
 set_input_delay {*}$core -max 445 [get_ports table_in*]
-set_input_delay {*}$core -min $table_hold [get_ports table_in*]
+set_input_delay {*}$core -min [expr {$table_hold + $hold_uncertainty}] [get_ports table_in*]
 
 # COPY EGRESS
 # The egress registers drive the top's copy_* pins, so they get the top's 355 ps plus 20 ps of wire to the east edge.

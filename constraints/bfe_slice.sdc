@@ -26,32 +26,33 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# Each bus holds for the share of its driver's earliest launch at FF that the driver guarantees
-# with a negative minimum output delay. The receiver counts on the same share as its minimum
-# input delay, in place of data changing right at the mean clock arrival.
-set dispatch_hold 55
-set lane_hold 40
-set done_hold 45
-set drain_hold 40
-set credit_hold 45
+# Each bus holds for a share of its driver's earliest launch at FF, which the driver guarantees
+# with a negative minimum output delay. The driver's check counts the hold uncertainty on top of
+# the share, so the receiver's minimum input delay is the share plus that uncertainty.
+set dispatch_hold 45
+set lane_hold 30
+set done_hold 40
+set drain_hold 35
+set credit_hold 40
+set hold_uncertainty 8
 
 # DISPATCH BUS
 set_input_delay {*}$core -max 445 [get_ports disp_in*]
-set_input_delay {*}$core -min $dispatch_hold [get_ports disp_in*]
+set_input_delay {*}$core -min [expr {$dispatch_hold + $hold_uncertainty}] [get_ports disp_in*]
 set_output_delay {*}$core -max 445 [get_ports disp_out*]
 set_output_delay {*}$core -min -$dispatch_hold [get_ports disp_out*]
 
 # COPY LANES
 set_input_delay {*}$core -max 445 [get_ports lane_in*]
-set_input_delay {*}$core -min $lane_hold [get_ports lane_in*]
+set_input_delay {*}$core -min [expr {$lane_hold + $hold_uncertainty}] [get_ports lane_in*]
 set_output_delay {*}$core -max 445 [get_ports lane_out*]
 set_output_delay {*}$core -min -$lane_hold [get_ports lane_out*]
 
 # DONE, DRAIN AND CREDIT PULSES
 set_input_delay {*}$core -max 445 [get_ports {done_in* drain_in* credit_in*}]
-set_input_delay {*}$core -min $done_hold [get_ports done_in*]
-set_input_delay {*}$core -min $drain_hold [get_ports drain_in*]
-set_input_delay {*}$core -min $credit_hold [get_ports credit_in*]
+set_input_delay {*}$core -min [expr {$done_hold + $hold_uncertainty}] [get_ports done_in*]
+set_input_delay {*}$core -min [expr {$drain_hold + $hold_uncertainty}] [get_ports drain_in*]
+set_input_delay {*}$core -min [expr {$credit_hold + $hold_uncertainty}] [get_ports credit_in*]
 set_output_delay {*}$core -max 445 [get_ports {done_out* drain_out* credit_out*}]
 set_output_delay {*}$core -min -$done_hold [get_ports done_out*]
 set_output_delay {*}$core -min -$drain_hold [get_ports drain_out*]

@@ -19,8 +19,9 @@ period                                                889
 ====================================================  ===
 
 Each partition sees the rest as an outside delay of 889 - 27 - 417 = 445 ps.
-Its constraints set an input delay of 445 ps max and 0 min on each such
-input, and an output delay of 445 ps max and 0 min on each such output. Where
+Its constraints set an input delay of 445 ps max on each such input and an
+output delay of 445 ps max on each such output. The minimum side follows the
+driver's launch (Hold, below). Where
 the other end is the top's own logic, the top's register has the 445 ps,
 channel wire included.
 
@@ -76,38 +77,38 @@ edge, so the side away from it carries the crossing.
 
    * - Partition and group
      - Ports
-     - Outside, max and min
+     - Outside, max and min (ps)
      - Inside
      - Path inside and estimate
    * - slice, west inputs
      - disp_in, lane_in
-     - 445, 0
+     - 445, 53 (disp_in), 38 (lane_in)
      - 417
      - buffer and station setup, about 90 ps, or about 210 ps with the
        crossing
    * - slice, east outputs
      - disp_out, lane_out
-     - 445, 0
+     - 445, -45 (disp_out), -30 (lane_out)
      - 417
      - clock to output, up to about 240 ps with the crossing
    * - slice, east inputs
      - done_in, drain_in, credit_in
-     - 445, 0
+     - 445, 48 (done_in), 43 (drain_in), 48 (credit_in)
      - 417
      - buffer and register setup, about 90 ps
    * - slice, west outputs
      - done_out, drain_out, credit_out
-     - 445, 0
+     - 445, -40 (done_out), -35 (drain_out), -40 (credit_out)
      - 417
      - clock to output, up to about 240 ps with the crossing
    * - u_copy, west inputs
      - lane_in, table_in
-     - 445, 0
+     - 445, 38 (lane_in), 53 (table_in)
      - 417
      - buffer into three FIFO entries and setup, about 90 ps
    * - u_copy, west outputs
      - credit_out
-     - 445, 0
+     - 445, -40
      - 417
      - clock to output and one buffer, about 180 ps
    * - u_copy, east outputs
@@ -139,14 +140,115 @@ partitions, which the top's tree balances. Channels need no repeaters.
 Hold
 ----
 
-Every port has a min delay of 0. Each partition alone is then hold-clean for
-data that changes at its pin right at its mean clock arrival. In the flat
-design the data changes no earlier than the driver's clock to output at FF
-(47 ps) after the driving partition's mean arrival. Hold across a channel
-therefore holds while the receiving port registers are clocked less than
-about 47 ps after the driving ones. The top's tree balances the levels' mean
-arrivals well inside that, and flat timing at FF with extracted parasitics is
-the check.
+The minimum side of a budget counts from the driving register's launch. At
+FF with the early derate, data leaves a partition's pin no sooner than the
+port register's clock to output and the path behind it, after the driver's
+mean clock arrival. The top balances the partitions' mean arrivals with its
+own (Clock balance, below), so the receiver can count from the same instant.
+Each bus then holds a share of that launch. The driver guarantees it with a
+negative minimum output delay, and the receiver takes it as its minimum input
+delay. With a minimum of 0 on both sides, the receiving partition had to hold
+every port register against data that changes right at its mean arrival,
+while those registers sit behind clock gates that arrive later and carry the
+early and late derates and the 8 ps uncertainty on top. In the round 4
+layouts 38% of the hold cells sat behind port inputs for that reason.
+
+We measured the launch on the round 4 layouts, as the hold slack of each
+output with a minimum output delay of 0 at FF (func mode, extracted
+parasitics). That slack is the launch less the reference register's late
+arrival, the hold uncertainty and the common-path credit. The share of each
+bus lies below the slack of most of its bits, because the hold repair works
+on the placed database, where the launch reads shorter than after routing.
+The driver's own check counts the 8 ps hold uncertainty on top of the share,
+so the receiver's minimum input delay is the share plus 8 ps.
+
+.. list-table:: Launch at FF and the minimum budgets (ps)
+   :header-rows: 1
+
+   * - Driver's outputs
+     - Bits
+     - Slack, least
+     - Slack, 2% of bits below
+     - Slack, 10% below
+     - Share, driver's -min
+     - Receiver's -min
+     - Receivers
+   * - slice disp_out
+     - 328
+     - 64.0
+     - 67.5
+     - 72.9
+     - -45
+     - 53
+     - next slice's disp_in, u_copy's table_in
+   * - slice lane_out
+     - 1,328
+     - 29.8
+     - 31.0
+     - 38.7
+     - -30
+     - 38
+     - next slice's lane_in, u_copy's lane_in
+   * - slice done_out
+     - 4
+     - 52.0
+     - 52.0
+     - 52.0
+     - -40
+     - 48
+     - previous slice's done_in
+   * - slice drain_out
+     - 4
+     - 48.9
+     - 48.9
+     - 48.9
+     - -35
+     - 43
+     - previous slice's drain_in
+   * - slice credit_out
+     - 3
+     - 54.7
+     - 54.7
+     - 54.7
+     - -40
+     - 48
+     - previous slice's credit_in
+   * - u_copy credit_out
+     - 4
+     - 74.7
+     - 74.7
+     - 74.7
+     - -40
+     - 48
+     - slice 3's credit_in
+
+The shares trade cells between the two sides. A higher share pads more of
+the driver's outputs, and a lower one more of the receiver's inputs. We
+built the partitions with four sets of shares (runs/signoff-2.rst gives the
+counts) and kept the set with the fewest hold cells over the whole design,
+in which the four slices count four times.
+
+Inputs that the top drives keep the same shares (slice 0's disp_in), and the
+top's tree and its timing against the partitions' views hold them. The
+top's own ports (headers, copy egress, AHB-Lite) keep the specification's
+minimum of 0, and core_rst_sync, scan_in and scan_en keep 0 too. Their drivers are outside the design or on
+the reset and scan paths, which carry few bits.
+
+Flat timing at FF with extracted parasitics is the check that every segment
+still holds. The bus plan gives each segment's hold slack there.
+
+Clock balance
+-------------
+
+The tree builder clocks a partition's pin early by about the partition's
+clock to output, which is longer than its insertion. In the round 4 layouts
+the slices' registers arrived 33 ps (SS) and 19 ps (FF) ahead of the top's
+own, and u_copy's 22 and 12 ps ahead, in flat timing. Each partition's
+timing view now carries its mean register arrival as the clock pin's tree
+path, and the top's flow puts delay buffers before each partition's clock
+pin until the next buffer would bring the partition past the top's mean
+arrival at SS. The target check holds every partition within 10 ps of the
+top at SS and at FF, measured in flat timing.
 
 Copy egress
 -----------
