@@ -36,6 +36,26 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# The minimum side of each bus is a share of its driver's launch: the driver holds its outputs
+# that long after the mean clock arrival, and the receiver counts on it plus the hold uncertainty.
+[[timing.port]]
+name = "lane_in*"
+input_ns = [0.038, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "table_in*"
+input_ns = [0.053, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "credit_out*"
+output_ns = [-0.040, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.445]

@@ -33,6 +33,68 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# The minimum side of each bus is a share of its driver's launch: the driver holds its outputs
+# that long after the mean clock arrival, and the receiver counts on it plus the hold uncertainty.
+[[timing.port]]
+name = "disp_in*"
+input_ns = [0.053, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "lane_in*"
+input_ns = [0.038, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "done_in*"
+input_ns = [0.048, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "drain_in*"
+input_ns = [0.043, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "credit_in*"
+input_ns = [0.048, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "disp_out*"
+output_ns = [-0.045, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "lane_out*"
+output_ns = [-0.030, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "done_out*"
+output_ns = [-0.040, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "drain_out*"
+output_ns = [-0.035, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "credit_out*"
+output_ns = [-0.040, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.445]
