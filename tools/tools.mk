@@ -21,11 +21,14 @@ define synthesize
 endef
 
 # PLACE AND ROUTE
+# The hooks take part in every layout stage's stamp.
+PNR_HOOKS = tools/hold_repair.tcl
+
 # $(1) stage script, $(2) level, $(3) netlist, $(4) constraints, $(5) output folder, $(6) log name, $(7) more variables
 define place_route
 	@mkdir -p $(5)
 	@echo "$(6): $(2)"
-	@LEVEL=$(2) NETLIST=$(3) SDC=$(4) OUT_DIR=$(5) THREADS=$(THREADS) $(7) \
+	@LEVEL=$(2) NETLIST=$(3) SDC=$(4) OUT_DIR=$(5) THREADS=$(THREADS) HOLD_REPAIR_HOOK=$(PNR_HOOKS) $(7) \
 	  laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(5)/$(6).log $(1) > /dev/null \
 	  || { tail -30 $(5)/$(6).log; exit 1; }
 endef
