@@ -13,7 +13,7 @@ all: synth
 # SOURCES
 # The packages go first, because the other files import them.
 RTL := rtl/bfe_pkg.sv $(filter-out rtl/bfe_pkg.sv,$(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) $(PNR_HOOKS)
 
 # CONTENT STAMPS
 # A stamp holds the version of the stage's tool and the sha256 of its inputs, and is rewritten only

@@ -7,6 +7,11 @@ proc repair_hold {margin} {
   set_dont_use {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
 }
 
+# A hook named in HOLD_REPAIR_HOOK may give the repair options of the place-and-route tool in use.
+if {[info exists ::env(HOLD_REPAIR_HOOK)]} {
+  source $::env(HOLD_REPAIR_HOOK)
+}
+
 # THRESHOLD MIX
 # The specification allows SLVT on at most 32% of the standard cells, fillers and taps aside.
 proc report_threshold_mix {} {

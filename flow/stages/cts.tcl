@@ -26,6 +26,10 @@ global_connect
 # The constraints are read again once the tree stands, so that each port delay counts from the
 # register nearest the mean clock arrival.
 set ::clock_tree_built 1
+estimate_parasitics -placement
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick from the timing as it stands, so they are read again once parasitics are estimated. Their
+# port loads then need the parasitics estimated once more.
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_clock_latency > $report_dir/cts_latency.rpt

@@ -23,6 +23,11 @@ foreach {layers adjustment} $route_adjustments {
 }
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick from the timing as it stands, so they are read again once parasitics are estimated. Their
+# port loads then need the parasitics estimated once more.
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
 puts "timing on global routes before repair:"
 report_worst_slack -max
 report_tns

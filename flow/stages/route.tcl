@@ -24,6 +24,10 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $report_dir/route_drc.rpt -verbose 1
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick from the timing as it stands, so they are read again once parasitics are extracted.
+read_sdc $::env(SDC)
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 puts "timing on routed wires before repair:"
 report_worst_slack -max
 report_worst_slack -min

@@ -34,6 +34,20 @@ switch $stage {
   }
 }
 
+# The port budgets' reference register is picked again on these parasitics, as sign-off does.
+read_sdc $::env(SDC)
+switch $stage {
+  floorplan - place - cts {
+    estimate_parasitics -placement
+  }
+  grt {
+    estimate_parasitics -global_routing
+  }
+  default {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  }
+}
+
 # SETUP AND HOLD
 set prefix $report_dir/${stage}_${mode}_[string tolower $platform_corner]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
