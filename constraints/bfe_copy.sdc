@@ -29,7 +29,7 @@ set core [at_mean_arrival core_clk]
 # Each bus holds for a share of its driver's earliest launch at FF, which the driver guarantees
 # with a negative minimum output delay. The driver's check counts the hold uncertainty on top of
 # the share, so the receiver's minimum input delay is the share plus that uncertainty.
-set lane_hold 30
+set lane_hold 40
 set table_hold 45
 set credit_hold 40
 set hold_uncertainty 8

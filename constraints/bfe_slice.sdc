@@ -30,7 +30,7 @@ set core [at_mean_arrival core_clk]
 # with a negative minimum output delay. The driver's check counts the hold uncertainty on top of
 # the share, so the receiver's minimum input delay is the share plus that uncertainty.
 set dispatch_hold 45
-set lane_hold 30
+set lane_hold 40
 set done_hold 40
 set drain_hold 35
 set credit_hold 40

@@ -82,13 +82,13 @@ edge, so the side away from it carries the crossing.
      - Path inside and estimate
    * - slice, west inputs
      - disp_in, lane_in
-     - 445, 53 (disp_in), 38 (lane_in)
+     - 445, 53 (disp_in), 48 (lane_in)
      - 417
      - buffer and station setup, about 90 ps, or about 210 ps with the
        crossing
    * - slice, east outputs
      - disp_out, lane_out
-     - 445, -45 (disp_out), -30 (lane_out)
+     - 445, -45 (disp_out), -40 (lane_out)
      - 417
      - clock to output, up to about 240 ps with the crossing
    * - slice, east inputs
@@ -103,7 +103,7 @@ edge, so the side away from it carries the crossing.
      - clock to output, up to about 240 ps with the crossing
    * - u_copy, west inputs
      - lane_in, table_in
-     - 445, 38 (lane_in), 53 (table_in)
+     - 445, 48 (lane_in), 53 (table_in)
      - 417
      - buffer into three FIFO entries and setup, about 90 ps
    * - u_copy, west outputs
@@ -186,8 +186,8 @@ so the receiver's minimum input delay is the share plus 8 ps.
      - 29.8
      - 31.0
      - 38.7
-     - -30
-     - 38
+     - -40
+     - 48
      - next slice's lane_in, u_copy's lane_in
    * - slice done_out
      - 4
@@ -223,10 +223,14 @@ so the receiver's minimum input delay is the share plus 8 ps.
      - slice 3's credit_in
 
 The shares trade cells between the two sides. A higher share pads more of
-the driver's outputs, and a lower one more of the receiver's inputs. We
-built the partitions with four sets of shares (runs/signoff-2.rst gives the
-counts) and kept the set with the fewest hold cells over the whole design,
-in which the four slices count four times.
+the driver's outputs, and a lower one more of the receiver's inputs. The
+lane share lies above the least slack on purpose: lane 0 of lane_out carries
+the slice's own copies from registers beside the pins, and its short bits
+take a hold cell at the driver, where a lower share would cost one on many
+lane bits of the next slice and of u_copy. We built the partitions with
+several sets of shares (Sign-off 2, Hold budgets) and kept the set with the
+fewest hold cells over the whole design, in which the four slices count four
+times.
 
 Inputs that the top drives keep the same shares (slice 0's disp_in), and the
 top's tree and its timing against the partitions' views hold them. The

@@ -40,7 +40,7 @@ load_ff = 5
 # that long after the mean clock arrival, and the receiver counts on it plus the hold uncertainty.
 [[timing.port]]
 name = "lane_in*"
-input_ns = [0.038, 0.445]
+input_ns = [0.048, 0.445]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

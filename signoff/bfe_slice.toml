@@ -43,7 +43,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "lane_in*"
-input_ns = [0.038, 0.445]
+input_ns = [0.048, 0.445]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -73,7 +73,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "lane_out*"
-output_ns = [-0.030, 0.445]
+output_ns = [-0.040, 0.445]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
