@@ -124,20 +124,98 @@ proc pin_arrival {pin corner} {
   expr {($early + $late) / 2.0}
 }
 
+# Nets of the free-running tree whose loads lead to a partition's clock pin, through buffers.
+proc partition_clock_nets {partitions} {
+  set nets {}
+  foreach inst $partitions {
+    set net [[$inst findITerm core_clk] getNet]
+    while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net NULL
+      foreach term [[$driver getInst] getITerms] {
+        if {[$term isInputSignal]} {
+          set net [$term getNet]
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc top_register_mean {corner} {
+  ::clock_arrival::mean [dict get [::clock_arrival::sinks core_clk] $corner]
+}
+
 proc balance_partition_clocks {insertion cell corners} {
   set block [ord::get_db_block]
+  set ::balance_partition_names {}
   estimate_parasitics -placement
-  set registers [::clock_arrival::sinks core_clk]
+  set slow [lindex $corners 0]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $insertion [[$inst getMaster] getName]]} {
+      lappend partitions $inst
+      dict set ::balance_partition_names [$inst getName] 1
+    }
+  }
+
+  # Where the tree clocks the partitions later than the top's own registers, every branch that
+  # leaves a partition's clock path towards the top's registers takes a delay buffer, one layer
+  # at a time, until no partition comes later than the top.
+  for {set layer 0} {$layer < 4} {incr layer} {
+    set target [top_register_mean $slow]
+    set late 0.0
+    foreach inst $partitions {
+      set gap [expr {$target - [pin_arrival [get_pins [$inst getName]/core_clk] $slow] \
+        - [dict get $insertion [[$inst getMaster] getName] $slow]}]
+      set late [expr {min($late, $gap)}]
+    }
+    if {$late >= 0} {
+      break
+    }
+    set count 0
+    foreach net [partition_clock_nets $partitions] {
+      set paths [dict create]
+      foreach net_on_path [partition_clock_nets $partitions] {
+        dict set paths [$net_on_path getName] 1
+      }
+      set branch_pins {}
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          continue
+        }
+        set load [$term getInst]
+        if {[dict exists $::balance_partition_names [$load getName]]} {
+          continue
+        }
+        set output [$load findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $paths [[$output getNet] getName]]} {
+          continue
+        }
+        lappend branch_pins [get_pins [$load getName]/[[$term getMTerm] getName]]
+      }
+      if {[llength $branch_pins] > 0} {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $branch_pins -buffer_name top_clock_delay \
+          -net_name top_clock_delay]
+        set_dont_touch $buffer
+        incr count
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "clock: the partitions came up to %.1f ps after the top's registers, %d branches delayed" \
+      [expr {-$late}] $count]
+  }
+
   set targets {}
   foreach corner $corners {
-    dict set targets $corner [::clock_arrival::mean [dict get $registers $corner]]
+    dict set targets $corner [top_register_mean $corner]
   }
-  set slow [lindex $corners 0]
-  foreach inst [$block getInsts] {
+  foreach inst $partitions {
     set master [[$inst getMaster] getName]
-    if {![dict exists $insertion $master]} {
-      continue
-    }
     set name [$inst getName]
     set pin [get_pins $name/core_clk]
     lassign [[$inst findITerm core_clk] getAvgXY] found x y
