@@ -134,7 +134,7 @@ bus-plan-bad:
 # Hold cells of each level by the pins that they serve, against their share of the placed cells.
 # The table is written for every level before the verdict, so a level over the limit still
 # leaves the whole table. The bad input is the slice netlist with the output net of its first
-# delay cell renamed, so that the cell drives nothing.
+# delay cell on a plain net renamed, so that the cell drives nothing.
 HOLD_CELLS_TSV = $(CHECKS_DIR)/hold_cells.tsv
 HOLD_CELLS_BAD_DIR = $(CHECKS_DIR)/hold-cells-bad
 HOLD_CELLS_BAD_NETLIST = $(HOLD_CELLS_BAD_DIR)/bfe_slice.v
@@ -147,7 +147,8 @@ hold-cells: $(CHECK_NETLISTS)
 hold-cells-bad: $(CHECK_NETLIST_DIR)/bfe_slice.v
 	@mkdir -p $(HOLD_CELLS_BAD_DIR)
 	@awk '!done && /^ *HB[0-9]xp67_[^ ]+ hold[0-9]+ \(/ {cut = 1} \
-	  cut && /\.Y\(/ {sub(/\.Y\([^)]*/, "&_cut"); cut = 0; done = 1} {print}' $< > $(HOLD_CELLS_BAD_NETLIST)
+	  cut && /\.Y\(/ {if ($$0 ~ /\.Y\([A-Za-z_][A-Za-z0-9_]*\)/) {sub(/\.Y\([A-Za-z_][A-Za-z0-9_]*/, "&_cut"); done = 1} cut = 0} \
+	  {print}' $< > $(HOLD_CELLS_BAD_NETLIST)
 	@! cmp -s $< $(HOLD_CELLS_BAD_NETLIST) || { echo "hold-cells-bad: the edit changed nothing"; exit 1; }
 	@! python3 scripts/hold_cells.py --netlist bfe_slice=$(HOLD_CELLS_BAD_NETLIST) \
 	  > $(HOLD_CELLS_BAD_DIR)/hold_cells.log 2>&1 \
