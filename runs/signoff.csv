@@ -6,18 +6,18 @@ bfe_copy,bench_headers_per_kcycle,665
 bfe_copy,bench_loop_cycles,4
 bfe_copy,bench_workload_from_ns,3058
 bfe_copy,bench_workload_to_ns,8392
-bfe_copy,cell_area_um2,2982.59
+bfe_copy,cell_area_um2,2719.49
 bfe_copy,core_area_um2,5054.59
 bfe_copy,die_area_um2,5699.85
 bfe_copy,excepted_endpoints,0
 bfe_copy,exceptions,1
-bfe_copy,hold_slack_ns,0.013737
+bfe_copy,hold_slack_ns,0.007322
 bfe_copy,period_ns,0.889
-bfe_copy,power_mw,7.05319
-bfe_copy,setup_slack_ns,0.014622
+bfe_copy,power_mw,7.13656
+bfe_copy,setup_slack_ns,0.035825
 bfe_copy,synth_cells,9639
 bfe_copy,timed_endpoints,22938
-bfe_copy,wire_length_um,113506
+bfe_copy,wire_length_um,107240
 bfe_slice,bench_copies_per_kcycle,1000
 bfe_slice,bench_first_copy_cycles,16
 bfe_slice,bench_first_copy_spread_cycles,0
@@ -25,18 +25,18 @@ bfe_slice,bench_headers_per_kcycle,665
 bfe_slice,bench_loop_cycles,4
 bfe_slice,bench_workload_from_ns,3058
 bfe_slice,bench_workload_to_ns,8392
-bfe_slice,cell_area_um2,3270.8
+bfe_slice,cell_area_um2,3048.43
 bfe_slice,core_area_um2,11045.2
 bfe_slice,die_area_um2,11712.9
 bfe_slice,excepted_endpoints,0
 bfe_slice,exceptions,1
-bfe_slice,hold_slack_ns,0.013103
+bfe_slice,hold_slack_ns,0.008227
 bfe_slice,period_ns,0.889
-bfe_slice,power_mw,18.022
-bfe_slice,setup_slack_ns,0.014608
+bfe_slice,power_mw,18.2123
+bfe_slice,setup_slack_ns,0.039869
 bfe_slice,synth_cells,12873
 bfe_slice,timed_endpoints,25256
-bfe_slice,wire_length_um,256672
+bfe_slice,wire_length_um,251157
 bfe_top,bench_copies_per_kcycle,1000
 bfe_top,bench_first_copy_cycles,16
 bfe_top,bench_first_copy_spread_cycles,0
@@ -44,16 +44,16 @@ bfe_top,bench_headers_per_kcycle,665
 bfe_top,bench_loop_cycles,4
 bfe_top,bench_workload_from_ns,3058
 bfe_top,bench_workload_to_ns,8392
-bfe_top,cell_area_um2,2732.48
+bfe_top,cell_area_um2,2542.85
 bfe_top,core_area_um2,65583.9
 bfe_top,die_area_um2,65813.2
 bfe_top,excepted_endpoints,460
 bfe_top,exceptions,7
-bfe_top,hold_slack_ns,0.017892
+bfe_top,hold_slack_ns,0.007845
 bfe_top,max_delays_ns,0.889
 bfe_top,period_ns,0.889
-bfe_top,power_mw,83.9438
-bfe_top,setup_slack_ns,0.036901
+bfe_top,power_mw,84.6724
+bfe_top,setup_slack_ns,0.049424
 bfe_top,synth_cells,10751
 bfe_top,timed_endpoints,28159
-bfe_top,wire_length_um,169461
+bfe_top,wire_length_um,166625
