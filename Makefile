@@ -6,6 +6,7 @@ PARTITIONS := bfe_slice bfe_copy
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .PHONY: all synth layout early bench eq-slice ci tools-check FORCE
 all: synth
@@ -150,7 +151,7 @@ timing-$(1):
 
 picture-$(1): $(BUILD)/$(1)/pnr/final.odb
 	@QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$$(block_lefs_$(1))" DEF=$(BUILD)/$(1)/pnr/final.def \
-	  PICTURE=$(BUILD)/$(1)/pnr/final.png openroad -exit -no_splash flow/lib/picture.tcl > $(BUILD)/$(1)/pnr/picture.log 2>&1 \
+	  PICTURE=$(BUILD)/$(1)/pnr/final.png openroad -exit -no_splash scripts/picture.tcl > $(BUILD)/$(1)/pnr/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/pnr/picture.log; exit 1; }
 	@echo "picture: $(BUILD)/$(1)/pnr/final.png"
 
