@@ -6,7 +6,6 @@ PARTITIONS := bfe_slice bfe_copy
 
 include tools/tools.mk
 include scripts/checks.mk
-include scripts/handoff.mk
 
 .PHONY: all synth layout early bench eq-slice ci tools-check FORCE
 all: synth
@@ -120,6 +119,9 @@ $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),cts,cts,place)))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),grt,global_route,cts)))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),route,route,grt)))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),final,finish,route)))
+
+# The final stage writes the SPEF beside its database.
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/pnr/final.spef: $(BUILD)/$(level)/pnr/final.odb ;))
 
 # GDS, TIMING AND PICTURES OF A LAYOUT
 # The GDS is streamed by KLayout with the platform's layer map. A partition's GDS goes into the top's.
