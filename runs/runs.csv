@@ -14,3 +14,11 @@ signoff-1-round4,2b357d3,bfe_slice,final,14.6,0,13.1,0,0,11713,21236
 signoff-1-round4,2b357d3,bfe_copy,final,14.6,0,13.7,0,0,5700,16506
 signoff-1-round4,2b357d3,bfe_top,final,36.9,0,17.9,0,0,65813,18421
 signoff-1-round4,2b357d3,flat,final,30.9,0,8.7,,,,119871
+signoff-2-round5,a6f3013,bfe_slice,final,24.2,0,13.1,0,0,11713,19678
+signoff-2-round5,a6f3013,bfe_copy,final,24.0,0,8.7,0,0,5700,13596
+signoff-2-round5,a6f3013,bfe_top,final,14.2,0,14.2,0,0,65813,18363
+signoff-2-round5,a6f3013,flat,final,10.4,0,9.9,,,,110671
+signoff-2-round6,d6c2618,bfe_slice,final,39.9,0,8.2,0,0,11713,17990
+signoff-2-round6,d6c2618,bfe_copy,final,35.8,0,7.3,0,0,5700,12574
+signoff-2-round6,d6c2618,bfe_top,final,49.4,0,7.8,0,0,65813,15216
+signoff-2-round6,d6c2618,flat,final,52.3,0,10.1,,,,99750
