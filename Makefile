@@ -6,6 +6,7 @@ PARTITIONS := bfe_slice bfe_copy
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .PHONY: all synth layout early bench eq-slice ci tools-check FORCE
 all: synth
