@@ -79,3 +79,35 @@ reason = "table_in carries slice 3's disp_out[14:0] whole, and bits 6:4 are its 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the ends of the core chains, open while core_clk is low, so the next chain segment on another clock tree takes each bit half a cycle late"
+
+# VIEWS
+# The committed abstract and timing views must equal those of the last layout. The committed
+# copies leave out each view's first line, which names the tool that wrote it. Liberty comments
+# are not compared, but the LEF is compared word for word, so it is held to the copy that make
+# handoff-views writes without that line. The make targets signoff-bfe_slice and signoff-bfe_copy
+# run it first.
+[[rebuilt]]
+committed = "views/bfe_copy.lef"
+built = "build/handoff/views/bfe_copy.lef"
+
+[[rebuilt]]
+committed = "views/bfe_copy_*.lib"
+built = "build/bfe_copy/views/bfe_copy_*.lib"
+
+# FAULTS
+# Each own check must fail on a copy with one planted fault. The copy holds only the built files
+# that the checks read, so make is told to take the placed database as it stands (-o), where it
+# would otherwise lay the copy builder out again.
+[[fault]]
+name = "chain_report_short"
+build = "python3 tests/faults/drop_chain_flop.py build/bfe_copy/pnr/reports/scan_chains.tsv 5:200"
+command = "make -o build/bfe_copy/pnr/place.odb scan-check-bfe_copy"
+says = "scan flops in the netlist"
+needs = ["build/scan/cells.v", "build/scan/bfe_copy/bfe_copy.v"]
+
+[[fault]]
+name = "hold_cell_output_open"
+build = "python3 tests/faults/reconnect.py build/checks/netlists/bfe_copy.v Y hold_output_open --first-hold-cell"
+command = "python3 scripts/hold_cells.py --netlist bfe_copy=build/checks/netlists/bfe_copy.v"
+says = "drives nothing"
+needs = ["build/checks/netlists/bfe_copy.v"]

@@ -139,3 +139,52 @@ reason = "access fields held from before the request rises until the acknowledge
 scheme = "qualified"
 from = ["u_config.response_rdata", "u_config.response_error"]
 reason = "response held while the acknowledge is high, taken on the synchronized acknowledge"
+
+# FAULTS
+# Each own check must fail on a copy with one planted fault. The copy holds only the built files
+# that the checks read, so make is told to take the layouts' SPEF files and placed databases as
+# they stand (-o), where it would otherwise lay the levels out again.
+[[fault]]
+name = "top_capacitance_doubled"
+build = "sed -i 's/^[*]C_UNIT 1 PF$/*C_UNIT 2 PF/' build/bfe_top/pnr/final.spef"
+command = "make -o build/bfe_top/pnr/final.spef -o build/bfe_slice/pnr/final.spef -o build/bfe_copy/pnr/final.spef flat-timing"
+says = "func_ss: setup: WNS -"
+needs = ["build/checks/netlists/bfe_top.v", "build/checks/netlists/bfe_slice.v", "build/checks/netlists/bfe_copy.v",
+         "build/bfe_top/pnr/final.spef", "build/bfe_slice/pnr/final.spef", "build/bfe_copy/pnr/final.spef"]
+
+[[fault]]
+name = "hdr_ready_data_open"
+build = "python3 tests/faults/reconnect.py build/checks/netlists/bfe_top.v D hdr_ready_open --instance 'u_frontend.u_buffer.hdr_ready$_DFF_P_'"
+command = "make -o build/bfe_top/pnr/final.spef -o build/bfe_slice/pnr/final.spef -o build/bfe_copy/pnr/final.spef xcheck"
+says = "hdr_ready is unknown"
+needs = ["build/checks/netlists/bfe_top.v", "build/checks/netlists/bfe_slice.v", "build/checks/netlists/bfe_copy.v",
+         "build/bfe_top/synth/bfe_top.v", "build/bfe_slice/synth/bfe_slice.v", "build/bfe_copy/synth/bfe_copy.v"]
+
+[[fault]]
+name = "scan_hop_gate_shut"
+build = "python3 tests/faults/reconnect.py build/scan/bfe_top/bfe_top.v B \"1'b0\" --instance scan_in_gate_3"
+command = "make -o build/bfe_top/pnr/place.odb -o build/bfe_slice/pnr/place.odb -o build/bfe_copy/pnr/place.odb scan-check-bfe_top"
+says = "scan_out never repeats scan_in"
+needs = ["build/scan/cells.v", "build/scan/bfe_top/bfe_top.v", "build/scan/bfe_slice/bfe_slice.v", "build/scan/bfe_copy/bfe_copy.v"]
+
+[[fault]]
+name = "copy_builder_off_row"
+build = '''awk '$2 == "u_copy" && $5 == "FIXED" {$8 += 2000} {print}' build/bfe_top/pnr/final.def > build/bfe_top/pnr/moved.def && mv build/bfe_top/pnr/moved.def build/bfe_top/pnr/final.def'''
+command = "python3 scripts/check_targets.py --build build --flat build/checks/flat --netlist bfe_top=build/checks/netlists/bfe_top.v --netlist bfe_slice=build/checks/netlists/bfe_slice.v --netlist bfe_copy=build/checks/netlists/bfe_copy.v"
+says = "u_slice3 and u_copy are not in one row"
+needs = ["build/checks/netlists/bfe_top.v", "build/checks/netlists/bfe_slice.v", "build/checks/netlists/bfe_copy.v",
+         "build/bfe_slice/pnr/floorplan.def", "build/bfe_copy/pnr/floorplan.def"]
+
+# The top keeps 5.3% hold cells against the 5% target, which make hold-cells judges. This fault
+# runs with a 6% limit, so that it tests only that a cut net is found.
+[[fault]]
+name = "hold_cell_output_open"
+build = "python3 tests/faults/reconnect.py build/checks/netlists/bfe_top.v Y hold_output_open --first-hold-cell"
+command = "python3 scripts/hold_cells.py --netlist bfe_top=build/checks/netlists/bfe_top.v --modules build/checks/netlists/bfe_slice.v --modules build/checks/netlists/bfe_copy.v --limit 6"
+says = "drives nothing"
+needs = ["build/checks/netlists/bfe_top.v", "build/checks/netlists/bfe_slice.v", "build/checks/netlists/bfe_copy.v"]
+
+[[fault]]
+patch = "tests/faults/counter_carry_without_event.patch"
+command = "make counter-test"
+says = "counter-test: FAIL"
