@@ -209,3 +209,151 @@ Not checked
 - Each level's ``final.v`` was older than its ``final.odb``, which the
   layout had written again since. The check writes its own netlist from each
   ``final.odb``, and for this run all three matched the older files.
+
+Worst path by kind, layouts of d6c2618
+--------------------------------------
+
+Each session now also writes the worst setup and hold path of four kinds
+(``kinds.tsv``), and the tables script joins them over the four sessions:
+
+- Partition internal paths start and end in the same partition instance.
+- Top internal paths start and end in the top's own cells.
+- Partition to partition paths start in one partition and end in another,
+  or run between the top's cells and a partition through its pins.
+- Port paths have a top port at either end.
+
+The first three are queried with ``-from`` and ``-to`` on the cells of each
+level, and the ports with ``-from`` the non-clock inputs and ``-to`` the
+outputs. The session fails if a query returns a path whose ends belong to
+another kind, and the tables fail if a kind has no setup or no hold path in
+a functional session.
+
+We ran ``make flat-timing`` on the layouts of commit d6c2618 (DEF sha256
+bfe_top 1e10fad0c86c, bfe_slice 247895b52a52, bfe_copy 7c1c4540f07d), with
+the final netlists already written from those databases. The four sessions
+took 34 s together on 4 threads, and the check passed. Its segment, clock
+and summary tables are the same, byte for byte, as those that the previous
+run on these layouts wrote.
+
+.. list-table:: Flat timing, whole design (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS, first run
+     - Setup WNS, d6c2618
+     - Hold WNS, first run
+     - Hold WNS, d6c2618
+   * - func
+     - SS
+     - 46.2
+     - 52.3
+     - 32.6
+     - 29.4
+   * - func
+     - FF
+     - 251.8
+     - 247.9
+     - 4.2
+     - 10.1
+   * - shift
+     - SS
+     - 486.0
+     - 489.5
+     - 32.6
+     - 29.4
+   * - shift
+     - FF
+     - 697.6
+     - 695.5
+     - 3.7
+     - 10.1
+
+TNS is 0.0 in every session of both runs, and no loaded net lacks
+parasitics.
+
+.. list-table:: Worst slack by kind, d6c2618 (ps)
+   :header-rows: 1
+
+   * - Kind
+     - Setup func SS
+     - Hold func SS
+     - Setup func FF
+     - Hold func FF
+     - Setup shift SS
+     - Hold shift SS
+     - Setup shift FF
+     - Hold shift FF
+   * - partition internal
+     - 52.3
+     - 35.0
+     - 327.2
+     - 10.1
+     - 4795.7
+     - 35.0
+     - 4882.7
+     - 10.1
+   * - top internal
+     - 60.7
+     - 29.4
+     - 311.7
+     - 10.1
+     - 489.5
+     - 29.4
+     - 695.5
+     - 10.1
+   * - partition to partition
+     - 259.4
+     - 55.4
+     - 553.8
+     - 10.8
+     - 4604.7
+     - 55.4
+     - 4774.5
+     - 10.8
+   * - port
+     - 65.0
+     - 35.7
+     - 247.9
+     - 11.6
+     - 637.0
+     - 35.7
+     - 773.4
+     - 11.4
+
+The worst setup path of the design is inside a slice, and the worst hold
+paths at FF are scan inputs inside u_copy and inside the top, 0.7 ps below
+the worst path between levels. The worst paths in func mode, setup at SS and
+hold at FF::
+
+    partition_internal setup 52.3 (func_ss): u_slice1/u_output.count[0]$_DFF_P_/QN to u_slice1/u_loop.position[2]$_DFFE_PP_/D
+    partition_internal hold 10.1 (func_ff): u_copy/g_lane[1].u_fifo.g_entry[2].data[274]$_DFF_P_/QN to u_copy/g_lane[2].u_fifo.g_entry[2].data[274]$_DFF_P_/SI
+    top_internal setup 60.7 (func_ss): u_frontend.u_label.out_label[6]$_DFF_P_/QN to u_frontend.u_lookup.result_match[2]$_DFF_P_/D
+    top_internal hold 10.1 (func_ff): u_frontend.u_buffer.g_entry[1].value[140]$_DFF_P_/QN to u_frontend.u_label.out_field[1]$_DFF_P_/SI
+    partition_to_partition setup 259.4 (func_ss): u_slice3/disp_data[2]$_DFF_P_/QN to u_copy/u_write_gate.u_icg/ENA
+    partition_to_partition hold 10.8 (func_ff): u_frontend.u_dispatch.disp_body[119]$_DFF_P_/QN to u_slice0/disp_data[119]$_DFF_P_/D
+    port setup 65.0 (func_ss): hdr_valid to u_frontend.u_buffer.g_entry[1].u_gate.u_icg/ENA
+    port hold 11.6 (func_ff): hdr_data[432] to u_frontend.u_buffer.g_entry[1].value[432]$_DFF_P_/D
+
+``make flat-timing-bad`` was run again on the same layouts and failed as
+expected on both inputs, with every kind timed in each of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Setup WNS SS
+     - Hold WNS SS
+     - Verdict
+   * - u_copy's SPEF cut after 5,000 nets
+     - 52.3
+     - 26.4
+     - FAIL: 7230 loaded nets have no parasitics
+   * - Top's core period tightened to 800 ps in a copy
+     - -36.7 (TNS -418.7)
+     - 29.4
+     - FAIL: setup WNS -36.7 ps
+
+Not checked on a real session: the failure for a kind without a path in func
+mode, and the failure for a path of the wrong kind. The first is covered by
+the unit tests on made-up session tables, and the second by no test.

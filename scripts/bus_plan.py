@@ -407,6 +407,60 @@ def read_top_pins(path):
     return pins
 
 
+# SLICE INSTANCES
+# The stations and feedthroughs of the four slices are one layout only if every instance is
+# placed from the same master, in the same orientation and on the same row.
+SLICES = ("u_slice0", "u_slice1", "u_slice2", "u_slice3")
+
+
+def read_placements(path, names):
+    placements = {}
+    section = False
+    statement = []
+    with open(path) as def_file:
+        for line in def_file:
+            if not section:
+                section = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            found = re.match(r"^\s*-\s+(\S+)\s+(\S+)", text)
+            if not found or plain(found.group(1)) not in names:
+                continue
+            place = re.search(r"\+\s+(FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", text)
+            if not place:
+                raise PlanError(f"{found.group(1)} is not placed in {path}")
+            status, x, y, orientation = place.groups()
+            placements[plain(found.group(1))] = {"master": found.group(2), "status": status, "x": int(x),
+                                                 "y": int(y), "orientation": orientation}
+    if not section:
+        raise PlanError(f"cannot parse {path}: no COMPONENTS section")
+    return placements
+
+
+def check_slices(path, units):
+    placements = read_placements(path, SLICES)
+    missing = [name for name in SLICES if name not in placements]
+    if missing:
+        raise PlanError(f"slice instances: {', '.join(missing)} not in the COMPONENTS of {path}")
+    differences = []
+    for field, label in (("master", "master"), ("orientation", "orientation"), ("y", "row at y um")):
+        values = {name: placements[name][field] for name in SLICES}
+        if len(set(values.values())) > 1 or (field == "master" and set(values.values()) != {"bfe_slice"}):
+            differences.append(f"{label} " + ", ".join(
+                f"{name} {value / units:.3f}" if field == "y" else f"{name} {value}" for name, value in values.items()))
+    if differences:
+        raise PlanError(f"slice instances in {path} are not one layout: " + "; ".join(differences))
+    rows = [[name, placements[name]["master"], placements[name]["status"], f"{placements[name]['x'] / units:.3f}",
+             f"{placements[name]['y'] / units:.3f}", placements[name]["orientation"]] for name in SLICES]
+    return placements, rows
+
+
 # FLAT TIMING
 def read_tsv(path):
     with open(existing(path, "flat timing table")) as table:
@@ -789,6 +843,16 @@ def build_tables(arguments):
     top_layers = Counter(layer for pin, layer in top_pins.items() if re.match(r"^(hdr_|copy_)", pin))
     if top_layers:
         lines += [f"The top's header and copy pins stand on {counts(top_layers)}.", ""]
+
+    # SLICE INSTANCES
+    placements, rows = check_slices(defs[TOP], routes[TOP].units)
+    first = placements[SLICES[0]]
+    lines += ["Slice instances", "~~~~~~~~~~~~~~~", ""]
+    lines += [f"All four slice instances in the top's routed DEF are placed from the {first['master']} master, "
+              f"in orientation {first['orientation']} and on the row at y = {first['y'] / routes[TOP].units:.3f} "
+              "um, so the stations and feedthroughs below are the same layout in each of them.", ""]
+    lines += rst_table("Slice instances in the top (um)", ["instance", "master", "status", "x", "y", "orientation"],
+                       rows)
 
     # STATIONS
     rows = []

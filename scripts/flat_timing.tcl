@@ -377,4 +377,93 @@ foreach instance [concat [list $top] [dict keys $partitions]] {
 }
 close $file
 
+# PATH KINDS
+# The worst path of each kind, from queries on the cells at its ends, so that ports are left out
+# of every kind but their own. get_cells * returns the partitions' cells too, so the top's own
+# cells are those that level_of gives to the top.
+set level_cells {}
+foreach cell [get_cells *] {
+  if {![get_property $cell is_hierarchical]} {
+    dict lappend level_cells [level_of [get_full_name $cell]] $cell
+  }
+}
+set top_cells [expr {[dict exists $level_cells $top] ? [dict get $level_cells $top] : {}}]
+set partition_cells {}
+foreach instance [dict keys $partitions] {
+  if {[dict exists $level_cells $instance]} {
+    set partition_cells [concat $partition_cells [dict get $level_cells $instance]]
+  }
+}
+
+set kind_queries {}
+dict set kind_queries partition_internal {}
+dict set kind_queries top_internal [list [list -from $top_cells -to $top_cells]]
+dict set kind_queries partition_to_partition [list [list -from $top_cells -to $partition_cells] \
+  [list -from $partition_cells -to $top_cells]]
+foreach instance [dict keys $partitions] {
+  if {![dict exists $level_cells $instance]} {
+    continue
+  }
+  set cells [dict get $level_cells $instance]
+  dict lappend kind_queries partition_internal [list -from $cells -to $cells]
+  set others {}
+  dict for {other other_cells} $level_cells {
+    if {$other ne $instance && $other ne $top} {
+      set others [concat $others $other_cells]
+    }
+  }
+  dict lappend kind_queries partition_to_partition [list -from $cells -to $others]
+}
+dict set kind_queries port [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]]
+
+proc end_level {point} {
+  if {[get_property $point is_port]} {
+    return port
+  }
+  level_of [get_full_name $point]
+}
+
+proc path_kind {path} {
+  set from [end_level [get_property $path startpoint]]
+  set to [end_level [get_property $path endpoint]]
+  if {$from eq "port" || $to eq "port"} {
+    return port
+  }
+  if {$from ne $to} {
+    return partition_to_partition
+  }
+  expr {$from eq $::top ? "top_internal" : "partition_internal"}
+}
+
+# A path whose ends do not match its kind would mean that a query missed its cells, so it fails.
+proc worst_of_kind {kind queries side} {
+  set worst {untimed {} {}}
+  set worst_slack {}
+  foreach query $queries {
+    set path [lindex [find_timing_paths {*}$query -path_delay $side -sort_by_slack] 0]
+    if {$path eq ""} {
+      continue
+    }
+    if {[path_kind $path] ne $kind} {
+      problem "kinds: the $kind query found a [path_kind $path] path, [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+    }
+    set slack [get_property $path slack]
+    if {$worst_slack eq "" || $slack < $worst_slack} {
+      set worst_slack $slack
+      set worst [list [format %.1f $slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+
+set file [open $out_dir/kinds.tsv w]
+puts $file "kind\tsetup_ps\tsetup_from\tsetup_to\thold_ps\thold_from\thold_to"
+dict for {kind queries} $kind_queries {
+  set row [concat [list $kind] [worst_of_kind $kind $queries max] [worst_of_kind $kind $queries min]]
+  puts $file [join $row \t]
+  puts "flat timing: $kind setup [lindex $row 1], hold [lindex $row 4] ps"
+}
+close $file
+
 finish

@@ -6,6 +6,7 @@ import sys
 from pathlib import Path
 
 SIDES = ("setup", "hold")
+KINDS = ("partition_internal", "top_internal", "partition_to_partition", "port")
 
 
 def read_tsv(path):
@@ -46,7 +47,13 @@ def read_session(folder, run):
     segments_file = session / "segments.tsv"
     if not summary_file.exists() or not segments_file.exists():
         return None, failures or [f"{run}: no summary.tsv or segments.tsv"]
-    return {"summary": read_tsv(summary_file)[0], "segments": read_tsv(segments_file),
+    kinds_file = session / "kinds.tsv"
+    kinds = {}
+    if kinds_file.exists():
+        kinds = {row["kind"]: row for row in read_tsv(kinds_file)}
+    elif not failures:
+        failures.append(f"{run}: no kinds.tsv")
+    return {"summary": read_tsv(summary_file)[0], "segments": read_tsv(segments_file), "kinds": kinds,
             "folder": session}, failures
 
 
@@ -88,6 +95,37 @@ def write_segment_tables(folder, sessions):
                                for entry in bits.values())
         overview.append((figures, columns))
     return overview
+
+
+# PATH KINDS
+# One row per kind with the slack of every run, and the worst path of each kind and side over
+# the runs. A functional run must time every kind both ways.
+def write_kinds(folder, sessions):
+    fields = ["kind"] + [f"{side}_{run}_{column}" for run in sessions for side in SIDES
+                         for column in ("ps", "from", "to")]
+    failures = []
+    worst_paths = []
+    with open(folder / "kinds.tsv", "w", newline="") as table:
+        writer = csv.DictWriter(table, fields, delimiter="\t")
+        writer.writeheader()
+        for kind in KINDS:
+            entry = {"kind": kind}
+            for side in SIDES:
+                found = []
+                for run, session in sessions.items():
+                    row = session["kinds"].get(kind, {})
+                    value = number(row.get(f"{side}_ps", ""))
+                    entry[f"{side}_{run}_ps"] = shown(value)
+                    entry[f"{side}_{run}_from"] = row.get(f"{side}_from", "")
+                    entry[f"{side}_{run}_to"] = row.get(f"{side}_to", "")
+                    if value is None and session["summary"]["mode"] == "func":
+                        failures.append(f"kinds: no {side} path of kind {kind} in {run}")
+                    if value is not None:
+                        found.append((value, run, row[f"{side}_from"], row[f"{side}_to"]))
+                if found:
+                    worst_paths.append((kind, side) + min(found))
+            writer.writerow(entry)
+    return worst_paths, failures
 
 
 def natural_key(name):
@@ -142,6 +180,20 @@ def main():
             if figures["timed"] == 0 and len(sessions) == len(arguments.runs):
                 failures.append(f"segments: no path crosses {figures['segment']} in any run")
         print("slack in ps, worst bit of each segment; per-bit tables in", arguments.folder)
+
+        # KINDS
+        worst_paths, found = write_kinds(arguments.folder, sessions)
+        failures += found
+        columns = [(run, side) for run in sessions for side in SIDES]
+        print()
+        print(f"{'kind':24} " + " ".join(f"{side + '_' + run:>14}" for run, side in columns))
+        for kind in KINDS:
+            print(f"{kind:24} " + " ".join(
+                f"{shown(number(sessions[run]['kinds'].get(kind, {}).get(f'{side}_ps', ''))):>14}"
+                for run, side in columns))
+        print("slack in ps, worst path of each kind; the worst of each over the runs:")
+        for kind, side, value, run, start, end in worst_paths:
+            print(f"  {kind} {side} {value:.1f} ({run}): {start} to {end}")
 
     print()
     for failure in failures:

@@ -57,6 +57,45 @@ def test_flat_session_that_never_ran_fails(tmp_path):
     assert "func_ff: the session did not run" in result.stdout, result.stdout
 
 
+def write_flat_session(folder, run, mode, kinds):
+    session = folder / run
+    session.mkdir()
+    (folder / f"{run}.status").write_text("0\n")
+    (session / "problems.txt").write_text("")
+    (session / "summary.tsv").write_text("mode\tcorner\tsetup_wns_ps\tsetup_tns_ps\thold_wns_ps\thold_tns_ps\n"
+                                         f"{mode}\tSS\t52.3\t0.0\t29.4\t0.0\n")
+    (session / "segments.tsv").write_text("segment\tbits\ttimed_setup\ttimed_hold\tsetup_ps\thold_ps\n")
+    rows = ["kind\tsetup_ps\tsetup_from\tsetup_to\thold_ps\thold_from\thold_to"]
+    for kind, hold in kinds:
+        hold_path = "\thdr_data[0]\tu_frontend/D" if hold != "untimed" else "\t\t"
+        rows.append(f"{kind}\t60.0\ta/Q\tb/D\t{hold}{hold_path}")
+    (session / "kinds.tsv").write_text("\n".join(rows) + "\n")
+
+
+def test_flat_kind_without_path_fails_in_func_mode(tmp_path):
+    # The same untimed port hold fails the functional session and passes the shift session.
+    kinds = [("partition_internal", "35.0"), ("top_internal", "29.4"), ("partition_to_partition", "55.4"),
+             ("port", "untimed")]
+    write_flat_session(tmp_path, "func_ss", "func", kinds)
+    write_flat_session(tmp_path, "shift_ss", "shift", kinds)
+    result = run(ROOT / "scripts/flat_timing_tables.py", tmp_path, "func_ss", "shift_ss")
+    assert result.returncode == 1, result.stdout
+    assert "FAIL: kinds: no hold path of kind port in func_ss" in result.stdout, result.stdout
+    failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+    assert not any("shift_ss" in line for line in failures), result.stdout
+    result = run(ROOT / "scripts/flat_timing_tables.py", tmp_path, "shift_ss")
+    assert result.returncode == 0, result.stdout
+    assert "flat timing: PASS" in result.stdout, result.stdout
+
+
+def test_flat_session_without_kinds_fails(tmp_path):
+    write_flat_session(tmp_path, "func_ss", "func", [])
+    (tmp_path / "func_ss" / "kinds.tsv").unlink()
+    result = run(ROOT / "scripts/flat_timing_tables.py", tmp_path, "func_ss")
+    assert result.returncode == 1, result.stdout
+    assert "FAIL: func_ss: no kinds.tsv" in result.stdout, result.stdout
+
+
 def test_xcheck_needs_the_bench_verdict(tmp_path):
     # A run that stopped before the bench printed anything fails, also where a failure is expected.
     log = tmp_path / "xcheck.log"
