@@ -237,7 +237,7 @@ unit-tests:
 
 # The landing checks: benches with mutants, the main partition through global placement with its
 # floorplan, scan and equivalence checks, and each level's constraints.
-ci: unit-tests counter-test counter-test-bad bench synth place-bfe_slice floorplan-check-bfe_slice scan-check-bfe_slice scan-check-cut eq-slice early
+ci: unit-tests counter-test counter-test-bad latency latency-bad bench synth place-bfe_slice floorplan-check-bfe_slice scan-check-bfe_slice scan-check-cut eq-slice early
 
 # SIGN-OFF
 # Every level is built and checked by the own checks, and the sign-off command then runs on one

@@ -385,6 +385,55 @@ and are left out.
 
 .. bus-plan tables end
 
+Latency in simulation
+---------------------
+
+The sign-off testbench sees only the top's ports, so it measures header to
+first copy as a whole. We time the two bus parts of that path with a probe
+that runs beside the testbench in the simulator (``make latency``, also run in
+CI). The probe reads the ports of u_slice0 to u_slice3 and the top's header
+and copy ports by hierarchical name during the testbench's latency run
+(+test=latency). It times the first packet that each slice receives. These
+are the four headers that the run sends one at a time, each after the one
+before has drained, and the probe fails a packet that meets another header
+or copy on its way.
+
+Both counts run from one clock edge to another:
+
+- Dispatch runs from the edge that accepts the header at hdr_valid to the
+  edge that raises the slice's disp_in with the packet at hop count 0. The
+  accept edge writes F0, and F1 to F3 and the stations of the k slices to
+  the west follow, so slice k is planned at 3 + k cycles.
+- Copy lane runs from the edge that raises the slice's lane_out lane 0 with
+  the packet's first copy to the edge that raises copy_valid with that copy.
+  The copy passes the 3 - k lane stations of the slices to the east and
+  u_copy's C0 to C3, so slice k is planned at 7 - k cycles.
+
+The probe exits with an error when a count differs from the plan or when one
+of these events is never seen. ``make latency-bad`` runs it against a plan
+that gives slice 0's copies one lane station fewer, and passes only when the
+probe reports that count.
+
+.. table:: Bus latencies of each slice's first packet, ``make latency`` on the RTL of commit 8541125 (cycles)
+
+   =====  =================  ==================  ==================  ===================  ====================
+   slice  dispatch, planned  dispatch, measured  copy lane, planned  copy lane, measured  header to first copy
+   =====  =================  ==================  ==================  ===================  ====================
+   0      3                  3                   7                   7                    16
+   1      4                  4                   6                   6                    16
+   2      5                  5                   5                   5                    16
+   3      6                  6                   4                   4                    16
+   =====  =================  ==================  ==================  ===================  ====================
+
+Every count equals the plan. Between disp_in and lane_out each slice adds 6
+cycles (its dispatch station, the queue bypass and L0 to L3), so header to
+first copy is 16 cycles on every slice, the count that the testbench prints
+as first_copy_cycles in the same run.
+
+The probe ran on the RTL only. No netlist was simulated with it, and the bus
+latencies under load, where u_copy's arbiter or the lane credits can hold a
+copy back, were not timed.
+
 Weak points
 -----------
 

@@ -196,3 +196,50 @@ counter-test-bad:
 	    tail -20 $(COUNTER_BAD_DIR)/counter.log; \
 	    echo "counter-test-bad: FAIL, expected the bench to report a mismatch (status $$status)"; exit 1; \
 	  fi
+
+# BUS LATENCIES
+# The bench's latency run with a probe beside it, which times each slice's first packet from the
+# accept at hdr_valid to its disp_in and from its lane_out to copy_valid, against the bus plan's
+# counts. It passes with exit status 0, a LATENCY PASS line, no LATENCY FAIL line and the bench's
+# own BENCH PASS. The bad input is the same run with a plan that gives slice 0's copies one lane
+# station fewer, and passes only when the probe reports that count.
+# The wrapper is listed first, so that its time unit also covers the bench and the RTL.
+LATENCY_DIR = $(CHECKS_DIR)/latency
+LATENCY_BAD_DIR = $(CHECKS_DIR)/latency-bad
+LATENCY_SOURCES = tb/bfe_latency_tb.sv tb/bfe_latency_probe.sv \
+  $(foreach model,fakeram_256x64 fakeram_256x128 fakeram7_256x32 ICGx1_ASAP7_75t_R,tb/models/$(model).v) \
+  $(RTL) tb/bfe_tb.sv
+LATENCY_MISMATCH = LATENCY FAIL slice 0: lane_out to copy_valid took 7 cycles, the plan gives 6
+
+# $(1) folder, $(2) plusargs
+define latency_sources
+	@mkdir -p $(1)
+	@rm -f $(1)/latency.tsv
+	@printf '%s\n' $(abspath $(LATENCY_SOURCES)) $(2) > $(1)/sources.f
+endef
+
+.PHONY: latency latency-bad
+latency:
+	$(call latency_sources,$(LATENCY_DIR),+test=latency)
+	$(call four_state_simulation,$(LATENCY_DIR),bfe_latency_tb,latency.log)
+	@grep -h "^LATENCY\|^FIGURE first_copy\|^BENCH" $(LATENCY_DIR)/latency.log; \
+	  status=$$(cat $(LATENCY_DIR)/latency.log.status); \
+	  if [ "$$status" = 0 ] && grep -q "^LATENCY PASS" $(LATENCY_DIR)/latency.log \
+	    && ! grep -q "LATENCY FAIL" $(LATENCY_DIR)/latency.log && grep -q "^BENCH PASS" $(LATENCY_DIR)/latency.log; then \
+	    echo "latency: PASS, table in $(LATENCY_DIR)/latency.tsv"; \
+	  else \
+	    tail -20 $(LATENCY_DIR)/latency.log; echo "latency: FAIL (status $$status)"; exit 1; \
+	  fi
+
+latency-bad:
+	$(call latency_sources,$(LATENCY_BAD_DIR),+test=latency +plan_lane_stations=0:2)
+	$(call four_state_simulation,$(LATENCY_BAD_DIR),bfe_latency_tb,latency.log)
+	@grep -h "^LATENCY" $(LATENCY_BAD_DIR)/latency.log; \
+	  status=$$(cat $(LATENCY_BAD_DIR)/latency.log.status); \
+	  if [ "$$status" != 0 ] && grep -q "^$(LATENCY_MISMATCH)$$" $(LATENCY_BAD_DIR)/latency.log \
+	    && ! grep -q "^LATENCY PASS" $(LATENCY_BAD_DIR)/latency.log; then \
+	    echo "latency-bad: failed as expected, with status $$status"; \
+	  else \
+	    tail -20 $(LATENCY_BAD_DIR)/latency.log; \
+	    echo "latency-bad: FAIL, expected the probe to report slice 0's lane count (status $$status)"; exit 1; \
+	  fi
