@@ -304,6 +304,17 @@ registers clocked after the reference register. The slice's RAM inputs keep
 223 cells, because the RAM views ask 50 ps of hold and the RAMs are clocked
 from a leaf late in the tree, which their write paths need for setup.
 
+Rebuilt from a clean checkout
+-----------------------------
+
+``make -j3 THREADS=4 signoff`` in a fresh clone of commit 237ea45, with an
+empty build folder, rebuilt every level, ran the own checks and the scan
+shift check, and gave SIGNOFF PASS on bfe_slice (28), bfe_copy (28) and
+bfe_top (29), each with its record check within the committed figures, in
+31 minutes (exit 0). The first attempt, at commit 2564a19, stopped at once:
+no rule named the final stage's SPEF, which the flat timing netlists wait
+for, so make could not order them behind the layout. Commit 237ea45 adds it.
+
 Not checked
 -----------
 
