@@ -1,5 +1,7 @@
 THREADS ?= 4
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS=--release holds the sign-off runs to the release bars.
+SIGNOFF_FLAGS ?=
 BUILD := build
 LEVELS := bfe_top bfe_slice bfe_copy
 PARTITIONS := bfe_slice bfe_copy
@@ -81,7 +83,7 @@ eq-$(1): $$(eq_input_$(1))
 	$$(call equivalence,$(1),$$(eq_netlist_$(1)),$(BUILD)/$(1)/synth/stages,$$(clocks_$(1)),$$(boxes_$(1)),$(BUILD)/eq/$(1))
 
 signoff-$(1):
-	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS)
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS)
 endef
 
 PARTITION_VIEWS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
