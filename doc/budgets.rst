@@ -241,6 +241,74 @@ the reset and scan paths, which carry few bits.
 Flat timing at FF with extracted parasitics is the check that every segment
 still holds. The bus plan gives each segment's hold slack there.
 
+Budgets against flat timing
+---------------------------
+
+Flat timing on the final layouts of commit d6c2618 (``make flat-timing``,
+func mode, extracted parasitics) gives each port group the slack below, the
+worst bit of the worst segment of the group. Setup is at SS and counts the
+whole path, so it is the slack left of both sides' 445 ps and the channel
+together. Hold is at FF and counts the real launch, so it is what the path
+holds beyond both sides' shares.
+
+.. list-table:: Port groups in flat timing, func mode (ps)
+   :header-rows: 1
+
+   * - Group
+     - Maximum, each side
+     - Minimum, driver and receiver
+     - Setup slack, SS
+     - Hold slack, FF
+   * - dispatch, slice to slice
+     - 445
+     - -45, 53
+     - +326.7
+     - +53.4
+   * - dispatch, front end to slice 0
+     - 445 (receiver)
+     - 53 (receiver)
+     - +389.3
+     - +10.8
+   * - table writes, slice 3 to u_copy
+     - 445
+     - -45, 53
+     - +259.4
+     - +84.4
+   * - copy lanes
+     - 445
+     - -40, 48
+     - +272.5
+     - +44.0
+   * - done
+     - 445
+     - -40, 48
+     - +491.0
+     - +59.5
+   * - drain
+     - 445
+     - -35, 43
+     - +532.6
+     - +65.8
+   * - credits
+     - 445
+     - -40, 48
+     - +286.5
+     - +72.6
+   * - core_rst_sync, top to partitions
+     - 445 (receiver)
+     - 0
+     - +531.4
+     - +34.6
+   * - copy egress, u_copy to the top's pins
+     - 375 (u_copy), 355 (outside)
+     - 0
+     - +170.2
+     - +21.0
+
+Every group meets both sides with room. The least hold, +10.8 ps, is the
+front end's dispatch into slice 0, where the top's register drives the slice
+directly and the slice counts on 53 ps.
+
 Clock balance
 -------------
 
