@@ -9,12 +9,12 @@ tools-check:
 	done
 
 # SYNTHESIS
-# $(1) level, $(2) constraints, $(3) output folder
+# $(1) level, $(2) constraints, $(3) output folder, $(4) RTL files in place of RTL (optional)
 define synthesize
 	@mkdir -p $(3)
 	@rm -f $(3)/$(1).v
 	@echo "synthesis: $(1)"
-	@LEVEL=$(1) SDC=$(2) OUT_DIR=$(3) THREADS=$(THREADS) RTL="$(RTL)" $(if $(QUEUE_DEPTH),QUEUE_DEPTH=$(QUEUE_DEPTH)) \
+	@LEVEL=$(1) SDC=$(2) OUT_DIR=$(3) THREADS=$(THREADS) RTL="$(if $(4),$(4),$(RTL))" $(if $(QUEUE_DEPTH),QUEUE_DEPTH=$(QUEUE_DEPTH)) \
 	  gatesyn tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(3)/synth.log
 	@cat $(3)/vt.rpt
@@ -53,13 +53,14 @@ EQUIV_BUDGET ?= 1800
 # The stitch feeds the black boxes' scan_in pins from the level's own chains, where the RTL feeds
 # them from its scan_in pins. Both sides tie them low, since every partition's own check proves
 # that scan_in reaches no register of its function with scan_en at 0.
-# $(1) level, $(2) netlist, $(3) stages folder of its synthesis, $(4) clocks, $(5) black boxes, $(6) folder
+# $(1) level, $(2) netlist, $(3) stages folder of its synthesis, $(4) clocks, $(5) black boxes, $(6) folder,
+# $(7) RTL files in place of RTL (optional)
 define equivalence
 	@rm -rf $(6)
 	@mkdir -p $(6)/in
 	@echo "equivalence: $(2) against the RTL of $(1)"
 	@gatesyn ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
-	  --remove-port scan_out -o $(6)/in/ref.v --findings $(6)/in/ref.found $(RTL) > $(6)/ref.log 2>&1 \
+	  --remove-port scan_out -o $(6)/in/ref.v --findings $(6)/in/ref.found $(if $(7),$(7),$(RTL)) > $(6)/ref.log 2>&1 \
 	  || { cat $(6)/ref.log; exit 1; }
 	$(if $(5),@python3 tools/remove_ports.py $(6)/in/ref.v $(6)/in/ref.v --top $(1) \
 	  --boxes $(6)/in/ref.v.boxes --tie-low scan_in)
