@@ -3,6 +3,10 @@
 # sign-off command does not measure. Each also runs once on a bad input and must fail there.
 CHECKS_DIR = $(BUILD)/checks
 CHECK_LEVELS = $(PARTITIONS) bfe_top
+# The top's layout and synthesis; the ECO's own checks point these at its layout.
+TOP_PNR = $(BUILD)/bfe_top/pnr
+TOP_SYNTH = $(BUILD)/bfe_top/synth/bfe_top.v
+XCHECK_REPLACE =
 
 .PHONY: own-checks flat-timing flat-timing-bad xcheck xcheck-bad check-targets check-targets-bad
 own-checks: flat-timing flat-timing-bad xcheck xcheck-bad check-targets check-targets-bad
@@ -12,6 +16,10 @@ own-checks: flat-timing flat-timing-bad xcheck xcheck-bad check-targets check-ta
 # written new parasitics, so that the netlist and the SPEF always come from one database.
 CHECK_NETLIST_DIR = $(CHECKS_DIR)/netlists
 CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(CHECK_NETLIST_DIR)/$(level).v)
+
+$(CHECK_NETLIST_DIR)/bfe_top.v: $(TOP_PNR)/final.spef
+	@mkdir -p $(@D)
+	$(call export_netlist,$(TOP_PNR)/final.odb,$@)
 
 $(CHECK_NETLIST_DIR)/%.v: $(BUILD)/%/pnr/final.spef
 	@mkdir -p $(@D)
@@ -23,7 +31,7 @@ $(CHECK_NETLIST_DIR)/%.v: $(BUILD)/%/pnr/final.spef
 # has one extraction rule set, so the same SPEF serves SS and FF.
 FLAT_DIR = $(CHECKS_DIR)/flat
 FLAT_RUNS = func_ss func_ff shift_ss shift_ff
-FLAT_SPEFS = bfe_top=$(BUILD)/bfe_top/pnr/final.spef \
+FLAT_SPEFS = bfe_top=$(TOP_PNR)/final.spef \
   $(foreach slice,0 1 2 3,u_slice$(slice)=$(BUILD)/bfe_slice/pnr/final.spef) \
   u_copy=$(BUILD)/bfe_copy/pnr/final.spef
 FLAT_UNANNOTATED_LIMIT ?= 10
@@ -65,12 +73,12 @@ flat-timing-bad: $(CHECK_NETLISTS)
 # The RTL, the synthesized netlists and the final netlists, each with the partitions' own.
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
 XCHECK_CELLS = $(XCHECK_DIR)/cells.v
-xcheck_netlists_synth = $(foreach level,$(CHECK_LEVELS),--netlist $(BUILD)/$(level)/synth/$(level).v)
+xcheck_netlists_synth = $(foreach level,$(PARTITIONS),--netlist $(BUILD)/$(level)/synth/$(level).v) --netlist $(TOP_SYNTH)
 xcheck_netlists_final = $(foreach netlist,$(CHECK_NETLISTS),--netlist $(netlist))
 
 xcheck: $(CHECK_NETLISTS)
 	@python3 scripts/scan_shift_check.py models $(XCHECK_CELLS)
-	@python3 scripts/xcheck/xcheck.py prepare --out $(XCHECK_DIR)/rtl
+	@python3 scripts/xcheck/xcheck.py prepare --out $(XCHECK_DIR)/rtl $(foreach pair,$(XCHECK_REPLACE),--replace $(pair))
 	$(call four_state_simulation,$(XCHECK_DIR)/rtl,bfe_xcheck_tb,xcheck.log)
 	@python3 scripts/xcheck/xcheck.py prepare --out $(XCHECK_DIR)/synth --models $(XCHECK_CELLS) $(xcheck_netlists_synth)
 	$(call four_state_simulation,$(XCHECK_DIR)/synth,bfe_xcheck_tb,xcheck.log)
@@ -96,7 +104,7 @@ xcheck-bad:
 TARGETS_CASES = tests/cases
 
 check-targets: flat-timing-func-ss flat-timing-func-ff
-	@python3 scripts/check_targets.py --build $(BUILD) --flat $(FLAT_DIR) \
+	@python3 scripts/check_targets.py --build $(BUILD) --flat $(FLAT_DIR) --top-def $(TOP_PNR)/final.def \
 	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(CHECK_NETLIST_DIR)/$(level).v)
 
 # Small layouts and netlists that miss every target once.
@@ -117,10 +125,11 @@ check-targets-bad:
 # timing tables as they stand, so that nothing is rebuilt. The bad input is the top's routed DEF
 # cut before its NETS section.
 BUS_PLAN_BAD_DIR = $(CHECKS_DIR)/bus-plan-bad
+BUS_PLAN_UPDATE = --update doc/bus_plan.rst
 
 .PHONY: bus-plan bus-plan-bad
 bus-plan:
-	@python3 scripts/bus_plan.py --build $(BUILD) --flat $(FLAT_DIR) --update doc/bus_plan.rst
+	@python3 scripts/bus_plan.py --build $(BUILD) --flat $(FLAT_DIR) --def bfe_top=$(TOP_PNR)/final.def $(BUS_PLAN_UPDATE)
 
 bus-plan-bad:
 	@mkdir -p $(BUS_PLAN_BAD_DIR)
@@ -243,3 +252,38 @@ latency-bad:
 	    tail -20 $(LATENCY_BAD_DIR)/latency.log; \
 	    echo "latency-bad: FAIL, expected the probe to report slice 0's lane count (status $$status)"; exit 1; \
 	  fi
+
+# POWER BREAKDOWN
+# The sign-off power of each level by group of cells, read from the power run's own reports, and
+# the top with each partition instance opened. POWER_BASE names a folder with an earlier run's
+# sign-off folders, one per level, to print the change. POWER_BASE_CONFIG names the sign-off
+# configurations of that run where its power.macro_mw differs. The bad input is a copy of the copy
+# builder's folder whose instances.tsv lacks its first line with power above zero.
+POWER_LEVELS = $(PARTITIONS) bfe_top
+POWER_BASE ?=
+POWER_BASE_CONFIG ?= signoff
+POWER_BAD_DIR = $(CHECKS_DIR)/power-breakdown-bad
+POWER_BAD_SOURCE = $(BUILD)/signoff/bfe_copy
+POWER_BAD_FOLDER = $(POWER_BAD_DIR)/bfe_copy
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown:
+	@python3 scripts/power_breakdown.py $(foreach level,$(POWER_LEVELS),$(BUILD)/signoff/$(level)) \
+	  $(if $(POWER_BASE),--base $(foreach level,$(POWER_LEVELS),$(POWER_BASE)/$(level)) --base-config $(POWER_BASE_CONFIG))
+
+power-breakdown-bad:
+	@rm -rf $(POWER_BAD_FOLDER)
+	@mkdir -p $(POWER_BAD_FOLDER)/power $(POWER_BAD_FOLDER)/layout
+	@ln -s $(abspath $(POWER_BAD_SOURCE))/report.json $(POWER_BAD_FOLDER)/report.json
+	@ln -s $(abspath $(POWER_BAD_SOURCE))/layout/final.def $(POWER_BAD_FOLDER)/layout/final.def
+	@for file in $(abspath $(POWER_BAD_SOURCE))/power/clocks.log $(abspath $(POWER_BAD_SOURCE))/power/power.tcl \
+	  $(abspath $(wildcard $(POWER_BAD_SOURCE)/power/macro*.lib)); do ln -s $$file $(POWER_BAD_FOLDER)/power/; done
+	@awk -F '\t' 'NR > 1 && !cut && $$6 > 0 {cut = 1; next} {print}' $(POWER_BAD_SOURCE)/power/instances.tsv \
+	  > $(POWER_BAD_FOLDER)/power/instances.tsv
+	@! cmp -s $(POWER_BAD_SOURCE)/power/instances.tsv $(POWER_BAD_FOLDER)/power/instances.tsv \
+	  || { echo "power-breakdown-bad: the edit changed nothing"; exit 1; }
+	@! python3 scripts/power_breakdown.py $(POWER_BAD_FOLDER) > $(POWER_BAD_DIR)/power_breakdown.log 2>&1 \
+	  || { echo "power-breakdown-bad: an instances.tsv without one line passed"; exit 1; }
+	@grep "without a line in instances.tsv" $(POWER_BAD_DIR)/power_breakdown.log \
+	  && grep "the groups add up to" $(POWER_BAD_DIR)/power_breakdown.log \
+	  || { cat $(POWER_BAD_DIR)/power_breakdown.log; echo "power-breakdown-bad: the missing line was not reported"; exit 1; }
