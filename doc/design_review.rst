@@ -163,3 +163,219 @@ and area sums, and the IR split.
 
 A later change to the architecture gets the same kind of review, and its
 findings are added to this table.
+
+Change request for release 1.1
+------------------------------
+
+Release 1.1 adds the check of the BIER header's version field (Quintet-BFE
+interface, section Drops). A header whose version is not 0 becomes a
+front-end drop with reason 6, BAD_VERSION, unless a lower code applies. The
+change is to the front end's RTL after freeze.
+
+The change was reviewed by a reader who had no part in it. The review read
+the change request, the interface, the specification, the RTL of the front
+end and of both partitions, the reference model and the testbench, and
+looked for failing cases of the change. The cases were also run in
+throwaway simulations outside the repository: the front end alone against
+its own predictor, and a copy of the top testbench with the version rule
+added. Nothing from those simulations is kept. No fault was found in the
+RTL. The faults found were in the documents and the testbench, which still
+described release 1.0 (CR-19, CR-20). Both are fixed.
+
+Each row below is one case of the review, with its number. Severity is "no
+fault" where the case found none. Rows that a simulation can test are
+covered by a part of +test=version of the same number, which prints a line
+``CASE CR-n done`` when it ends. Every part also checks each descriptor
+against the testbench's prediction, field by field. With the front-end RTL
+of release 1.0, +test=version and +test=vectors both fail. Run on that RTL
+with +max_errors=1000000, parts CR-1 to CR-3, CR-7 to CR-10, CR-12 to
+CR-14, CR-16 and CR-17 of +test=version report errors, and the run ends at
+the watchdog in CR-15, before CR-11.
+Parts CR-4 to CR-6 pass, because release 1.0 already dropped their headers
+with the lower code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case looked for
+     - How it is settled
+     - Covered by
+   * - CR-1
+     - no fault
+     - The worked example: label 100 at entry 0, TTL 64, version 1, BSL
+       256. It must give one drop with reason 6, TTL 64, its entropy and
+       handle and all else 0, no copy, and HEADERS and DROPS one higher,
+       while INFLIGHT_0 stays 0.
+     - F1 selects the version with the same one-hot AND-OR as the BSL field,
+       and F3 gives code 6 when no lower cause is set.
+     - Part CR-1: the descriptor against the word worked out by
+       hand, INFLIGHT_0 read while the drop waits on copy_desc
+   * - CR-2
+     - no fault
+     - Versions 1 to 15, single bits included, at entries 0 to 5 with BSL
+       64, 128 and 256. A wrong offset or a field narrower than 4 bits
+       forwards the header.
+     - The select takes bits 27:24 of the word after the BIER label entry.
+     - Part CR-2, from idle and back to back
+   * - CR-3
+     - no fault
+     - Version 0 with nonzero bits where the version of the entry above or
+       below would sit: label bits 15:12 of popped labels and of labels
+       5A123h and FFFFFh, and bits 27:24 of the word after word 1. A
+       missing mask or an entry off by one drops the header.
+     - The AND-OR is masked by the one-hot vector of F0.
+     - Part CR-3, every depth, with version 0 and nonzero
+   * - CR-4
+     - no fault
+     - No S bit in entries 0 to 5, and nonzero bits at every version
+       place. The header must give NO_BOS with TTL and entropy 0.
+     - Without an S bit nothing is selected, and code 1 wins anyway.
+     - Part CR-4
+   * - CR-5
+     - no fault
+     - UNKNOWN_LABEL with a nonzero version must give 2.
+     - F3 takes the lowest set code.
+     - Part CR-5, labels next to each block with every version, and
+       label 102 of the worked example by hand
+   * - CR-6
+     - no fault
+     - BSL_MISMATCH with a nonzero version, with a header BSL field of
+       another valid code, of 0 and of 4 to 15. An invalid code that
+       aliases on its low bits gives 6.
+     - The BSL compare takes all 4 bits of the field.
+     - Part CR-6, every other field on each block
+   * - CR-7
+     - no fault
+     - TTL 0 or 1 with a nonzero version must give 4, with the same word as
+       version 0. TTL 2 gives 6.
+     - F3 takes the lowest set code.
+     - Part CR-7, each version with TTL 0 and 1, the worked example by hand
+   * - CR-8
+     - no fault
+     - Pairs and triples of UNKNOWN_LABEL, BSL_MISMATCH and TTL_EXPIRED with
+       every version. An encoder that takes the highest code gives 6.
+     - The encoder runs from code 6 down and the last match is kept.
+     - Part CR-8, every subset with every version
+   * - CR-9
+     - no fault
+     - Every nibble with every version. A select at the nibble's offset
+       drops good headers and forwards bad ones.
+     - The nibble is not selected.
+     - Part CR-9
+   * - CR-10
+     - no fault
+     - Bad and good headers back to back, held in F1 to F3 while the slices
+       are full. A flag register that loads while its stage holds gives the
+       held header the next header's flag.
+     - Both flag registers are on their stage's gated clock, with the
+       header's other fields.
+     - Part CR-10: groups in consecutive cycles, stalled groups, runs of 40 bad
+       and 40 good, the headers of CR-1 to CR-9 shuffled at copy_ready 100,
+       30 and 5%
+   * - CR-11
+     - no fault
+     - A core reset with a bad header in F0 to F3, a slice or u_copy, then
+       a header in the first cycle after the reset. The flag registers have
+       no reset.
+     - The stage valid bits reset, and each header loads its own flag.
+     - Part CR-11: a header offered 0 to 7 cycles after the reset pin falls,
+       resets 0 to 7 and 10 cycles after a bad header's accept, counters
+       read after each
+   * - CR-12
+     - no fault
+     - Table commands between bad and good headers take the dispatch slot
+       and delay the header one cycle. Its reason must not change.
+     - The table grant only holds the header in F3.
+     - Part CR-12: random traffic with 30% nonzero versions and the
+       other causes, 48 table commands of all three targets
+   * - CR-13
+     - no fault
+     - A commit switches off the block of a bad header's label at about its
+       accept. Reason 6 (old block) and 2 (new block) are both correct, in
+       the order of the commits.
+     - The commit takes effect between two headers.
+     - Part CR-13: six commits under a stream of headers, either block taken
+       during a commit, order checked at the end of the run
+   * - CR-14
+     - no fault
+     - A reason-6 drop that keeps its table, BSL or bits, is counted in
+       INFLIGHT, or is not counted as a packet in the slice loads.
+     - F3 clears table, BSL and bitstring of any drop and does not count it
+       in INFLIGHT, and the slice writes none of them into a drop.
+     - Every planned drop checked against the descriptor table. Part CR-14:
+       INFLIGHT read while drops wait, as many drops taken before the stall
+       as one-copy packets
+   * - CR-15
+     - no fault
+     - HEADERS and DROPS under a flood of reason-6 drops past 2^16.
+     - The drop event does not depend on the reason.
+     - Part CR-15: 66,000 drops, the counters read during and after
+   * - CR-16
+     - no fault
+     - A partition that decodes the reason or carries fewer than 3 bits of
+       it.
+     - By reading the partitions' RTL, see below.
+     - Part CR-16 on all four slices, every drop of the other parts. The
+       patched bench also passed once on the slice and copy-builder
+       configurations; their release runs keep the bench of 1.0
+   * - CR-17
+     - no fault
+     - Code 5 from the front end.
+     - Cause bit 4 is tied to 0 in the patched bfe_frontend_lookup.
+     - Part CR-17: NO_LABEL drops of good packets between reason-6 drops.
+       +test=parse
+   * - CR-18
+     - no fault
+     - A stage or handshake register added, changing throughput or latency.
+     - F1 and F2 gain one flag register each, and no stage.
+     - +test=latency and +test=workload: first copy after 16 cycles with a
+       spread of 0, loop 4 cycles, 1000 copies and 665 headers per 1000
+       cycles, as in release 1.0. Timing needs the top's new layout and
+       sign-off, not run here
+   * - CR-19
+     - minor
+     - The interface and specification still described release 1.0: no
+       version rule, DROPS for reasons 1 to 4, and +test=parse said to
+       cover every front-end reason.
+     - Fixed in Quintet-BFE interface, sections Window format, Drops and
+       Register map, and in Quintet-BFE specification, sections Front end and
+       Verification.
+     - By reading
+   * - CR-20
+     - serious
+     - The testbench did not see the change: windows carried version 0, the
+       prediction ignored it, and a flag stuck at 0 passed +test=parse,
+       +test=random and +test=vectors. The new vectors fail with the old
+       prediction.
+     - Windows take a version and nibble, the prediction has the rule, and
+       the vectors are written again by the reference model.
+     - +test=version, +test=vectors, both failing on the RTL of release 1.0
+   * - CR-21
+     - no fault
+     - Process: the RTL is frozen, and release 1.0 was signed off.
+     - Release 1.1 is built as an ECO on the release 1.0 top. The frozen
+       RTL and tests stay as released, and the RTL and test edits are a
+       patch that the build applies to a copy.
+     - Sign-off of bfe_top-eco (Quintet-BFE release 1.1)
+   * - CR-22
+     - cosmetic
+     - The new port lines of u_label and u_lookup break the alignment of
+       the others.
+     - Aligned in the patched bfe_frontend.
+     - By reading
+
+The partitions need no change, because they carry the 3-bit reason as data
+and decode no code of it. bfe_slice takes it from the dispatch word into
+station_job.reason (rtl/bfe_slice.sv, line 201). bfe_slice_loop registers it
+with the packet (rtl/bfe_slice_loop.sv, line 101) and writes it into the
+lane word of a drop (line 199), where table, BSL and neighbor stay 0.
+bfe_copy_label_stage writes NO_LABEL for a copy without a valid label and
+otherwise copies the lane's reason into the descriptor
+(rtl/bfe_copy_label_stage.sv, lines 95 to 99). bfe_copy takes only the
+table-write fields of slice 3's dispatch word (rtl/bfe_copy.sv, line 15).
+No other file of either partition reads a reason field. The partitions'
+layouts and views are those of release 1.0, and their sign-off runs for
+release 1.1 use the bench of 1.0.

@@ -88,11 +88,12 @@ gives it:
      - bitstring field, 256 bits, first bit on the wire most significant
 
 The BIER label entry with its 320 following bits always fits in the window,
-because the last entry searched ends 192 bits into it. The BSL field codes 1,
-2 and 3 stand for 64, 128 and 256 bits. The bitstring is the first BSL bits
-of the bitstring field, right-aligned. Bit 0 of the aligned bitstring is BIER
-bit position 1, and bit 255 is position 256. Bits of the field beyond the BSL
-are ignored.
+because the last entry searched ends 192 bits into it. The version field is
+checked, and a header whose version is not 0 is dropped (see Drops). The
+nibble is not checked. The BSL field codes 1, 2 and 3 stand for 64, 128 and
+256 bits. The bitstring is the first BSL bits of the bitstring field,
+right-aligned. Bit 0 of the aligned bitstring is BIER bit position 1, and bit
+255 is position 256. Bits of the field beyond the BSL are ignored.
 
 Label blocks
 ~~~~~~~~~~~~
@@ -108,7 +109,8 @@ block matches.
 Drops
 ~~~~~
 
-A header becomes a drop for the first of these reasons that applies:
+A header becomes a front-end drop when any cause of codes 1 to 4 or 6
+applies, and its reason is the lowest code whose cause applies:
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +133,20 @@ A header becomes a drop for the first of these reasons that applies:
    * - 5
      - NO_LABEL
      - Set by the copy builder: a copy whose label-table entry is not valid.
+   * - 6
+     - BAD_VERSION
+     - The version field of the BIER header is not 0.
 
-Codes 1 to 4 give one drop descriptor for the header. Code 5 replaces one copy
-descriptor by a drop descriptor (see copy egress).
+Codes 1 to 4 and 6 give one drop descriptor for the header. Code 5 replaces
+one copy descriptor by a drop descriptor (see copy egress).
+
+A header whose version is not 0 is therefore always dropped, but its reason
+is BAD_VERSION only when none of NO_BOS, UNKNOWN_LABEL, BSL_MISMATCH and
+TTL_EXPIRED applies. Without an S bit there is no BIER header, so the bits
+behind the entries give NO_BOS whatever they hold.
+
+Code 6 is new in release 1.1. Release 1.0 does not read the version field
+and forwards such a header.
 
 Copy egress
 -----------
@@ -445,7 +458,7 @@ Register map
    * - 0x104
      - DROPS
      - RO
-     - Front-end drops (reasons 1 to 4), modulo 2^32.
+     - Front-end drops (reasons 1 to 4 and 6), modulo 2^32.
 
 A core reset clears the staging registers (LB_STAGE_BASE, LB_STAGE_CFG and
 TBL_DATA_w) to 0. After a core reset they read as 0 until they are written

@@ -174,13 +174,16 @@ F0     Searches label entries 0 to 5 of the incoming hdr_data for the first
        with its S bit set, giving a one-hot vector that is zero when no entry
        has it. Registers hdr_data, hdr_handle and the vector in a two-entry
        skid buffer, so that hdr_ready comes from a register.
-F1     Selects the BIER label, its TTL, the BSL field, the entropy and the
-       256-bit bitstring field with an AND-OR multiplexer on the one-hot
-       vector, and registers them.
+F1     Selects the BIER label, its TTL, the version and BSL fields, the
+       entropy and the 256-bit bitstring field with an AND-OR multiplexer on
+       the one-hot vector, and registers them. The version is registered as
+       one bad-version flag, the OR of its four bits. The nibble is not
+       selected.
 F2     Compares the label with each of the eight label blocks, compares the
        BSL field with each block's BSL code, forms each block's table
        partition, checks the TTL and right-aligns the bitstring by the BSL
-       field. Registers these results for every block, matching or not.
+       field. Registers these results for every block, matching or not, and
+       the bad-version flag with them.
 F3     Picks the matching block's table partition (an OR over the blocks),
        forms the drop causes from the registered results, and selects and
        encodes the drop reason.
@@ -190,9 +193,16 @@ F3     Picks the matching block's table partition (an OR over the blocks),
 =====  ========================================================================
 
 The header formats, drop reasons and label-block rules are those of
-Quintet-BFE interface, sections Window format, Label blocks and Drops. The
-drop reason is the lowest code whose cause is set, so NO_BOS comes before
-UNKNOWN_LABEL, and UNKNOWN_LABEL before BSL_MISMATCH.
+Quintet-BFE interface, sections Window format, Label blocks and Drops.
+
+The drop causes form a 6-bit vector, with bit c - 1 set for reason code c.
+Bit 4 (code 5, NO_LABEL) is tied to 0, because only the copy builder gives
+that reason, and bit 5 (code 6, BAD_VERSION) is the bad-version flag. A
+header is a drop when any bit is set, and the drop reason is the lowest code
+whose cause is set. NO_BOS comes before UNKNOWN_LABEL, UNKNOWN_LABEL before
+BSL_MISMATCH, and BAD_VERSION comes last, so a header with a nonzero version
+is always dropped but carries BAD_VERSION only when no other cause is set.
+The version check adds a flag register to F1 and F2, and no stage or cycle.
 
 Label-block lookup
 ~~~~~~~~~~~~~~~~~~
@@ -821,13 +831,26 @@ top's testbench.
 ====================  =========================================================
 Run                   Covers
 ====================  =========================================================
-+test=parse           Label stack depths 0 to 5, BSL 64, 128 and 256, each
-                      front-end drop reason, label-block lookup and commits,
-                      refused commits, register access rules.
++test=parse           Label stack depths 0 to 5, BSL 64, 128 and 256, drop
+                      reasons 1 to 4, label-block lookup and commits, refused
+                      commits, register access rules.
++test=version         The version check, one part for each case CR-1 to CR-17
+                      of Design review, each ending with a CASE line in the
+                      log: every nonzero version at every stack depth with
+                      each BSL, version bits beside the BIER label's own,
+                      every nibble, the version with every set of other
+                      causes, bad and good headers back to back and stalled
+                      by copy_ready, table writes and commits between them,
+                      66,000 BAD_VERSION drops with HEADERS and DROPS read
+                      during them, and core resets with a bad header in
+                      flight. +max_errors=N sets how many errors end the run
+                      (10 by default).
 +test=vectors         Stimulus and expected descriptors written by the
                       reference model into tests/cases, with directed tables
                       for invalid neighbor entries, masks with bits outside B,
-                      empty bitstrings and NO_LABEL on the last copy.
+                      empty bitstrings and NO_LABEL on the last copy, and
+                      headers with a nonzero version alone and with the other
+                      causes.
 +test=tables          Table writes of all three targets during multi-copy
                       traffic, including label writes under full copy rate with
                       each write's effect checked, and a table change through a
@@ -887,6 +910,16 @@ u_slice0's scan inputs low, as the sign-off equivalence called for. The last
 functional change came before it, at commit dbc501f.
 A later RTL change needs a reason from a report, a review or a failing test,
 and the run record that gives it.
+
+Release 1.1 changes the front end after freeze, for the change request that
+adds the version check (section Front end). As for any change after a
+hand-off, rtl/ and the testbench stay as released in 1.0, so that the flow
+still rebuilds the released top, and the change is the patch in eco/ that
+make applies to a copy of them. The routed 1.0 top then takes the change by
+ECO (Quintet-BFE release 1.1). The partitions' modules are unchanged, and the
+only change to bfe_pkg is the code of the new drop reason, which the
+partitions carry as data. The cases reviewed for the change are in Design
+review.
 
 The outlines were fixed from the frozen netlist as Partition outlines
 describes, and the top outline from them:
