@@ -239,18 +239,25 @@ unit-tests:
 
 # The landing checks: benches with mutants, the main partition through global placement with its
 # floorplan, scan and equivalence checks, and each level's constraints.
-ci: unit-tests counter-test counter-test-bad latency latency-bad bench synth place-bfe_slice floorplan-check-bfe_slice scan-check-bfe_slice scan-check-cut eq-slice early
+ci: unit-tests counter-test counter-test-bad latency latency-bad bench bench-bfe_top_eco synth place-bfe_slice floorplan-check-bfe_slice scan-check-bfe_slice scan-check-cut eq-slice early
 
 # SIGN-OFF
-# Every level is built and checked by the own checks, and the sign-off command then runs on one
-# level at a time, the partitions first, since the top's run reads their verdicts. Each level runs
-# even when one before it fails, and the target fails if any of them does.
-.PHONY: signoff power-sources-check
-signoff: layout scan-check own-checks power-sources-check
-	@failed=""; for level in $(PARTITIONS) bfe_top; do \
+# Every level is built and checked by the own checks, the top of release 1.0 as the ECO's base and
+# the ECO's top as release 1.1. The sign-off command then runs on one level at a time, the
+# partitions first, since the top's run reads their verdicts. Each level runs even when one before
+# it fails, and the target fails if any of them does. The 1.0 top keeps its own configuration,
+# which make signoff-bfe_top runs.
+SIGNOFF_LEVELS ?= $(PARTITIONS) bfe_top_eco
+.PHONY: signoff power-sources-check signoff-bfe_top_eco
+signoff: layout scan-check own-checks power-sources-check eco-base-check eco-base-check-bad eco-layout \
+  eco-patch-bad scan-check-bfe_top_eco eco-own-checks
+	@failed=""; for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed at$$failed"; exit 1; fi
+
+signoff-bfe_top_eco:
+	signoff run signoff/bfe_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The top's supply sources are committed beside its sign-off file, and must equal those that the
 # last layout wrote.
@@ -258,5 +265,8 @@ power-sources-check: $(BUILD)/bfe_top/pnr/final.odb
 	@tail -n +2 signoff/bfe_top.power.toml | cmp -s - $(BUILD)/bfe_top/pnr/reports/power_sources.toml \
 	  || { echo "power-sources-check: signoff/bfe_top.power.toml differs from the layout's bump sources"; exit 1; }
 	@echo "power-sources-check: the committed sources match the layout"
+
+# RELEASE 1.1 ECO
+include scripts/eco.mk
 
 FORCE:

@@ -5,8 +5,14 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_BAD_DIR = $(CHECKS_DIR)/handoff-bad
 SIGNOFF_SDC = /opt/signoff/sdc.tcl
 PARTITION_VIEW_FILES = $(foreach level,$(PARTITIONS),$(foreach view,$(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib,$(BUILD)/$(level)/views/$(view)))
-HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/pnr/final.def $(BUILD)/$(level)/pnr/final.spef) \
-  $(BUILD)/bfe_top/pnr/final.gds $(PARTITION_VIEW_FILES)
+# The top of the package is the current release's, the ECO's layout of release 1.1. The partitions
+# are those of release 1.0, which the ECO does not touch.
+HANDOFF_TOP_PNR = $(BUILD)/bfe_top_eco/pnr
+HANDOFF_TOP_NETLIST = $(BUILD)/checks-eco/netlists/bfe_top.v
+handoff_pnr = $(if $(filter bfe_top,$(1)),$(HANDOFF_TOP_PNR),$(BUILD)/$(1)/pnr)
+handoff_netlist = $(if $(filter bfe_top,$(1)),$(HANDOFF_TOP_NETLIST),$(CHECK_NETLIST_DIR)/$(1).v)
+HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(call handoff_pnr,$(level))/final.def $(call handoff_pnr,$(level))/final.spef) \
+  $(HANDOFF_TOP_PNR)/final.gds $(PARTITION_VIEW_FILES)
 
 .PHONY: handoff handoff-views handoff-bad committed-views
 
@@ -39,23 +45,21 @@ endef
 # Every partition and SRAM instance of the final netlists must be found at its DEF placement.
 # $(1) GDS, $(2) the partitions' LEF
 handoff_gds_check = $(PYTHON_EXE) scripts/handoff_gds.py check $(1) --top bfe_top \
-  $(foreach level,$(LEVELS),--netlist $(level)=$(CHECK_NETLIST_DIR)/$(level).v --def $(level)=$(BUILD)/$(level)/pnr/final.def) \
+  $(foreach level,$(LEVELS),--netlist $(level)=$(call handoff_netlist,$(level)) --def $(level)=$(call handoff_pnr,$(level))/final.def) \
   $(foreach lef,$(filter $(PLATFORM_DIR)/lef/fakeram%,$(CELL_LEFS)) $(2),--lef $(lef))
 
 # $(1) folder of the SDC, $(2) budget note, $(3) output folder or nothing
 port_budgets = python3 scripts/port_budgets.py $(PARTITIONS) --sdc-dir $(1) --doc $(2) $(if $(3),--out $(3))
 
-handoff: $(CHECK_NETLISTS)
+handoff: $(CHECK_NETLISTS) $(HANDOFF_TOP_NETLIST)
 	$(call need_files,$(HANDOFF_INPUTS))
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/netlists $(HANDOFF_DIR)/spef
 	$(call plain_views,$(HANDOFF_DIR)/views)
-	@cp $(BUILD)/bfe_top/pnr/final.gds $(HANDOFF_DIR)/gds/bfe_top.gds
+	@cp $(HANDOFF_TOP_PNR)/final.gds $(HANDOFF_DIR)/gds/bfe_top.gds
 	@$(call handoff_gds_check,$(HANDOFF_DIR)/gds/bfe_top.gds,$(foreach level,$(PARTITIONS),$(HANDOFF_DIR)/views/$(level).lef))
-	@for level in $(LEVELS); do \
-	  cp $(CHECK_NETLIST_DIR)/$$level.v $(HANDOFF_DIR)/netlists/$$level.v; \
-	  cp $(BUILD)/$$level/pnr/final.spef $(HANDOFF_DIR)/spef/$$level.spef; \
-	done
+	@$(foreach level,$(LEVELS),cp $(call handoff_netlist,$(level)) $(HANDOFF_DIR)/netlists/$(level).v && \
+	  cp $(call handoff_pnr,$(level))/final.spef $(HANDOFF_DIR)/spef/$(level).spef &&) true
 	$(call handoff_sdc,$(HANDOFF_DIR)/sdc)
 	@$(call port_budgets,$(HANDOFF_DIR)/sdc,doc/budgets.rst,$(HANDOFF_DIR)/budgets)
 	@cp doc/bus_plan.rst $(HANDOFF_DIR)/bus_plan.rst
@@ -81,10 +85,10 @@ committed-views:
 
 # Two bad inputs, each of which must fail: the assembled GDS without the copy builder's cell,
 # and the budget note with the slice's minimum lane_in budget changed from 48 to 47 ps.
-handoff-bad: $(CHECK_NETLISTS)
-	$(call need_files,$(BUILD)/bfe_top/pnr/final.gds $(PARTITION_VIEW_FILES))
+handoff-bad: $(CHECK_NETLISTS) $(HANDOFF_TOP_NETLIST)
+	$(call need_files,$(HANDOFF_TOP_PNR)/final.gds $(PARTITION_VIEW_FILES))
 	@mkdir -p $(HANDOFF_BAD_DIR)
-	@$(PYTHON_EXE) scripts/handoff_gds.py cut $(BUILD)/bfe_top/pnr/final.gds --cell bfe_copy -o $(HANDOFF_BAD_DIR)/bfe_top.gds
+	@$(PYTHON_EXE) scripts/handoff_gds.py cut $(HANDOFF_TOP_PNR)/final.gds --cell bfe_copy -o $(HANDOFF_BAD_DIR)/bfe_top.gds
 	@! $(call handoff_gds_check,$(HANDOFF_BAD_DIR)/bfe_top.gds,$(filter %.lef,$(PARTITION_VIEW_FILES))) \
 	  > $(HANDOFF_BAD_DIR)/gds.log 2>&1 || { cat $(HANDOFF_BAD_DIR)/gds.log; echo "handoff-bad: a GDS without bfe_copy passed"; exit 1; }
 	@cat $(HANDOFF_BAD_DIR)/gds.log

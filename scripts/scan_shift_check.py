@@ -57,8 +57,11 @@ def module_ports(netlist, module):
     return ports
 
 
-def count_cells(netlist, pattern):
-    return len(re.findall(rf"^\s*{pattern}\w*_ASAP7_75t_\w+\s", Path(netlist).read_text(), re.M))
+def count_cells(netlist, pattern, spares=False):
+    """Cells of a kind; spare cells (named spare_*) are counted apart, since they stay out of the
+    chains by design."""
+    names = re.findall(rf"^\s*{pattern}\w*_ASAP7_75t_\w+\s+\\?(\S+)", Path(netlist).read_text(), re.M)
+    return sum(name.startswith("spare_") == spares for name in names)
 
 
 def cut_link(netlist, out, instance):
@@ -193,6 +196,7 @@ def bench(args):
         coverage.append({
             "level": name,
             "scan_flops": count_cells(netlist, "SDFH"),
+            "spare_flops": count_cells(netlist, "SDFH", spares=True),
             "in_chains": sum(row["kind"] == "flop" for row in rows),
             "plain_flops": count_cells(netlist, "(?:DFF|ASYNC_DFF)"),
             "unscanned": len(unscanned),
@@ -293,8 +297,10 @@ def judge(args):
               f"{hold:>9}  {'PASS' if passed else 'FAIL'}")
     print()
     for item in expected["coverage"]:
+        spares = item.get("spare_flops", 0)
         print(f"{item['level']}: {item['in_chains']} of {item['scan_flops']} scan flops in chains, "
-              f"{item['lockups']} lockup latches, {item['unscanned']} flops without scan")
+              f"{item['lockups']} lockup latches, {item['unscanned']} flops without scan"
+              f"{f', {spares} spare scan flops outside the chains' if spares else ''}")
     for failure in failures:
         print(f"FAIL: {failure}")
     verdict = "FAIL" if failures else "PASS"
