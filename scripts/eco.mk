@@ -35,7 +35,7 @@ $(ECO_SRC)/.applied: $(ECO_DIR)/source.sha256
 	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > $(ECO_DIR)/patch.log 2>&1 \
 	    || { cat $(ECO_DIR)/patch.log; exit 1; }; \
 	done
-	@python3 scripts/eco_design.py $(ECO_SRC) designs/bfe_top.json $(ECO_DIR)/design.json
+	@python3 scripts/eco_design.py $(ECO_SRC) $(ECO_SRC)/designs/bfe_top.json $(ECO_DIR)/design.json
 	@touch $@
 
 eco-source: $(ECO_SRC)/.applied
