@@ -163,10 +163,12 @@ scan-check-bfe_top_eco: $(SCAN_DIR)/cells.v $(SCAN_DIR)/bfe_top_eco/bfe_top.v $(
 	$(call shift_simulation,$(SCAN_DIR)/bfe_top_eco)
 	@python3 scripts/scan_shift_check.py judge $(SCAN_DIR)/bfe_top_eco
 
-# The final netlist of the ECO's top, for the hand-off and the own checks.
+# The final netlist of the ECO's top, for the hand-off. The own checks' make writes it itself.
+ifneq ($(CHECKS_DIR),$(BUILD)/checks-eco)
 $(BUILD)/checks-eco/netlists/bfe_top.v: $(ECO_PNR)/final.spef
 	@mkdir -p $(@D)
 	$(call export_netlist,$(ECO_PNR)/final.odb,$@)
+endif
 
 # OWN CHECKS OF THE ECO LAYOUT
 # The same checks as release 1.0's, run in a make of their own on the ECO's top with the
