@@ -22,3 +22,6 @@ signoff-2-round6,d6c2618,bfe_slice,final,39.9,0,8.2,0,0,11713,17990
 signoff-2-round6,d6c2618,bfe_copy,final,35.8,0,7.3,0,0,5700,12574
 signoff-2-round6,d6c2618,bfe_top,final,49.4,0,7.8,0,0,65813,15216
 signoff-2-round6,d6c2618,flat,final,52.3,0,10.1,,,,99750
+eco-1,before 1b351d5,bfe_top,eco,-85.1,-415.3,8.6,,0,65813,15333
+eco-2,before 1b351d5,bfe_top,final,48.0,0,8.5,,0,65813,15333
+eco-3,1b351d5,bfe_top,final,45.6,0,8.1,,0,65813,15333

@@ -57,3 +57,23 @@ bfe_top,setup_slack_ns,0.049424
 bfe_top,synth_cells,10751
 bfe_top,timed_endpoints,28159
 bfe_top,wire_length_um,166625
+bfe_top-eco,bench_copies_per_kcycle,1000
+bfe_top-eco,bench_first_copy_cycles,16
+bfe_top-eco,bench_first_copy_spread_cycles,0
+bfe_top-eco,bench_headers_per_kcycle,665
+bfe_top-eco,bench_loop_cycles,4
+bfe_top-eco,bench_workload_from_ns,3058
+bfe_top-eco,bench_workload_to_ns,8392
+bfe_top-eco,cell_area_um2,2556.18
+bfe_top-eco,core_area_um2,65583.9
+bfe_top-eco,die_area_um2,65813.2
+bfe_top-eco,excepted_endpoints,460
+bfe_top-eco,exceptions,7
+bfe_top-eco,hold_slack_ns,0.007784
+bfe_top-eco,max_delays_ns,0.889
+bfe_top-eco,period_ns,0.889
+bfe_top-eco,power_mw,84.6958
+bfe_top-eco,setup_slack_ns,0.049424
+bfe_top-eco,synth_cells,10751
+bfe_top-eco,timed_endpoints,28167
+bfe_top-eco,wire_length_um,167492

@@ -254,12 +254,12 @@ latency-bad:
 	  fi
 
 # POWER BREAKDOWN
-# The sign-off power of each level by group of cells, read from the power run's own reports, and
-# the top with each partition instance opened. POWER_BASE names a folder with an earlier run's
+# The sign-off power of each level of the current release by group of cells, read from the power
+# run's own reports, and the top with each partition instance opened. POWER_BASE names a folder with an earlier run's
 # sign-off folders, one per level, to print the change. POWER_BASE_CONFIG names the sign-off
 # configurations of that run where its power.macro_mw differs. The bad input is a copy of the copy
 # builder's folder whose instances.tsv lacks its first line with power above zero.
-POWER_LEVELS = $(PARTITIONS) bfe_top
+POWER_LEVELS = $(PARTITIONS) bfe_top-eco
 POWER_BASE ?=
 POWER_BASE_CONFIG ?= signoff
 POWER_BAD_DIR = $(CHECKS_DIR)/power-breakdown-bad
@@ -269,7 +269,7 @@ POWER_BAD_FOLDER = $(POWER_BAD_DIR)/bfe_copy
 .PHONY: power-breakdown power-breakdown-bad
 power-breakdown:
 	@python3 scripts/power_breakdown.py $(foreach level,$(POWER_LEVELS),$(BUILD)/signoff/$(level)) \
-	  $(if $(POWER_BASE),--base $(foreach level,$(POWER_LEVELS),$(POWER_BASE)/$(level)) --base-config $(POWER_BASE_CONFIG))
+	  $(if $(POWER_BASE),--base $(foreach level,$(POWER_LEVELS),$(POWER_BASE)/$(firstword $(subst -, ,$(level)))) --base-config $(POWER_BASE_CONFIG))
 
 power-breakdown-bad:
 	@rm -rf $(POWER_BAD_FOLDER)

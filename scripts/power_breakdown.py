@@ -119,7 +119,11 @@ def read_def(path):
 # CONFIGURATION
 def stated_power(config, name):
     """power.macro_mw of the level's configuration and the files that it includes."""
-    stated, pending, seen = {}, [need(config / f"{name}.toml")], set()
+    # A variant's configuration (NAME-VARIANT) is the file NAME_VARIANT.toml.
+    path = config / f"{name}.toml"
+    if not path.is_file() and (config / f"{name.replace('-', '_')}.toml").is_file():
+        path = config / f"{name.replace('-', '_')}.toml"
+    stated, pending, seen = {}, [need(path)], set()
     while pending:
         path = pending.pop()
         if path in seen:
@@ -419,7 +423,8 @@ def main():
 
     if bases:
         for level in order:
-            base = bases.get(level.name)
+            # A variant (NAME-VARIANT) is compared with the base run of its level NAME.
+            base = bases.get(level.name) or bases.get(level.name.split("-")[0])
             if not base:
                 print(f"\n{level.name}: no base run given")
                 continue
