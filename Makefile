@@ -249,8 +249,13 @@ ci: unit-tests counter-test counter-test-bad latency latency-bad bench bench-bfe
 # which make signoff-bfe_top runs.
 SIGNOFF_LEVELS ?= $(PARTITIONS) bfe_top_eco
 .PHONY: signoff power-sources-check signoff-bfe_top_eco
-signoff: layout scan-check own-checks power-sources-check eco-base-check eco-base-check-bad eco-layout \
-  eco-patch-bad scan-check-bfe_top_eco eco-own-checks
+
+# The ECO's steps run in makes of their own after the levels are built, one after the other,
+# because the own checks of the ECO run in a make of their own too, and two makes must never
+# judge one stage's stamp at the same time.
+signoff: layout scan-check own-checks power-sources-check
+	@$(MAKE) --no-print-directory eco-base-check eco-base-check-bad eco-layout eco-patch-bad scan-check-bfe_top_eco
+	@$(MAKE) --no-print-directory eco-own-checks
 	@failed=""; for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
 	done; \
