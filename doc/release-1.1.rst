@@ -302,6 +302,39 @@ the slice), since round 5 built them to a 20 ps skew limit in place of 30 ps
 so they saved only 0.23 mW. No layout was built to separate the skew limit
 from the other changes of round 5.
 
+Release runs
+------------
+
+Release 1.1 is commit 2e10480. In a fresh clone of it beside the locked
+limits, with an empty build folder, ``make -j3 THREADS=4 signoff
+SIGNOFF_FLAGS=--release`` rebuilt every level and the ECO, ran the project's
+own checks on both tops, and gave SIGNOFF PASS on every level with the
+release bars, in 35 minutes. The rebuilt 1.0 top equalled release 1.0's DEF,
+and the ECO's DEF equalled that of the record run (3ca8c5fc9deb). The last
+lines of each run:
+
+::
+
+    SIGNOFF PASS bfe_slice: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bfe_copy: 31 passed; not applicable: frozen, antenna, levels
+    PASS  frozen       7 of 7 items passed, 74 s
+    PASS  equiv        6 of 6 items passed, 88 s
+    PASS  rtl          6 of 6 items passed, 118 s
+    PASS  bench        15 of 15 items passed, 122 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 44 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS bfe_top-eco: 32 passed; not applicable: antenna, rebuilt
+
+The ECO run planted three faults of its own checks (the base moved, the
+capacitance of the top's SPEF doubled for flat timing, a new register's scan
+input tied low for the scan shift check) and each was caught. ``make
+handoff`` then wrote the 1.1 package in 9 seconds (29 files), with the
+ECO's top GDS, netlist and SPEF, and partition views equal to the committed
+views of 1.0. CI (.ci/run with an empty HOME, in a fresh clone of commit
+7873fbc, which differs from 2e10480 only in the tools note) passed in 12
+minutes, with the ECO's bench, coverage and mutants among its runs.
+
 Partitions
 ----------
 

@@ -25,3 +25,4 @@ signoff-2-round6,d6c2618,flat,final,52.3,0,10.1,,,,99750
 eco-1,before 1b351d5,bfe_top,eco,-85.1,-415.3,8.6,,0,65813,15333
 eco-2,before 1b351d5,bfe_top,final,48.0,0,8.5,,0,65813,15333
 eco-3,1b351d5,bfe_top,final,45.6,0,8.1,,0,65813,15333
+release-1.1,2e10480,bfe_top-eco,final,49.4,0,7.8,,0,65813,15333
