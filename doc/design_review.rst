@@ -333,8 +333,8 @@ with the lower code.
      - F1 and F2 gain one flag register each, and no stage.
      - +test=latency and +test=workload: first copy after 16 cycles with a
        spread of 0, loop 4 cycles, 1000 copies and 665 headers per 1000
-       cycles, as in release 1.0. Timing needs the top's new layout and
-       sign-off, not run here
+       cycles, as in release 1.0. Timing: sign-off of bfe_top-eco and
+       flat timing (Quintet-BFE release 1.1, section Timing and results)
    * - CR-19
      - minor
      - The interface and specification still described release 1.0: no
