@@ -331,9 +331,10 @@ capacitance of the top's SPEF doubled for flat timing, a new register's scan
 input tied low for the scan shift check) and each was caught. ``make
 handoff`` then wrote the 1.1 package in 9 seconds (29 files), with the
 ECO's top GDS, netlist and SPEF, and partition views equal to the committed
-views of 1.0. CI (.ci/run with an empty HOME, in a fresh clone of commit
-7873fbc, which differs from 2e10480 only in the tools note) passed in 12
-minutes, with the ECO's bench, coverage and mutants among its runs.
+views of 1.0. CI (.ci/run with an empty HOME, in a fresh clone) passed in 12 minutes on
+commit 7873fbc and again on 5eb44f2, which adds notes and the patch script's
+unit tests to 2e10480, with the ECO's bench, coverage and mutants among its
+runs.
 
 Partitions
 ----------
