@@ -367,6 +367,13 @@ with the lower code.
      - Aligned in the patched bfe_frontend.
      - By reading
 
+Release 1.2 changes the outcome of CR-5 to CR-8: a header with a nonzero
+version and BSL_MISMATCH or TTL_EXPIRED now gives 6, and the encoder takes
+the first set cause in the order of Quintet-BFE interface, section Drops,
+rather than the lowest code. Parts CR-6 to CR-8 of +test=version expect
+the order of release 1.2, so with the testbench of release 1.2 they fail on
+the RTL of release 1.1, and part CR-6 also fails on that of release 1.0.
+
 The partitions need no change, because they carry the 3-bit reason as data
 and decode no code of it. bfe_slice takes it from the dispatch word into
 station_job.reason (rtl/bfe_slice.sv, line 201). bfe_slice_loop registers it
@@ -379,3 +386,223 @@ table-write fields of slice 3's dispatch word (rtl/bfe_copy.sv, line 15).
 No other file of either partition reads a reason field. The partitions'
 layouts and views are those of release 1.0, and their sign-off runs for
 release 1.1 use the bench of 1.0.
+
+Change request for release 1.2
+------------------------------
+
+Release 1.2 changes only the order of the drop reasons (Quintet-BFE
+interface, section Drops). The reason of a front-end drop is the first cause
+that applies in the order NO_BOS, UNKNOWN_LABEL, BAD_VERSION, BSL_MISMATCH,
+TTL_EXPIRED, and the codes keep their values. Which headers are dropped, the
+counters and every other field stay as in release 1.1. The change is the F3
+encoder, the reference model's order and the vectors that the model writes.
+
+The change was reviewed by a reader who had no part in it, and who then
+wrote a directed part of the testbench for each case. The review read the
+change request, the interface, the specification, the front end's RTL, the
+reference model and the testbench, and worked each pair and triple of causes
+with BAD_VERSION through the F2 cause bits and the encoder, at each BIER
+label position and BSL. A throwaway simulation of the encoder alone with all
+32 cause vectors was also run outside the repository, and nothing from it is
+kept. No fault was found in the RTL or the model. The faults were in the
+testbench, which still predicted the order of release 1.1 (CR-35), and in
+the documents (CR-36, CR-37). All three are fixed.
+
+Rows that a simulation can test are covered by a part of +test=order of the
+same number, which prints ``CASE CR-n done`` when it ends. With the RTL of
+release 1.1, +test=order fails with 788 errors (+max_errors=1000): parts
+CR-23 to CR-25 and CR-28 to CR-32 report errors, each a reason of 3 or 4
+where 6 is expected. Parts CR-26 and CR-27 pass there, as they must,
+because they guard the outcomes that did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case looked for
+     - How it is settled
+     - Covered by
+   * - CR-23
+     - no fault
+     - BAD_VERSION with BSL_MISMATCH. The worked example with BSL field 2
+       (label 100 at entry 0, TTL 64, version 1) must give one drop with
+       reason 6, TTL 64, its entropy and handle, and all else 0. Release 1.1
+       gives 3. The same at every depth on each BSL, with the fifteen other
+       BSL fields (0 and 4 to 15 among them) and the fifteen versions in turn.
+     - F3 takes the first cause that is set in the order 1, 2, 6, 3, 4. The
+       BSL compare still takes all four bits of the field, but BAD_VERSION
+       comes first.
+     - Part CR-23 of +test=order, the example word worked out by hand. Every
+       header of the part fails on the RTL of release 1.1, with reason 3
+   * - CR-24
+     - no fault
+     - BAD_VERSION with TTL 0 or 1 must give 6 and keep the TTL of the label
+       entry. Version 0 with TTL 0 or 1 still gives 4, and TTL 2 with version
+       8 gives 6. Release 1.1 gives 4 for the first.
+     - The TTL field of a front-end drop is the label entry's TTL whatever the
+       reason, and F3 tests BAD_VERSION before TTL_EXPIRED.
+     - Part CR-24: every depth on each BSL with TTL 0 and 1, and five example
+       words by hand. Fails on 1.1 for every header with a version, with
+       reason 4
+   * - CR-25
+     - no fault
+     - BAD_VERSION with both BSL_MISMATCH and TTL_EXPIRED, among them BSL field
+       0 with TTL 0 and version 15. An encoder that keeps BSL_MISMATCH ahead
+       of the version gives 3.
+     - As CR-23.
+     - Part CR-25: every depth on each BSL with TTL 0 and 1, two example words
+       by hand. Fails on 1.1 with reason 3
+   * - CR-26
+     - no fault
+     - An unknown label with a nonzero version, alone, with BSL_MISMATCH, with
+       TTL_EXPIRED, and with both, which is all four causes at once. Labels on
+       either side of each block at every depth, next to labels 5A123h and
+       FFFFFh, and label 102 of the worked example with TTL 1, version 1 and
+       BSL field 2. An order with BAD_VERSION ahead of UNKNOWN_LABEL gives 6.
+     - UNKNOWN_LABEL stays second. Without a matching block F2 also sets the
+       BSL_MISMATCH cause, which the order hides.
+     - Part CR-26, the example word by hand. Passes on 1.1, as it should, and
+       fails when BAD_VERSION is moved ahead of UNKNOWN_LABEL in the encoder
+   * - CR-27
+     - no fault
+     - No S bit in entries 0 to 5, with nonzero version bits behind every
+       entry, entries that hold valid labels with TTL 0 or 1, a BIER label
+       with a bad version in entry 6 or 7, and all-zero and all-one windows.
+       Without an S bit F1 selects nothing, so F2 sees label 0, and a valid
+       block on label 0 matches it. The header must still give 1 with TTL and
+       entropy 0, and must not count in INFLIGHT.
+     - NO_BOS is first. The one-hot select gives version 0 without an S bit,
+       so the bad-version flag is never set together with NO_BOS, and an
+       encoder with BAD_VERSION ahead of NO_BOS cannot be seen at the ports.
+       A drop is not counted in INFLIGHT, whatever block matched.
+     - Part CR-27, with block 7 on label 0 and INFLIGHT_0 read while the drops
+       wait on copy_desc. Passes on 1.1. Fails when drops are counted in
+       INFLIGHT
+   * - CR-28
+     - no fault
+     - The new order makes both edges of the version field visible on headers
+       with another cause. Version 0 beside a BSL field with bit 23 set must
+       give 3, where a select one bit low gives 6. Version 0 with nibble bit
+       28 set and the block's BSL must be forwarded, where a select one bit
+       high drops it. Also versions 1 and 8 alone, BSL field 0 with and
+       without a version, fields equal to the block's code on their two low
+       bits, and BSL_MISMATCH with TTL_EXPIRED at version 0, which must still
+       give 3.
+     - F1 selects bits 27:24 of the word after the label entry, and
+       BSL_MISMATCH and TTL_EXPIRED keep their order of release 1.1.
+     - Part CR-28, every depth on each BSL. On 1.1 only BSL field 0 with a
+       version fails. Fails with the select moved one bit either way
+   * - CR-29
+     - no fault
+     - Headers with the new outcome back to back with good headers, and held
+       in F1 to F3 while the slices are full. A stage that holds its header
+       while the next header's causes load gives the held header a wrong
+       reason.
+     - The causes are registered with the header on each stage's gated
+       clock, and the encoder reads only the F2 results of the header in F3.
+     - Part CR-29: groups of five in consecutive cycles, 16 groups stalled
+       behind copy_ready held low, and 300 headers of CR-23 to CR-28 in
+       random order at copy_ready 100, 30 and 5%. Fails on 1.1
+   * - CR-30
+     - no fault
+     - Table commands take the dispatch slot and hold a header one cycle in
+       F3. A commit changes the BSL code of a bad header's block at about its
+       accept. In 1.1 its reason was 6 or 3, depending on the block it saw.
+       In 1.2 it must be 6 under either block, and a good header gives a
+       packet or 3.
+     - The table grant only delays the header in F3. BAD_VERSION ranks ahead
+       of the BSL compare, so a commit that changes only the BSL code no
+       longer changes a bad header's reason.
+     - Part CR-30: 16 table commands of all three targets during 256 headers
+       of CR-23 to CR-28, then eight commits of block 6 during 240 headers of
+       its label, each prediction of a header taken during a commit checked.
+       Fails on 1.1
+   * - CR-31
+     - no fault
+     - HEADERS and DROPS under a flood of drops with reason 6 (with
+       TTL_EXPIRED, and with BSL_MISMATCH and TTL_EXPIRED), reason 2 with all
+       the other causes, and reason 1.
+     - The drop event is a dispatched drop and does not depend on the reason.
+     - Part CR-31: 300 drops at one a cycle across a carry of both counters,
+       read during and after. On 1.1 only the reasons fail, and both counters
+       read right
+   * - CR-32
+     - no fault
+     - A core reset with a drop that has BAD_VERSION and BSL_MISMATCH or
+       TTL_EXPIRED in F0 to F3, a slice or u_copy, then a header with every
+       cause but NO_BOS in the first cycle after the reset. No block is valid
+       then, so it must give 2. Block 0 is committed again and the order is
+       checked once more.
+     - The stage valid bits reset, each header loads its own causes, and the
+       encoder holds no state.
+     - Part CR-32: a header offered 0 to 7 cycles after the reset pin falls,
+       resets 0 to 7, 10 and 14 cycles after a bad header's accept, counters
+       read after each. Fails on 1.1
+   * - CR-33
+     - no fault
+     - The 32 cause vectors that F2 can hand to F3 (bit 4 is tied to 0),
+       among them those that the ports cannot make, such as UNKNOWN_LABEL
+       without BSL_MISMATCH, or NO_BOS with BAD_VERSION.
+     - The encoder gives the first cause in the order of Quintet-BFE
+       interface, section Drops, for all 32, and marks the header a drop for
+       any cause.
+     - A simulation of bfe_frontend_dispatch alone, outside the repository,
+       which finds 3 wrong reasons of 32 in the encoder of 1.1. +test=order
+       for the vectors that the ports can make
+   * - CR-34
+     - no fault
+     - A change outside the F3 encoder: a stage, a register or a partition
+       touched, or throughput or latency moved.
+     - The 1.2 sources differ from those of 1.1 only in the encoder of
+       bfe_frontend_dispatch, the reference model's order and the vectors
+       that the model writes. The partitions carry the reason as data and
+       are unchanged.
+     - +test=latency and +test=workload give the same figures on 1.1 and
+       1.2: first copy after 16 cycles, spread 0, loop 4 cycles, 1000 copies
+       and 665 headers per 1000 cycles
+   * - CR-35
+     - serious
+     - The testbench still predicted the order of release 1.1, and parts CR-6
+       to CR-8 of +test=version expected it. On the 1.2 RTL +test=version
+       failed in part CR-6, and +test=vectors failed at descriptor 1038,
+       where the model gives reason 6 and the bench 3.
+     - The prediction tests the version after UNKNOWN_LABEL and before
+       BSL_MISMATCH and TTL_EXPIRED. Parts CR-6 to CR-8 expect the new order,
+       and CR-6 also sends each field with version 0, so that a BSL compare
+       narrower than 4 bits still shows. After a wrong descriptor the bench
+       still counts a predicted drop in DROPS, so that a wrong reason fails
+       once and not again at every later read of the counter.
+     - +test=version, +test=vectors and +test=order pass on 1.2 and fail on
+       1.1
+   * - CR-36
+     - cosmetic
+     - Quintet-BFE interface, section Drops, and the comment on the encoder in
+       bfe_frontend_dispatch call the order the one in which a parser meets
+       the fields. The TTL is in the BIER label entry, ahead of word 1 on the
+       wire. For the header of CR-24 at entry 0 a parser meets TTL 1 in
+       hdr_data[487:480] before version 1 in hdr_data[475:472], yet the
+       reason is BAD_VERSION.
+     - Reworded: the reason is the first cause that applies in the order of
+       the table. The reason given for BAD_VERSION ahead of BSL_MISMATCH,
+       that the version defines the layout of the BIER header, stands. The
+       encoder's logic is right, and only its comment changed.
+     - By reading
+   * - CR-37
+     - minor
+     - Rows CR-5 to CR-8 and the note above them, in section Change request
+       for release 1.1, give the outcomes of release 1.1. CR-7 says that TTL 0 or 1 with a nonzero version must give
+       4, CR-5 and CR-7 that F3 takes the lowest set code, CR-8 that the
+       encoder runs from code 6 down, and the note that parts CR-4 to CR-6
+       pass on the RTL of release 1.0. With the 1.2 testbench parts CR-6 and
+       CR-7 expect 6, and part CR-6 fails on the 1.0 RTL with 60 errors.
+     - A note under the rows gives the 1.2 outcome of CR-5 to CR-8 and says
+       which parts of +test=version fail on the RTL of 1.0 and 1.1 with the
+       1.2 testbench.
+     - By reading. +test=version on the RTL of 1.0 and 1.1
+
+The partitions need no change for the same reason as in release 1.1 (see
+the paragraph under the table above): they carry the reason as data and
+decode no code of it. Their layouts and views are those of release 1.0, and
+their sign-off runs for release 1.2 use the bench of 1.0.

@@ -110,43 +110,54 @@ Drops
 ~~~~~
 
 A header becomes a front-end drop when any cause of codes 1 to 4 or 6
-applies, and its reason is the lowest code whose cause applies:
+applies. Its reason is the first cause that applies in the order of the
+table:
 
 .. list-table::
    :header-rows: 1
 
-   * - Code
+   * - Order
+     - Code
      - Name
      - Cause
    * - 1
+     - 1
      - NO_BOS
      - No S bit in entries 0 to 5.
    * - 2
+     - 2
      - UNKNOWN_LABEL
      - The BIER label matches no valid label block.
    * - 3
-     - BSL_MISMATCH
-     - The header's 4-bit BSL field differs from the matching block's BSL code.
-   * - 4
-     - TTL_EXPIRED
-     - The BIER label entry's TTL is 0 or 1.
-   * - 5
-     - NO_LABEL
-     - Set by the copy builder: a copy whose label-table entry is not valid.
-   * - 6
+     - 6
      - BAD_VERSION
      - The version field of the BIER header is not 0.
+   * - 4
+     - 3
+     - BSL_MISMATCH
+     - The header's 4-bit BSL field differs from the matching block's BSL code.
+   * - 5
+     - 4
+     - TTL_EXPIRED
+     - The BIER label entry's TTL is 0 or 1.
+   * - 
+     - 5
+     - NO_LABEL
+     - Set by the copy builder: a copy whose label-table entry is not valid.
 
 Codes 1 to 4 and 6 give one drop descriptor for the header. Code 5 replaces
 one copy descriptor by a drop descriptor (see copy egress).
 
-A header whose version is not 0 is therefore always dropped, but its reason
-is BAD_VERSION only when none of NO_BOS, UNKNOWN_LABEL, BSL_MISMATCH and
-TTL_EXPIRED applies. Without an S bit there is no BIER header, so the bits
-behind the entries give NO_BOS whatever they hold.
+A header whose version is not 0 is therefore always dropped, and its reason
+is BAD_VERSION unless NO_BOS or UNKNOWN_LABEL applies. The BSL field belongs
+to the BIER header, whose layout the version defines, so with an unknown
+version it is not compared. Without an S bit there is no BIER header, so the
+bits behind the entries give NO_BOS whatever they hold.
 
 Code 6 is new in release 1.1. Release 1.0 does not read the version field
-and forwards such a header.
+and forwards such a header. Release 1.1 ranks BAD_VERSION last, after
+BSL_MISMATCH and TTL_EXPIRED, and release 1.2 ranks it as above. The codes
+and the set of dropped headers are the same in both.
 
 Copy egress
 -----------

@@ -198,11 +198,13 @@ Quintet-BFE interface, sections Window format, Label blocks and Drops.
 The drop causes form a 6-bit vector, with bit c - 1 set for reason code c.
 Bit 4 (code 5, NO_LABEL) is tied to 0, because only the copy builder gives
 that reason, and bit 5 (code 6, BAD_VERSION) is the bad-version flag. A
-header is a drop when any bit is set, and the drop reason is the lowest code
-whose cause is set. NO_BOS comes before UNKNOWN_LABEL, UNKNOWN_LABEL before
-BSL_MISMATCH, and BAD_VERSION comes last, so a header with a nonzero version
-is always dropped but carries BAD_VERSION only when no other cause is set.
+header is a drop when any bit is set, and the drop reason is the first cause
+that is set in the order NO_BOS, UNKNOWN_LABEL, BAD_VERSION, BSL_MISMATCH,
+TTL_EXPIRED (codes 1, 2, 6, 3, 4). A header with a nonzero version is always
+dropped, and carries BAD_VERSION unless it has no S bit or an unknown label.
 The version check adds a flag register to F1 and F2, and no stage or cycle.
+The order changes only the encoder in F3, so the drop decision and its timing
+are those of release 1.1.
 
 Label-block lookup
 ~~~~~~~~~~~~~~~~~~
@@ -845,6 +847,18 @@ Run                   Covers
                       during them, and core resets with a bad header in
                       flight. +max_errors=N sets how many errors end the run
                       (10 by default).
++test=order           The order of the drop reasons, one part for each case
+                      CR-23 to CR-32 of Design review, each ending with a CASE
+                      line: BAD_VERSION with BSL_MISMATCH, with TTL_EXPIRED
+                      and with both at every stack depth with each BSL,
+                      unknown labels and headers without an S bit that carry
+                      a nonzero version, the edges of the version field, bad
+                      and good headers back to back and stalled by
+                      copy_ready, table commands and commits of the block's
+                      BSL code between them, HEADERS and DROPS during a flood
+                      of such drops, and core resets with one in flight. It
+                      fails on the RTL of release 1.1. +max_errors=N as for
+                      +test=version.
 +test=vectors         Stimulus and expected descriptors written by the
                       reference model into tests/cases, with directed tables
                       for invalid neighbor entries, masks with bits outside B,
