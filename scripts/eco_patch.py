@@ -438,6 +438,19 @@ def main():
     parser.add_argument("--exclude", action="append", default=[],
                         help="endpoints not compared, as port:NAME or box:INSTANCE/PIN[BIT] patterns (scan)")
     parser.add_argument("--scan-master", default="SDFH", help="scan twin of a new register's flop")
+    parser.add_argument("--prefix", default="eco", help="first word of the names of new cells and nets")
+    parser.add_argument("--spares", action="store_true",
+                        help="realize the patch with the spare cells' masters only, for a metal-only change")
+    parser.add_argument("--held-def", help="routed DEF of the base: with --spares, nets routed on --held-layer "
+                        "or above are neither rewired nor given new loads, so that those masks stay as they are")
+    parser.add_argument("--held-layer", default="M5")
+    parser.add_argument("--slack", help="worst setup slack at each net of the base (NET, ps): with --spares, "
+                        "a new gate goes where the nets that it joins have the most slack, up to --slack-cap")
+    parser.add_argument("--slack-need", type=float, default=150.0,
+                        help="slack in ps that two spare gates and their wires take: a place with less comes "
+                        "after every place with as much, however many endpoints it mends")
+    parser.add_argument("--slack-cap", type=float, default=250.0,
+                        help="slack in ps beyond which a place counts as good as any other")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -450,12 +463,42 @@ def main():
     Patch(base, new, cells, arguments).run()
 
 
+def held_nets(path, lowest):
+    """Nets of a routed DEF with a wire or via on the layer lowest or above."""
+    level = int(lowest[1:])
+    held = set()
+    name = None
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            if line.startswith("    - "):
+                name = line.split()[1].replace("\\", "")
+            for layer in re.findall(r"(?:ROUTED|NEW) M(\d+)", line):
+                if int(layer) >= level:
+                    held.add(name)
+    return held
+
+
 class Patch:
     def __init__(self, base, new, cells, arguments):
         self.base = base
         self.new = new
         self.cells = cells
         self.arguments = arguments
+        self.held = held_nets(arguments.held_def, arguments.held_layer) if arguments.held_def else set()
+        self.slack = {}
+        if arguments.slack:
+            with open(arguments.slack) as handle:
+                for line in handle:
+                    net, slack = line.split()
+                    self.slack[net.replace("\\", "")] = float(slack)
         self.edits = []
         self.report = []
         self.count = 0
@@ -464,7 +507,10 @@ class Patch:
 
     def name(self, kind):
         self.count += 1
-        return f"eco_{kind}_{self.count}"
+        name = f"{self.arguments.prefix}_{kind}_{self.count}"
+        if name in self.base.netlist.instances or name in self.base.values:
+            self.fail(f"the new name {name} is taken in the base netlist: give another --prefix")
+        return name
 
     # MISMATCHES
     def compare(self):
@@ -516,7 +562,10 @@ class Patch:
         rounds = 0
         while mismatches and rounds < 20:
             rounds += 1
-            if not self.rectify_one(mismatches):
+            if self.arguments.spares and (self.rectify_pin(mismatches) or self.rectify_gate(mismatches)
+                                          or self.rectify_gate_pin(mismatches)):
+                pass
+            elif not self.rectify_one(mismatches):
                 break
             mismatches = self.compare()
             self.report.append(f"endpoints that differ after round {rounds}: {len(mismatches)}")
@@ -548,6 +597,8 @@ class Patch:
         print("\n".join(self.report[-len(self.added_cells) - 2:]))
 
     def fail(self, message):
+        with open(self.arguments.report, "w") as handle:
+            handle.write("\n".join(self.report + [f"failed: {message}"]) + "\n")
         print(f"eco_patch: {message}", file=sys.stderr)
         sys.exit(1)
 
@@ -578,7 +629,375 @@ class Patch:
             net = self.new.resolve(self.new.netlist.instances[instance][1][inputs[0]][0])
 
     def net_name(self, register):
-        return "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", register.split("$")[0]) + "_q"
+        return self.arguments.prefix + "_" + re.sub(r"[^A-Za-z0-9_]", "_", register.split("$")[0]) + "_q"
+
+    # RECTIFICATION AT ONE PIN
+    def rectify_pin(self, mismatches, levels=6):
+        """A gate input or register input of the routed netlist that takes another net that
+        exists: a change of metal alone. Of the pins that mend the most endpoints and break none,
+        the nearest the endpoints is taken."""
+        base, new = self.base, self.new
+        self.base_order = base.order()
+        position = {name: index for index, name in enumerate(self.base_order)}
+        wanted = {key: new.values[new.endpoints[key]] for key in base.endpoints if key in new.endpoints}
+        endpoints_of = defaultdict(list)
+        for key, net in base.endpoints.items():
+            if key in wanted:
+                endpoints_of[net].append(key)
+        depth = self.depths(base, [base.endpoints[key] for key in mismatches])
+        pool = set()
+        for key in mismatches:
+            for net in self.fan_in(new, new.endpoints[key], limit=2000):
+                value = new.values.get(net, 0)
+                pool.update(self.base_nets_with(value))
+                pool.update(self.base_nets_with(MASK ^ value))
+        pool = sorted(net for net in pool if not net.startswith("1'b") and net not in self.held)
+        users = self.users()
+
+        best = None
+        for key in mismatches:
+            if not key.startswith("reg:") or base.endpoints[key] in self.held:
+                continue
+            for net in pool:
+                if base.values[net] == wanted[key]:
+                    best = ((1, 0), ("reg", key, net))
+                    break
+        gates = sorted((name for name, (functions, inputs) in base.gates.items()
+                        if not name.startswith("scan_") and name not in self.new_instances()
+                        and min((depth.get(output, 99) for output in functions), default=99) < levels),
+                       key=lambda name: (min(depth.get(output, 99) for output in base.gates[name][0]), name))
+        for gate in gates:
+            functions, inputs = base.gates[gate]
+            after = set()
+            for output in functions:
+                after.update(self.fan_out_gates(output, users))
+            after = sorted(after, key=position.get)
+            downstream = set(functions)
+            for name in after:
+                downstream.update(base.gates[name][0])
+            endpoints = [key for net in downstream for key in endpoints_of.get(net, [])]
+            if not any(key in mismatches for key in endpoints):
+                continue
+            gate_depth = min(depth.get(output, 99) for output in functions)
+            for index, old_net in enumerate(inputs):
+                if old_net in self.held:
+                    continue
+                for net in pool:
+                    if net == old_net or net in downstream:
+                        continue
+                    changed = list(inputs)
+                    changed[index] = net
+                    values = {}
+                    arguments = [base.values[n] for n in changed]
+                    for output, function in functions.items():
+                        values[output] = function(arguments)
+                    lookup = lambda n: values[n] if n in values else base.values.get(n, 0)
+                    for name in after:
+                        name_functions, name_inputs = base.gates[name]
+                        name_arguments = [lookup(n) for n in name_inputs]
+                        for output, function in name_functions.items():
+                            values[output] = function(name_arguments)
+                    fixed = broken = 0
+                    for key in endpoints:
+                        agrees = lookup(base.endpoints[key]) == wanted[key]
+                        if key in mismatches and agrees:
+                            fixed += 1
+                        elif key not in mismatches and not agrees:
+                            broken += 1
+                    score = (fixed, -gate_depth)
+                    if broken == 0 and fixed > 0 and (best is None or score > best[0]):
+                        best = (score, ("gate", gate, index, net))
+        if best is None:
+            self.report.append("no single pin takes an existing net")
+            return False
+        kind = best[1][0]
+        if kind == "reg":
+            key, net = best[1][1:]
+            old_net = base.endpoints[key]
+            pin = f"{key[4:]}/D"
+            base.endpoints[key] = net
+        else:
+            gate, index, net = best[1][1:]
+            functions, inputs = base.gates[gate]
+            old_net = inputs[index]
+            pin = f"{gate}/{base.gate_pins[gate][index]}"
+            base.gates[gate] = (functions, inputs[:index] + [net] + inputs[index + 1:])
+        self.edits.append(("move_pins", old_net, net, pin))
+        self.report.append(f"pin {pin} moves from {old_net} to {net}, which mends {best[0][0]} endpoints")
+        return True
+
+    # RECTIFICATION BY ONE SPARE GATE
+    def rectify_gate(self, mismatches, count=200):
+        """A net of the routed netlist whose loads move behind a two-input spare gate on it and a
+        net that exists, with an inverter after the gate or on the other input where needed. Of
+        the gates that mend the most endpoints and break none, the cheapest is taken, and of
+        equals the one nearest the endpoints."""
+        base, new = self.base, self.new
+        self.base_order = base.order()
+        position = {name: index for index, name in enumerate(self.base_order)}
+        wanted = {key: new.values[new.endpoints[key]] for key in base.endpoints if key in new.endpoints}
+        endpoints_of = defaultdict(list)
+        for key, net in base.endpoints.items():
+            if key in wanted:
+                endpoints_of[net].append(key)
+        depth = self.depths(base, [base.endpoints[key] for key in mismatches])
+        candidates = sorted((net for net in depth if net not in self.held and net not in base.netlist.ports
+                             and not net.startswith("1'b") and net in base.values),
+                            key=lambda net: (depth[net], net))[:count]
+        pool = set()
+        for key in mismatches:
+            for net in self.depths(new, [new.endpoints[key]], limit=2000):
+                value = new.values.get(net, 0)
+                pool.update(self.base_nets_with(value))
+                pool.update(self.base_nets_with(MASK ^ value))
+        pool = sorted(net for net in pool if not net.startswith("1'b") and net not in self.held)
+        users = self.users()
+
+        best = None
+        for candidate in candidates:
+            after = sorted(self.fan_out_gates(candidate, users), key=position.get)
+            downstream = {candidate}
+            for name in after:
+                downstream.update(base.gates[name][0])
+            endpoints = [key for net in downstream for key in endpoints_of.get(net, [])]
+            if not any(key in mismatches for key in endpoints):
+                continue
+            value = base.values[candidate]
+            for other in pool:
+                if other in downstream:
+                    continue
+                other_value = base.values[other]
+                for inverted_other in (False, True):
+                    operand = MASK ^ other_value if inverted_other else other_value
+                    for kind, (master, inverted_output, function) in self.SPARE_GATES.items():
+                        cost = 1 + inverted_output + inverted_other
+                        values = {candidate: function(value, operand)}
+                        lookup = lambda n: values[n] if n in values else base.values.get(n, 0)
+                        for name in after:
+                            name_functions, name_inputs = base.gates[name]
+                            name_arguments = [lookup(n) for n in name_inputs]
+                            for output, name_function in name_functions.items():
+                                values[output] = name_function(name_arguments)
+                        fixed = broken = 0
+                        for key in endpoints:
+                            agrees = lookup(base.endpoints[key]) == wanted[key]
+                            if key in mismatches and agrees:
+                                fixed += 1
+                            elif key not in mismatches and not agrees:
+                                broken += 1
+                        room = min(self.slack.get(candidate, self.arguments.slack_cap),
+                                   self.slack.get(other, self.arguments.slack_cap), self.arguments.slack_cap)
+                        score = (room >= self.arguments.slack_need, fixed, room, -cost, -depth[candidate])
+                        if broken == 0 and fixed > 0 and (best is None or score > best[0]):
+                            best = (score, candidate, other, inverted_other, kind)
+        if best is None or (self.slack and not best[0][0]):
+            self.report.append("no spare gate on a single net serves" if best is None else
+                               f"no spare gate on a single net has {self.arguments.slack_need:.0f} ps of slack")
+            if best is None or self.rectify_gate_pin(mismatches):
+                return best is not None
+        (_, fixed, room, cost, _), candidate, other, inverted_other, kind = best
+        if inverted_other:
+            complement = self.existing(MASK ^ base.values[other], self.downstream(candidate))
+            if complement:
+                other, inverted_other = complement[0], False
+        master, inverted_output, function = self.SPARE_GATES[kind]
+        gate_function = self.SPARE_GATES[{"and": "nand", "or": "nor", "xnor": "xor"}.get(kind, kind)][2]
+        source = other
+        if inverted_other:
+            source = self.add_cell("INVx1_ASAP7_75t_R", {"A": other}, "Y", lambda v: MASK ^ v[0])
+        name = self.name("cell")
+        output = self.name("net")
+        self.edits.append(("cell", name, master))
+        self.added_cells.append((name, master))
+        self.edits.append(("net", output))
+        self.edits.append(("connect", name, "A", candidate))
+        self.edits.append(("connect", name, "B", source))
+        self.edits.append(("connect", name, "Y", output))
+        base.values[output] = gate_function(base.values[candidate], base.values[source])
+        base.gates[name] = ({output: (lambda v, f=gate_function: f(v[0], v[1]))}, [candidate, source])
+        base.gate_pins[name] = ["A", "B"]
+        base.driver[output] = (name, "Y")
+        self.keep_pin = f"{name}/A"
+        if inverted_output:
+            output = self.add_cell("INVx1_ASAP7_75t_R", {"A": output}, "Y", lambda v: MASK ^ v[0])
+        moved = self.apply_move(candidate, output)
+        self.edits.append(("move_pins", candidate, output, *moved))
+        self.report.append(f"net {candidate} goes behind {kind} with "
+                           f"{'~' if inverted_other else ''}{other} ({-cost} spare gates), which mends {fixed} endpoints"
+                           + (f", on nets with {room:.1f} ps of setup slack" if self.slack else ""))
+        self.report.append(f"  {len(moved)} loads moved: {' '.join(moved)}")
+        return True
+
+    # RECTIFICATION BY ONE SPARE GATE AT ONE PIN
+    def rectify_gate_pin(self, mismatches, levels=6):
+        """As rectify_gate, for one input pin of a gate: the pin moves behind a two-input spare
+        gate on its net and another, so that the gate can go on an early input of a late gate."""
+        base, new = self.base, self.new
+        self.base_order = base.order()
+        position = {name: index for index, name in enumerate(self.base_order)}
+        wanted = {key: new.values[new.endpoints[key]] for key in base.endpoints if key in new.endpoints}
+        endpoints_of = defaultdict(list)
+        for key, net in base.endpoints.items():
+            if key in wanted:
+                endpoints_of[net].append(key)
+        depth = self.depths(base, [base.endpoints[key] for key in mismatches])
+        pool = set()
+        for key in mismatches:
+            for net in self.depths(new, [new.endpoints[key]], limit=2000):
+                value = new.values.get(net, 0)
+                pool.update(self.base_nets_with(value))
+                pool.update(self.base_nets_with(MASK ^ value))
+        pool = sorted(net for net in pool if not net.startswith("1'b") and net not in self.held)
+        users = self.users()
+        gates = sorted((name for name, (functions, inputs) in base.gates.items()
+                        if not name.startswith("scan_") and name not in self.new_instances()
+                        and min((depth.get(output, 99) for output in functions), default=99) < levels),
+                       key=lambda name: (min(depth.get(output, 99) for output in base.gates[name][0]), name))
+        cap = self.arguments.slack_cap
+        best = None
+        for gate in gates:
+            functions, inputs = base.gates[gate]
+            after = set()
+            for output in functions:
+                after.update(self.fan_out_gates(output, users))
+            after = sorted(after, key=position.get)
+            downstream = set(functions)
+            for name in after:
+                downstream.update(base.gates[name][0])
+            endpoints = [key for net in downstream for key in endpoints_of.get(net, [])]
+            if not any(key in mismatches for key in endpoints):
+                continue
+            gate_depth = min(depth.get(output, 99) for output in functions)
+            for index, old_net in enumerate(inputs):
+                if old_net in self.held or old_net.startswith("1'b"):
+                    continue
+                value = base.values[old_net]
+                # Only the path through this pin slows, so the gate's output slack counts here.
+                pin_slack = min((self.slack.get(output, cap) for output in functions), default=cap)
+                for other in pool:
+                    if other in downstream or other == old_net:
+                        continue
+                    room = min(pin_slack, self.slack.get(other, cap), cap)
+                    other_value = base.values[other]
+                    for inverted_other in (False, True):
+                        operand = MASK ^ other_value if inverted_other else other_value
+                        for kind, (master, inverted_output, function) in self.SPARE_GATES.items():
+                            cost = 1 + inverted_output + inverted_other
+                            changed = list(inputs)
+                            arguments = [base.values[n] for n in changed]
+                            arguments[index] = function(value, operand)
+                            values = {}
+                            for output, gate_function in functions.items():
+                                values[output] = gate_function(arguments)
+                            lookup = lambda n: values[n] if n in values else base.values.get(n, 0)
+                            for name in after:
+                                name_functions, name_inputs = base.gates[name]
+                                name_arguments = [lookup(n) for n in name_inputs]
+                                for output, name_function in name_functions.items():
+                                    values[output] = name_function(name_arguments)
+                            fixed = broken = 0
+                            for key in endpoints:
+                                agrees = lookup(base.endpoints[key]) == wanted[key]
+                                if key in mismatches and agrees:
+                                    fixed += 1
+                                elif key not in mismatches and not agrees:
+                                    broken += 1
+                            score = (room >= self.arguments.slack_need, fixed, room, -cost, -gate_depth)
+                            if broken == 0 and fixed > 0 and (best is None or score > best[0]):
+                                best = (score, gate, index, other, inverted_other, kind)
+        if best is None or (self.slack and not best[0][0]):
+            self.report.append("no spare gate at a single pin serves" if best is None else
+                               f"no spare gate at a single pin has {self.arguments.slack_need:.0f} ps of slack")
+            if self.rectify_endpoint(mismatches) or best is None:
+                return best is not None or False
+        (_, fixed, room, cost, _), gate, index, other, inverted_other, kind = best
+        functions, inputs = base.gates[gate]
+        old_net = inputs[index]
+        if inverted_other:
+            complement = self.existing(MASK ^ base.values[other], self.downstream(old_net))
+            if complement:
+                other, inverted_other = complement[0], False
+        master, inverted_output, function = self.SPARE_GATES[kind]
+        gate_function = self.SPARE_GATES[{"and": "nand", "or": "nor", "xnor": "xor"}.get(kind, kind)][2]
+        source = other
+        if inverted_other:
+            source = self.add_cell("INVx1_ASAP7_75t_R", {"A": other}, "Y", lambda v: MASK ^ v[0])
+        name = self.name("cell")
+        output = self.name("net")
+        self.edits.append(("cell", name, master))
+        self.added_cells.append((name, master))
+        self.edits.append(("net", output))
+        self.edits.append(("connect", name, "A", old_net))
+        self.edits.append(("connect", name, "B", source))
+        self.edits.append(("connect", name, "Y", output))
+        base.values[output] = gate_function(base.values[old_net], base.values[source])
+        base.gates[name] = ({output: (lambda v, f=gate_function: f(v[0], v[1]))}, [old_net, source])
+        base.gate_pins[name] = ["A", "B"]
+        base.driver[output] = (name, "Y")
+        if inverted_output:
+            output = self.add_cell("INVx1_ASAP7_75t_R", {"A": output}, "Y", lambda v: MASK ^ v[0])
+        pin = f"{gate}/{base.gate_pins[gate][index]}"
+        base.gates[gate] = (functions, inputs[:index] + [output] + inputs[index + 1:])
+        self.edits.append(("move_pins", old_net, output, pin))
+        self.report.append(f"pin {pin} goes behind {kind} of {old_net} and {'~' if inverted_other else ''}{other} "
+                           f"({-cost} spare gates), which mends {fixed} endpoints"
+                           + (f", on nets with {room:.1f} ps of setup slack" if self.slack else ""))
+        return True
+
+    # RECTIFICATION AT A REGISTER INPUT BY AN AO22
+    def rectify_endpoint(self, mismatches):
+        """A register's input moves behind a spare AO22 of its old net and three nets that exist,
+        the one beside the old net through a spare inverter where need be, so that the gate sits
+        at the end of the path."""
+        base, new = self.base, self.new
+        cap = self.arguments.slack_cap
+        pool = set()
+        for key in mismatches:
+            for net in self.depths(new, [new.endpoints[key]], limit=2000):
+                value = new.values.get(net, 0)
+                pool.update(self.base_nets_with(value))
+                pool.update(self.base_nets_with(MASK ^ value))
+        pool = sorted(net for net in pool if not net.startswith("1'b") and net not in self.held)
+        for key in mismatches:
+            old_net = base.endpoints[key]
+            if not key.startswith("reg:") or old_net in self.held or self.slack.get(old_net, cap) < self.arguments.slack_need:
+                continue
+            target = new.values[new.endpoints[key]]
+            value = base.values[old_net]
+            options = [(net, False) for net in pool] + [(net, True) for net in pool]
+            found = None
+            for partner, inverted in options:
+                partner_value = MASK ^ base.values[partner] if inverted else base.values[partner]
+                first = value & partner_value
+                if first & ~target & MASK:
+                    continue
+                for second in pool:
+                    for third in pool:
+                        if first | (base.values[second] & base.values[third]) == target:
+                            found = (partner, inverted, second, third)
+                            break
+                    if found:
+                        break
+                if found:
+                    break
+            if not found:
+                continue
+            partner, inverted, second, third = found
+            if inverted:
+                complement = self.existing(MASK ^ base.values[partner], {old_net})
+                if complement:
+                    partner, inverted = complement[0], False
+                else:
+                    partner = self.add_cell("INVx1_ASAP7_75t_R", {"A": partner}, "Y", lambda v: MASK ^ v[0])
+            output = self.add_cell("AO22x1_ASAP7_75t_R", {"A1": old_net, "A2": partner, "B1": second, "B2": third},
+                                   "Y", lambda v: (v[0] & v[1]) | (v[2] & v[3]))
+            base.endpoints[key] = output
+            self.edits.append(("move_pins", old_net, output, f"{key[4:]}/D"))
+            self.report.append(f"register {key[4:]} takes AO22 of {old_net}, {'~' if inverted else ''}{partner}, "
+                               f"{second} and {third} ({1 + inverted} spare gates)")
+            return True
+        self.report.append("no AO22 at a register input serves")
+        return False
 
     # RECTIFICATION AT ONE NET
     def fan_in(self, model, net, limit=4000):
@@ -594,6 +1013,22 @@ class Patch:
             if driver and driver[0] in model.gates:
                 stack.extend(model.gates[driver[0]][1])
         return seen
+
+    def depths(self, model, nets, limit=4000):
+        """Gate levels from the given nets back through their fan-in, nearest first."""
+        depth = {net: 0 for net in nets}
+        frontier = list(nets)
+        while frontier and len(depth) < limit:
+            following = []
+            for net in frontier:
+                driver = model.driver.get(net)
+                if driver and driver[0] in model.gates:
+                    for input_net in model.gates[driver[0]][1]:
+                        if input_net not in depth:
+                            depth[input_net] = depth[net] + 1
+                            following.append(input_net)
+            frontier = following
+        return depth
 
     def fan_out_gates(self, net, users):
         """Gates in the transitive fan-out of a base net, in topological order."""
@@ -627,8 +1062,13 @@ class Patch:
         for key in mismatches:
             for net in self.fan_in(base, base.endpoints[key]):
                 coverage[net] += 1
-        candidates = sorted(coverage, key=lambda net: (-coverage[net], net))[:40]
-        candidates = [net for net in candidates if net not in base.netlist.ports and not net.startswith("1'b")]
+        if self.arguments.spares:
+            depth = self.depths(base, [base.endpoints[key] for key in mismatches])
+            candidates = sorted(coverage, key=lambda net: (-coverage[net], depth.get(net, 99), net))[:200]
+        else:
+            candidates = sorted(coverage, key=lambda net: (-coverage[net], net))[:40]
+        candidates = [net for net in candidates if net not in base.netlist.ports and not net.startswith("1'b")
+                      and net not in self.held]
 
         # Target functions: nets of the new netlist that the base lacks.
         known = set(base_values.values())
@@ -639,10 +1079,10 @@ class Patch:
         targets = []
         for net in sorted(new_coverage, key=lambda net: (-new_coverage[net], net)):
             value = new_values.get(net, 0)
-            if value in known or (MASK ^ value) in known:
+            if (value in known or (MASK ^ value) in known) and not self.arguments.spares:
                 continue
             targets.append((net, value))
-            if len(targets) >= 40:
+            if len(targets) >= (80 if self.arguments.spares else 40):
                 break
 
         best = None
@@ -673,14 +1113,17 @@ class Patch:
                             fixed += 1
                         elif key not in mismatches and not agrees:
                             broken += 1
-                    # The most endpoints mended, and of equals the net nearest them.
+                    # The most endpoints mended, and of equals the net nearest them. With spares,
+                    # a net that exists already comes first, then its complement.
                     score = (fixed, -len(gates))
+                    if self.arguments.spares:
+                        score = (fixed, -self.spare_cost(target, candidate, touched), -len(gates))
                     if broken == 0 and fixed > 0 and (best is None or score > best[0]):
                         best = (score, candidate, net, polarity, target)
         if best is None:
             self.report.append("no single net takes the change; the rest is copied cone by cone")
             return False
-        (fixed, _), candidate, net, polarity, target = best
+        fixed, candidate, net, polarity, target = best[0][0], *best[1:]
         self.report.append(f"net {candidate} takes a new function ({polarity}{net} of the new netlist), "
                            f"which mends {fixed} endpoints")
         realized = self.realize_on(candidate, target, net, polarity)
@@ -728,9 +1171,171 @@ class Patch:
         "xnor": ("XNOR2xp5_ASAP7_75t_R", lambda a, b: MASK ^ a ^ b),
     }
 
+    # The spare cells' masters, and the two-input functions that one or two of them give: a gate
+    # alone, or followed by an inverter.
+    SPARE_MASTERS = ["INVx1_ASAP7_75t_R", "NAND2x1_ASAP7_75t_R", "NOR2x1_ASAP7_75t_R", "AOI21x1_ASAP7_75t_R",
+                     "OAI21x1_ASAP7_75t_R", "AO22x1_ASAP7_75t_R", "XOR2x1_ASAP7_75t_R"]
+    SPARE_GATES = {
+        "nand": ("NAND2x1_ASAP7_75t_R", False, lambda a, b: MASK ^ (a & b)),
+        "nor": ("NOR2x1_ASAP7_75t_R", False, lambda a, b: MASK ^ (a | b)),
+        "xor": ("XOR2x1_ASAP7_75t_R", False, lambda a, b: a ^ b),
+        "and": ("NAND2x1_ASAP7_75t_R", True, lambda a, b: a & b),
+        "or": ("NOR2x1_ASAP7_75t_R", True, lambda a, b: a | b),
+        "xnor": ("XOR2x1_ASAP7_75t_R", True, lambda a, b: MASK ^ a ^ b),
+    }
+
+    def downstream(self, candidate):
+        """The candidate and the nets in its transitive fan-out, which must not feed it back."""
+        nets = {candidate}
+        for name in self.fan_out_gates(candidate, self.users()):
+            nets.update(self.base.gates[name][0])
+        return nets
+
+    def existing(self, target, excluded):
+        return sorted(net for net in self.base_nets_with(target)
+                      if net not in excluded and net not in self.held and not net.startswith("1'b"))
+
+    def spare_cost(self, target, candidate, touched):
+        """Spare gates that a net with the target function takes, as far as a lookup shows."""
+        if self.existing(target, touched):
+            return 0
+        if self.existing(MASK ^ target, touched):
+            return 1
+        return 2
+
+    def realize_on_spares(self, candidate, target, new_net, polarity):
+        """A net with the target function from the fewest spare gates: a net that exists, else
+        an inverter on its complement, else a two-input gate on the candidate and a net that
+        exists, in either polarity, with an inverter after it or on the other input where no
+        net has that polarity."""
+        base = self.base
+        value = base.values[candidate]
+        self.keep_pin = "-"
+        excluded = self.downstream(candidate)
+        same = self.existing(target, excluded)
+        if same:
+            self.report.append(f"  rewired to {same[0]}, which has the function already")
+            return same[0]
+        complement = self.existing(MASK ^ target, excluded)
+        if complement:
+            self.report.append(f"  realized as an inverter of {complement[0]}")
+            return self.add_cell("INVx1_ASAP7_75t_R", {"A": complement[0]}, "Y", lambda v: MASK ^ v[0])
+        pool = {}
+        for net in self.depths(self.new, [new_net], limit=400):
+            net_value = self.new.values.get(net, 0)
+            for base_net in self.base_nets_with(net_value) + self.base_nets_with(MASK ^ net_value):
+                pool.setdefault(base_net, base.values[base_net])
+        for register, net in self.register_nets.items():
+            pool[net] = base.values[net]
+        pool = {net: net_value for net, net_value in pool.items() if net not in self.held}
+        best = None
+        for other, other_value in sorted(pool.items()):
+            if other in excluded or other.startswith("1'b"):
+                continue
+            for inverted_candidate in (False, True):
+                first = MASK ^ value if inverted_candidate else value
+                for inverted_other in (False, True):
+                    operand = MASK ^ other_value if inverted_other else other_value
+                    for kind, (master, inverted_output, function) in self.SPARE_GATES.items():
+                        if function(first, operand) != target:
+                            continue
+                        cost = 1 + inverted_output + inverted_other + inverted_candidate
+                        if best is None or cost < best[0]:
+                            best = (cost, other, inverted_other, inverted_candidate, kind)
+        if best is None or best[0] > 1:
+            found = self.three_input_spare(candidate, value, target, pool, excluded)
+            if found and (best is None or found[0] < best[0]):
+                return self.place_three_input(candidate, found)
+        if best is None:
+            self.report.append("  no two- or three-input spare gate serves; the new netlist's cone is copied")
+            return self.realize(target, new_net, polarity=polarity)
+        cost, other, inverted_other, inverted_candidate, kind = best
+        master, inverted_output, function = self.SPARE_GATES[kind]
+        first = candidate
+        if inverted_candidate:
+            first = self.add_cell("INVx1_ASAP7_75t_R", {"A": candidate}, "Y", lambda v: MASK ^ v[0])
+            keep_pin = f"{self.added_cells[-1][0]}/A"
+        source = other
+        if inverted_other:
+            source = self.add_cell("INVx1_ASAP7_75t_R", {"A": other}, "Y", lambda v: MASK ^ v[0])
+        gate_function = self.SPARE_GATES[{"and": "nand", "or": "nor", "xnor": "xor"}.get(kind, kind)][2]
+        name = self.name("cell")
+        output = self.name("net")
+        self.edits.append(("cell", name, master))
+        self.added_cells.append((name, master))
+        self.edits.append(("net", output))
+        self.edits.append(("connect", name, "A", first))
+        self.edits.append(("connect", name, "B", source))
+        self.edits.append(("connect", name, "Y", output))
+        base.values[output] = gate_function(base.values[first], base.values[source])
+        base.gates[name] = ({output: (lambda v, f=gate_function: f(v[0], v[1]))}, [first, source])
+        base.gate_pins[name] = ["A", "B"]
+        base.driver[output] = (name, "Y")
+        self.keep_pin = keep_pin if inverted_candidate else f"{name}/A"
+        if inverted_output:
+            output = self.add_cell("INVx1_ASAP7_75t_R", {"A": output}, "Y", lambda v: MASK ^ v[0])
+        self.report.append(f"  realized as {kind} of {'~' if inverted_candidate else ''}{candidate} and "
+                           f"{'~' if inverted_other else ''}{other} with {cost} spare gates")
+        return output
+
+    # Three-input spare gates with the candidate on one pin, as (master, pins of the candidate
+    # and the two other nets, function of the three). A pin may repeat a net.
+    SPARE_THREE = [
+        ("AOI21x1_ASAP7_75t_R", ("A1", "A2", "B"), lambda a, x, y: MASK ^ ((a & x) | y)),
+        ("AOI21x1_ASAP7_75t_R", ("B", "A1", "A2"), lambda a, x, y: MASK ^ ((x & y) | a)),
+        ("OAI21x1_ASAP7_75t_R", ("A1", "A2", "B"), lambda a, x, y: MASK ^ ((a | x) & y)),
+        ("OAI21x1_ASAP7_75t_R", ("B", "A1", "A2"), lambda a, x, y: MASK ^ ((x | y) & a)),
+        ("AO22x1_ASAP7_75t_R", ("A1", "A2", "B1+B2"), lambda a, x, y: (a & x) | y),
+        ("AO22x1_ASAP7_75t_R", ("A1+A2", "B1", "B2"), lambda a, x, y: a | (x & y)),
+    ]
+
+    def three_input_spare(self, candidate, value, target, pool, excluded):
+        """The cheapest three-input spare gate, with an inverter after it if need be, on the
+        candidate and two nets of the pool."""
+        nets = [(net, net_value) for net, net_value in sorted(pool.items())
+                if net not in excluded and not net.startswith("1'b")]
+        for inverted_output in (False, True):
+            wanted = MASK ^ target if inverted_output else target
+            for master, pins, function in self.SPARE_THREE:
+                for first, first_value in nets:
+                    for second, second_value in nets:
+                        if function(value, first_value, second_value) == wanted:
+                            return (1 + inverted_output, master, pins, function, first, second, inverted_output)
+        return None
+
+    def place_three_input(self, candidate, found):
+        cost, master, pins, function, first, second, inverted_output = found
+        base = self.base
+        name = self.name("cell")
+        output = self.name("net")
+        self.edits.append(("cell", name, master))
+        self.added_cells.append((name, master))
+        self.edits.append(("net", output))
+        pin_names = []
+        nets = []
+        for pin_group, net in zip(pins, (candidate, first, second)):
+            for pin in pin_group.split("+"):
+                self.edits.append(("connect", name, pin, net))
+                pin_names.append(pin)
+                nets.append(net)
+        self.edits.append(("connect", name, "Y", output))
+        base.values[output] = function(base.values[candidate], base.values[first], base.values[second])
+        positions = [pins.index(group) for group in pins for _ in group.split("+")]
+        base.gates[name] = ({output: (lambda v, f=function, p=positions: f(*[v[p.index(k)] for k in range(3)]))}, nets)
+        base.gate_pins[name] = pin_names
+        base.driver[output] = (name, "Y")
+        self.keep_pin = f"{name}/{pins[0].split('+')[0]}"
+        if inverted_output:
+            output = self.add_cell("INVx1_ASAP7_75t_R", {"A": output}, "Y", lambda v: MASK ^ v[0])
+        self.report.append(f"  realized as {master} {name} on {candidate}, {first} and {second} "
+                           f"with {cost} spare gates")
+        return output
+
     def realize_on(self, candidate, target, new_net, polarity):
         """A net with the target function: a two-input gate on the candidate and one more net
         where that serves, else the new netlist's cone."""
+        if self.arguments.spares:
+            return self.realize_on_spares(candidate, target, new_net, polarity)
         base = self.base
         value = base.values[candidate]
         self.keep_pin = "-"
@@ -813,6 +1418,8 @@ class Patch:
             self.fail(f"new net {new_net} has no combinational driver to copy")
         instance, pin = driver
         cell_name, pins = new.netlist.instances[instance]
+        if self.arguments.spares and cell_name not in self.SPARE_MASTERS:
+            self.fail(f"not metal-only: the cone of {new_net} needs {cell_name}, which no spare cell is")
         functions, inputs = new.gates[instance]
         input_pins = [p for p in pins if self.cells[cell_name]["pins"][p] == "input"]
         connections = {}
