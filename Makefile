@@ -239,16 +239,17 @@ unit-tests:
 
 # The landing checks: benches with mutants, the main partition through global placement with its
 # floorplan, scan and equivalence checks, and each level's constraints.
-ci: unit-tests counter-test counter-test-bad latency latency-bad bench bench-bfe_top_eco synth place-bfe_slice floorplan-check-bfe_slice scan-check-bfe_slice scan-check-cut eq-slice early
+ci: unit-tests counter-test counter-test-bad latency latency-bad bench bench-bfe_top_eco bench-bfe_top_metal synth place-bfe_slice floorplan-check-bfe_slice scan-check-bfe_slice scan-check-cut eq-slice early
 
 # SIGN-OFF
-# Every level is built and checked by the own checks, the top of release 1.0 as the ECO's base and
-# the ECO's top as release 1.1. The sign-off command then runs on one level at a time, the
-# partitions first, since the top's run reads their verdicts. Each level runs even when one before
-# it fails, and the target fails if any of them does. The 1.0 top keeps its own configuration,
-# which make signoff-bfe_top runs.
-SIGNOFF_LEVELS ?= $(PARTITIONS) bfe_top_eco
-.PHONY: signoff power-sources-check signoff-bfe_top_eco
+# Every level is built and checked by the own checks: the top of release 1.0 as the first ECO's
+# base, the top of release 1.1 as the metal-only ECO's base, and the top of release 1.2. The
+# sign-off command then runs on one level at a time, the partitions first, since the top's run
+# reads their verdicts. Each level runs even when one before it fails, and the target fails if
+# any of them does. The tops of releases 1.0 and 1.1 keep their own configurations, which make
+# signoff-bfe_top and signoff-bfe_top_eco run.
+SIGNOFF_LEVELS ?= $(PARTITIONS) bfe_top_metal
+.PHONY: signoff power-sources-check signoff-bfe_top_eco signoff-bfe_top_metal
 
 # The ECO's steps run in makes of their own after the levels are built, one after the other,
 # because the own checks of the ECO run in a make of their own too, and two makes must never
@@ -256,6 +257,9 @@ SIGNOFF_LEVELS ?= $(PARTITIONS) bfe_top_eco
 signoff: layout scan-check own-checks power-sources-check
 	@$(MAKE) --no-print-directory eco-base-check eco-base-check-bad eco-layout eco-patch-bad scan-check-bfe_top_eco
 	@$(MAKE) --no-print-directory eco-own-checks
+	@$(MAKE) --no-print-directory metal-base-check metal-base-check-bad metal-layout metal-mask-check metal-mask-check-bad \
+	  scan-check-bfe_top_metal
+	@$(MAKE) --no-print-directory metal-own-checks
 	@failed=""; for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
 	done; \
@@ -273,5 +277,8 @@ power-sources-check: $(BUILD)/bfe_top/pnr/final.odb
 
 # RELEASE 1.1 ECO
 include scripts/eco.mk
+
+# RELEASE 1.2 METAL-ONLY ECO
+include scripts/metal.mk
 
 FORCE:

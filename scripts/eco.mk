@@ -13,7 +13,7 @@ endef
 ECO_DIR = $(BUILD)/bfe_top_eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PNR = $(ECO_DIR)/pnr
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = eco/bad_version.patch
 ECO_COPIED = rtl tb model designs tests/cases
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 BASE_PNR = $(BUILD)/bfe_top/pnr
@@ -21,38 +21,42 @@ BASE_PNR = $(BUILD)/bfe_top/pnr
 .PHONY: eco-source eco-synth eco-patch eco-base-check eco-base-check-bad eco-layout eco-timing eco-picture \
   scan-check-bfe_top_eco eco-own-checks
 
-# SOURCE COPY
-# Only the copy is patched. A patch that does not apply cleanly stops the build.
-$(ECO_DIR)/source.sha256: FORCE
-	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort),echo eco source)
+# SOURCE COPY AND SYNTHESIS
+# Only the copy is patched, with the patches in the order given. A patch that does not apply
+# cleanly stops the build.
+# $(1) ECO folder, $(2) patches
+define eco_source
+$(1)/source.sha256: FORCE
+	$$(call stamp,$(2) $$(shell find $$(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort),echo eco source)
 
-$(ECO_SRC)/.applied: $(ECO_DIR)/source.sha256
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > $(ECO_DIR)/patch.log 2>&1 \
-	    || { cat $(ECO_DIR)/patch.log; exit 1; }; \
+$(1)/src/.applied: $(1)/source.sha256
+	@rm -rf $(1)/src
+	@mkdir -p $(1)/src
+	@cp -r --parents $$(ECO_COPIED) $(1)/src/
+	@for patch in $(2); do \
+	  echo "eco: applying $$$$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(1)/src < $$$$patch > $(1)/patch.log 2>&1 \
+	    || { cat $(1)/patch.log; exit 1; }; \
 	done
-	@python3 scripts/eco_design.py $(ECO_SRC) $(ECO_SRC)/designs/bfe_top.json $(ECO_DIR)/design.json
-	@touch $@
+	@python3 scripts/eco_design.py $(1)/src $(1)/src/designs/bfe_top.json $(1)/design.json
+	@touch $$@
+
+$(1)/synth/inputs.sha256: $(1)/src/.applied FORCE
+	$$(call stamp,$$(addprefix $(1)/src/,$$(RTL)) tools/synth.tcl constraints/bfe_top.sdc constraints/margins.sdc,$$(synth_version))
+
+$(1)/synth/bfe_top.v: $(1)/synth/inputs.sha256
+	$$(call synthesize,bfe_top,constraints/bfe_top.sdc,$(1)/synth,$$(addprefix $(1)/src/,$$(RTL)))
+endef
+
+$(eval $(call eco_source,$(ECO_DIR),$(ECO_PATCHES)))
 
 eco-source: $(ECO_SRC)/.applied
+eco-synth: $(ECO_DIR)/synth/bfe_top.v
 
 # The ECO's testbench, coverage and mutants on the patched RTL, as CI runs them for each level.
 .PHONY: bench-bfe_top_eco
 bench-bfe_top_eco: $(ECO_SRC)/.applied
 	signoff run signoff/bfe_top_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_bench/bfe_top_eco -j $(THREADS)
-
-# SYNTHESIS OF THE NEW RTL
-$(ECO_DIR)/synth/inputs.sha256: $(ECO_SRC)/.applied FORCE
-	$(call stamp,$(ECO_RTL) tools/synth.tcl constraints/bfe_top.sdc constraints/margins.sdc,$(synth_version))
-
-$(ECO_DIR)/synth/bfe_top.v: $(ECO_DIR)/synth/inputs.sha256
-	$(call synthesize,bfe_top,constraints/bfe_top.sdc,$(ECO_DIR)/synth,$(ECO_RTL))
-
-eco-synth: $(ECO_DIR)/synth/bfe_top.v
 
 # BASE
 # The rebuilt 1.0 top must give the released DEF byte for byte. eco/base.sha256 holds the sha256
@@ -105,7 +109,7 @@ eco-patch-bad: $(ECO_DIR)/synth/bfe_top.v
 # $(1) stage, $(2) stage script, $(3) inputs, $(4) more variables
 define eco_stage
 $(ECO_PNR)/$(1).sha256: $(3) FORCE
-	$$(call stamp,$(3) flow/stages/$(2).tcl $$(FLOW_LIB) $$(wildcard flow/eco/*.tcl) $$(wildcard flow/bfe_top/*.tcl) \
+	$$(call stamp,$(3) flow/stages/$(2).tcl $$(FLOW_LIB) flow/eco/bfe_top.tcl flow/eco/lib.tcl $$(wildcard flow/bfe_top/*.tcl) \
 	  constraints/bfe_top.sdc constraints/margins.sdc $$(PARTITION_LIBS),$$(pnr_version))
 
 $(ECO_PNR)/$(1).odb: $(ECO_PNR)/$(1).sha256

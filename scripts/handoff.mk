@@ -5,10 +5,10 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_BAD_DIR = $(CHECKS_DIR)/handoff-bad
 SIGNOFF_SDC = /opt/signoff/sdc.tcl
 PARTITION_VIEW_FILES = $(foreach level,$(PARTITIONS),$(foreach view,$(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib,$(BUILD)/$(level)/views/$(view)))
-# The top of the package is the current release's, the ECO's layout of release 1.1. The partitions
-# are those of release 1.0, which the ECO does not touch.
-HANDOFF_TOP_PNR = $(BUILD)/bfe_top_eco/pnr
-HANDOFF_TOP_NETLIST = $(BUILD)/checks-eco/netlists/bfe_top.v
+# The top of the package is the current release's, the metal-only ECO's layout of release 1.2.
+# The partitions are those of release 1.0, which neither ECO touches.
+HANDOFF_TOP_PNR = $(BUILD)/bfe_top_metal/pnr
+HANDOFF_TOP_NETLIST = $(BUILD)/checks-metal/netlists/bfe_top.v
 handoff_pnr = $(if $(filter bfe_top,$(1)),$(HANDOFF_TOP_PNR),$(BUILD)/$(1)/pnr)
 handoff_netlist = $(if $(filter bfe_top,$(1)),$(HANDOFF_TOP_NETLIST),$(CHECK_NETLIST_DIR)/$(1).v)
 HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(call handoff_pnr,$(level))/final.def $(call handoff_pnr,$(level))/final.spef) \
