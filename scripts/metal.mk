@@ -92,12 +92,16 @@ $(METAL_PNR)/final.gds: $(METAL_PNR)/final.odb scripts/merge_gds.py $(block_gds_
 
 metal-layout: $(METAL_PNR)/final.gds
 
-# Timing of the final layout in both modes at SS and FF, one corner a session.
+# Timing of the final layout in both modes at SS and FF, one corner a session, with the worst
+# setup and hold path through each spare that the ECO uses.
+metal_spares = $(shell awk '$$1 == "spare" {print $$2}' $(METAL_PNR)/reports/metal.rpt)
+
 .PHONY: metal-timing
 metal-timing: $(METAL_PNR)/final.odb
 	$(foreach mode,func shift,$(foreach corner,SS FF,\
-	  $(call place_route,flow/stages/timing.tcl,bfe_top,$(METAL_DIR)/synth/bfe_top.v,constraints/bfe_top.$(mode).sdc,$(METAL_PNR),timing_final_$(mode)_$(corner),STAGE=final CORNER=$(corner))$(newline)))
+	  $(call place_route,flow/stages/timing.tcl,bfe_top,$(METAL_DIR)/synth/bfe_top.v,constraints/bfe_top.$(mode).sdc,$(METAL_PNR),timing_final_$(mode)_$(corner),STAGE=final CORNER=$(corner) THROUGH="$(metal_spares)")$(newline)))
 	@cat $(foreach run,func_ss func_ff shift_ss shift_ff,$(METAL_PNR)/reports/final_$(run).summary)
+	@head -50 $(foreach run,func_ss func_ff,$(METAL_PNR)/reports/final_$(run)_through.rpt)
 
 # MASKS
 # Shapes added and removed on each metal and via layer against the 1.1 DEF. The layers that the

@@ -60,6 +60,24 @@ if {$stage ni {floorplan place}} {
   report_clock_latency > ${prefix}_latency.rpt
 }
 
+# PATHS THROUGH GIVEN CELLS
+# An ECO's own cells, listed in THROUGH, get the worst paths through each of them.
+if {[info exists ::env(THROUGH)]} {
+  set file [open ${prefix}_through.rpt w]
+  foreach name $::env(THROUGH) {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -through [get_cells $name]] 0]
+      if {$path eq ""} {
+        puts $file [format "%-24s %s unconstrained" $name $delay]
+        continue
+      }
+      puts $file [format "%-24s %s %8.1f %s -> %s" $name $delay [expr {[get_property $path slack] * 1.0}] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  close $file
+}
+
 # SUMMARY
 # One line a run: stage, mode, corner, then worst setup slack, setup TNS, worst hold slack and
 # hold TNS in ps.
