@@ -26,3 +26,5 @@ eco-1,before 1b351d5,bfe_top,eco,-85.1,-415.3,8.6,,0,65813,15333
 eco-2,before 1b351d5,bfe_top,final,48.0,0,8.5,,0,65813,15333
 eco-3,1b351d5,bfe_top,final,45.6,0,8.1,,0,65813,15333
 release-1.1,2e10480,bfe_top-eco,final,49.4,0,7.8,,0,65813,15333
+metal-2,before 3dc17dc,bfe_top,final,-25.3,-204.7,8.1,,0,65813,15333
+metal-3,3dc17dc,bfe_top,final,45.5,0,8.1,,0,65813,15333

@@ -77,3 +77,23 @@ bfe_top-eco,setup_slack_ns,0.049424
 bfe_top-eco,synth_cells,10751
 bfe_top-eco,timed_endpoints,28167
 bfe_top-eco,wire_length_um,167492
+bfe_top-metal,bench_copies_per_kcycle,1000
+bfe_top-metal,bench_first_copy_cycles,16
+bfe_top-metal,bench_first_copy_spread_cycles,0
+bfe_top-metal,bench_headers_per_kcycle,665
+bfe_top-metal,bench_loop_cycles,4
+bfe_top-metal,bench_workload_from_ns,3058
+bfe_top-metal,bench_workload_to_ns,8392
+bfe_top-metal,cell_area_um2,2556.18
+bfe_top-metal,core_area_um2,65583.9
+bfe_top-metal,die_area_um2,65813.2
+bfe_top-metal,excepted_endpoints,460
+bfe_top-metal,exceptions,7
+bfe_top-metal,hold_slack_ns,0.007781
+bfe_top-metal,max_delays_ns,0.889
+bfe_top-metal,period_ns,0.889
+bfe_top-metal,power_mw,84.6963
+bfe_top-metal,setup_slack_ns,0.049424
+bfe_top-metal,synth_cells,10781
+bfe_top-metal,timed_endpoints,28167
+bfe_top-metal,wire_length_um,167661

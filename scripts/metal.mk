@@ -167,6 +167,9 @@ signoff-bfe_top_metal:
 	signoff run signoff/bfe_top_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 metal-picture: $(METAL_PNR)/final.odb
+	@QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(block_lefs_bfe_top)" DEF=$(METAL_PNR)/final.def \
+	  PICTURE=$(METAL_PNR)/final.png openroad -exit -no_splash scripts/picture.tcl > $(METAL_PNR)/picture.log 2>&1 \
+	  || { tail -20 $(METAL_PNR)/picture.log; exit 1; }
 	@cd scripts && $(PYTHON_EXE) metal_picture.py --def $(CURDIR)/$(METAL_PNR)/final.def --report $(CURDIR)/$(METAL_PNR)/reports/metal.rpt \
 	  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) -o $(CURDIR)/$(METAL_PNR)/metal_cells.png
 

@@ -157,7 +157,7 @@ reason = "response held while the acknowledge is high, taken on the synchronized
 # Each own check of the ECO must fail on a copy with one planted fault.
 [[fault]]
 name = "metal_base_component_moved"
-build = '''awk '$2 == "u_copy" && $5 == "FIXED" {$8 += 2000} {print}' build/bfe_top_eco/pnr/final.def > build/bfe_top_eco/pnr/moved.def && mv build/bfe_top_eco/pnr/moved.def build/bfe_top_eco/pnr/final.def'''
+build = '''awk '$2 == "u_copy" && $5 == "PLACED" {$8 += 2000} {print}' build/bfe_top_eco/pnr/final.def > build/bfe_top_eco/pnr/moved.def && mv build/bfe_top_eco/pnr/moved.def build/bfe_top_eco/pnr/final.def'''
 command = "make -o build/bfe_top_eco/pnr/final.odb metal-base-check"
 says = "is not release 1.1's"
 needs = ["build/bfe_top_eco/pnr/final.def"]
