@@ -5,12 +5,13 @@ Chip integration receives the assembled layout of bfe_top, with u_slice0 to
 u_slice3 and u_copy merged in, together with the views, netlists, parasitics
 and constraints that the top was built and timed with. ``make handoff``
 writes the package into ``build/handoff`` from the layouts as they stand. It
-rebuilds no layout, so ``make signoff`` (or ``make layout eco-layout``)
-comes first, and it stops if a layout output is missing.
+rebuilds no layout, so ``make signoff`` (or ``make layout eco-layout
+metal-layout``) comes first, and it stops if a layout output is missing.
 
-The package is that of the current release, 1.1. Its top is the ECO's
-layout (build/bfe_top_eco), and its partitions are those of release 1.0,
-which the ECO does not touch, so their views, netlists and SPEF equal 1.0's.
+The package is that of the current release, 1.2. Its top is the metal-only
+ECO's layout (build/bfe_top_metal), which rewires the spare cells of the 1.1
+top, and its partitions are those of release 1.0, which neither ECO touches,
+so their views, netlists and SPEF equal 1.0's.
 
 Contents
 --------
@@ -25,7 +26,7 @@ Contents
      - The top with every partition's layout merged in. One top cell, and a
        partition's own cells carry the partition's name as a prefix, so that
        no cell name repeats.
-     - ``make eco-layout``, then read back by ``make handoff``
+     - ``make metal-layout``, then read back by ``make handoff``
    * - views/bfe_slice.lef, views/bfe_copy.lef
      - Partition abstracts: outline, pins, supply straps on M6, and M1 to M6
        as obstructions over the whole outline.
@@ -36,11 +37,12 @@ Contents
      - the same targets, one session a corner
    * - netlists/LEVEL.v
      - Final gate netlist of each level, without tap and filler cells; the
-       top's holds the ECO's cells and the spare cells.
+       top's holds both ECOs' cells and the spare cells, three of them in
+       use.
      - written from the final database, as for the own checks
    * - spef/LEVEL.spef
      - Parasitics extracted from each level's final layout.
-     - the final layout stage, for the top the ECO's finish stage
+     - the final layout stage, for the top the metal-only ECO's finish stage
    * - sdc/LEVEL.func.sdc, sdc/LEVEL.shift.sdc
      - Each level's constraints by mode. The files that they source
        (LEVEL.sdc, margins.sdc and the sign-off command's port budget

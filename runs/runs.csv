@@ -28,3 +28,4 @@ eco-3,1b351d5,bfe_top,final,45.6,0,8.1,,0,65813,15333
 release-1.1,2e10480,bfe_top-eco,final,49.4,0,7.8,,0,65813,15333
 metal-2,before 3dc17dc,bfe_top,final,-25.3,-204.7,8.1,,0,65813,15333
 metal-3,3dc17dc,bfe_top,final,45.5,0,8.1,,0,65813,15333
+release-1.2,3658558,bfe_top-metal,final,49.4,0,7.8,,0,65813,15333
