@@ -2,7 +2,17 @@ THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--release holds the sign-off runs to the release bars.
 SIGNOFF_FLAGS ?=
-BUILD := build
+
+# SPEED GRADE
+# GRADE names a speed grade of the current release, which builds in a folder of its own, from
+# constraints and flow settings of its own (scripts/grade.mk). Without it, make builds the
+# released parts.
+GRADE ?=
+BUILD := build$(if $(GRADE),/grade_$(GRADE))
+
+# Constraints of a level, and of one of its modes.
+# $(1) level, $(2) mode or nothing
+sdc = constraints/$(1)$(if $(GRADE),_$(GRADE))$(if $(2),.$(2)).sdc
 LEVELS := bfe_top bfe_slice bfe_copy
 PARTITIONS := bfe_slice bfe_copy
 
@@ -36,41 +46,41 @@ define level_stages
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 
 $(BUILD)/$(1)/synth/inputs.sha256: FORCE
-	$$(call stamp,$$(RTL) tools/synth.tcl constraints/$(1).sdc constraints/margins.sdc,$$(synth_version); echo QUEUE_DEPTH=$$(QUEUE_DEPTH))
+	$$(call stamp,$$(RTL) tools/synth.tcl $(call sdc,$(1)) constraints/margins.sdc,$$(synth_version); echo QUEUE_DEPTH=$$(QUEUE_DEPTH))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
-	$$(call synthesize,$(1),constraints/$(1).sdc,$(BUILD)/$(1)/synth)
+	$$(call synthesize,$(1),$(call sdc,$(1)),$(BUILD)/$(1)/synth)
 
 floorplan-$(1): $(BUILD)/$(1)/pnr/floorplan.odb
 
 $(BUILD)/$(1)/pnr/floorplan.sha256: $(BUILD)/$(1)/synth/$(1).v $$(if $$(filter bfe_top,$(1)),$$(PARTITION_VIEWS)) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) flow/stages/floorplan.tcl $$(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl) \
-	  constraints/$(1).sdc constraints/margins.sdc,$$(pnr_version))
+	  $(call sdc,$(1)) constraints/margins.sdc,$$(pnr_version))
 
 $(BUILD)/$(1)/pnr/floorplan.odb: $(BUILD)/$(1)/pnr/floorplan.sha256
-	$$(call place_route,flow/stages/floorplan.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).sdc,$(BUILD)/$(1)/pnr,floorplan)
+	$$(call place_route,flow/stages/floorplan.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,$(call sdc,$(1)),$(BUILD)/$(1)/pnr,floorplan)
 
 place-$(1): $(BUILD)/$(1)/pnr/place.odb
 
 $(BUILD)/$(1)/pnr/place.sha256: $(BUILD)/$(1)/pnr/floorplan.odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/pnr/floorplan.odb flow/stages/place.tcl $$(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl) \
-	  constraints/$(1).sdc constraints/margins.sdc,$$(pnr_version))
+	  $(call sdc,$(1)) constraints/margins.sdc,$$(pnr_version))
 
 $(BUILD)/$(1)/pnr/place.odb: $(BUILD)/$(1)/pnr/place.sha256
-	$$(call place_route,flow/stages/place.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).sdc,$(BUILD)/$(1)/pnr,place)
+	$$(call place_route,flow/stages/place.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,$(call sdc,$(1)),$(BUILD)/$(1)/pnr,place)
 	$$(call stage_timing,$(1),place)
 
 abstract-$(1): $(BUILD)/$(1)/views/$(1).lef
 
 $(BUILD)/$(1)/views/inputs.sha256: $(BUILD)/$(1)/pnr/final.odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/pnr/final.odb flow/stages/abstract.tcl $$(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl) \
-	  constraints/$(1).sdc constraints/margins.sdc,$$(pnr_version))
+	  $(call sdc,$(1)) constraints/margins.sdc,$$(pnr_version))
 
 # Each corner's view is written in a session of its own.
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha256
-	$$(call place_route,flow/stages/abstract.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).sdc,$(BUILD)/$(1)/pnr,abstract_ss,CORNER=SS VIEWS=$(BUILD)/$(1)/views)
-	$$(call place_route,flow/stages/abstract.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).sdc,$(BUILD)/$(1)/pnr,abstract_tt,CORNER=TT VIEWS=$(BUILD)/$(1)/views)
-	$$(call place_route,flow/stages/abstract.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).sdc,$(BUILD)/$(1)/pnr,abstract_ff,CORNER=FF VIEWS=$(BUILD)/$(1)/views)
+	$$(call place_route,flow/stages/abstract.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,$(call sdc,$(1)),$(BUILD)/$(1)/pnr,abstract_ss,CORNER=SS VIEWS=$(BUILD)/$(1)/views)
+	$$(call place_route,flow/stages/abstract.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,$(call sdc,$(1)),$(BUILD)/$(1)/pnr,abstract_tt,CORNER=TT VIEWS=$(BUILD)/$(1)/views)
+	$$(call place_route,flow/stages/abstract.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,$(call sdc,$(1)),$(BUILD)/$(1)/pnr,abstract_ff,CORNER=FF VIEWS=$(BUILD)/$(1)/views)
 
 early-$(1): $$(early_input_$(1))
 	signoff run signoff/$(1).toml --early $$< --out $(BUILD)/signoff_early/$(1) -j $$(THREADS)
@@ -100,20 +110,20 @@ $(2)-$(1): $(BUILD)/$(1)/pnr/$(2).odb
 
 $(BUILD)/$(1)/pnr/$(2).sha256: $(BUILD)/$(1)/pnr/$(4).odb $$(if $$(filter bfe_top,$(1)),$$(PARTITION_VIEWS)) FORCE
 	$$(call stamp,$(BUILD)/$(1)/pnr/$(4).odb flow/stages/$(3).tcl $$(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl) \
-	  constraints/$(1).sdc constraints/margins.sdc $$(if $$(filter bfe_top,$(1)),$$(PARTITION_LIBS)),$$(pnr_version))
+	  $(call sdc,$(1)) constraints/margins.sdc $$(if $$(filter bfe_top,$(1)),$$(PARTITION_LIBS)),$$(pnr_version))
 
 $(BUILD)/$(1)/pnr/$(2).odb: $(BUILD)/$(1)/pnr/$(2).sha256
 	@rm -f $$@
-	$$(call place_route,flow/stages/$(3).tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).sdc,$(BUILD)/$(1)/pnr,$(2),CORNERS="SS FF")
+	$$(call place_route,flow/stages/$(3).tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,$(call sdc,$(1)),$(BUILD)/$(1)/pnr,$(2),CORNERS="SS FF")
 	$$(call stage_timing,$(1),$(2))
 endef
 
 # $(1) level, $(2) stage
 define stage_timing
-	$(call place_route,flow/stages/timing.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).func.sdc,$(BUILD)/$(1)/pnr,timing_$(2)_func_ss,STAGE=$(2) CORNER=SS)
-	$(call place_route,flow/stages/timing.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).func.sdc,$(BUILD)/$(1)/pnr,timing_$(2)_func_ff,STAGE=$(2) CORNER=FF)
-	$(call place_route,flow/stages/timing.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).shift.sdc,$(BUILD)/$(1)/pnr,timing_$(2)_shift_ss,STAGE=$(2) CORNER=SS)
-	$(call place_route,flow/stages/timing.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,constraints/$(1).shift.sdc,$(BUILD)/$(1)/pnr,timing_$(2)_shift_ff,STAGE=$(2) CORNER=FF)
+	$(call place_route,flow/stages/timing.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,$(call sdc,$(1),func),$(BUILD)/$(1)/pnr,timing_$(2)_func_ss,STAGE=$(2) CORNER=SS)
+	$(call place_route,flow/stages/timing.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,$(call sdc,$(1),func),$(BUILD)/$(1)/pnr,timing_$(2)_func_ff,STAGE=$(2) CORNER=FF)
+	$(call place_route,flow/stages/timing.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,$(call sdc,$(1),shift),$(BUILD)/$(1)/pnr,timing_$(2)_shift_ss,STAGE=$(2) CORNER=SS)
+	$(call place_route,flow/stages/timing.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,$(call sdc,$(1),shift),$(BUILD)/$(1)/pnr,timing_$(2)_shift_ff,STAGE=$(2) CORNER=FF)
 	@cat $(BUILD)/$(1)/pnr/reports/$(2)_func_ss.summary $(BUILD)/$(1)/pnr/reports/$(2)_func_ff.summary \
 	  $(BUILD)/$(1)/pnr/reports/$(2)_shift_ss.summary $(BUILD)/$(1)/pnr/reports/$(2)_shift_ff.summary
 endef
@@ -137,10 +147,11 @@ PYTHON_EXE ?= python3
 block_gds_bfe_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/pnr/final.gds)
 block_lefs_bfe_top = $(PARTITION_VIEWS)
 STAGE ?= final
+PATH_COUNT ?= 5000
 
 # $(1) level
 define layout_outputs
-.PHONY: gds-$(1) timing-$(1) picture-$(1) layout-$(1)
+.PHONY: gds-$(1) timing-$(1) path-classes-$(1) picture-$(1) layout-$(1)
 gds-$(1): $(BUILD)/$(1)/pnr/final.gds
 
 $(BUILD)/$(1)/pnr/final.gds: $(BUILD)/$(1)/pnr/final.odb scripts/merge_gds.py $$(block_gds_$(1))
@@ -153,6 +164,11 @@ $(BUILD)/$(1)/pnr/final.gds: $(BUILD)/$(1)/pnr/final.odb scripts/merge_gds.py $$
 
 timing-$(1):
 	$$(call stage_timing,$(1),$$(STAGE))
+
+# The worst setup path to each endpoint of a stage's database, func at SS, by path class.
+path-classes-$(1):
+	$$(call place_route,flow/stages/timing.tcl,$(1),$(BUILD)/$(1)/synth/$(1).v,$$(call sdc,$(1),func),$(BUILD)/$(1)/pnr,paths_$$(STAGE),STAGE=$$(STAGE) CORNER=SS PATHS=$$(PATH_COUNT))
+	@python3 scripts/path_classes.py --path-list $(1) $(BUILD)/$(1)/pnr/reports/$$(STAGE)_func_ss_paths.tsv
 
 picture-$(1): $(BUILD)/$(1)/pnr/final.odb
 	@QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$$(block_lefs_$(1))" DEF=$(BUILD)/$(1)/pnr/final.def \
@@ -280,5 +296,8 @@ include scripts/eco.mk
 
 # RELEASE 1.2 METAL-ONLY ECO
 include scripts/metal.mk
+
+# SPEED GRADE
+include scripts/grade.mk
 
 FORCE:

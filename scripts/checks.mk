@@ -46,7 +46,7 @@ flat_variables = TOP=bfe_top MODE=$(1) CORNER=$(corner_$(2)) SDC=$(4) OUT_DIR=$(
 define flat_session
 .PHONY: flat-timing-$(1)-$(2)
 flat-timing-$(1)-$(2): $$(CHECK_NETLISTS)
-	$$(call timing_session,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2),$$(call flat_variables,$(1),$(2),$(FLAT_DIR)/$(1)_$(2),constraints/bfe_top.$(1).sdc,$$(FLAT_SPEFS)))
+	$$(call timing_session,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2),$$(call flat_variables,$(1),$(2),$(FLAT_DIR)/$(1)_$(2),$(call sdc,bfe_top,$(1)),$$(FLAT_SPEFS)))
 endef
 
 $(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call flat_session,$(mode),$(corner)))))
@@ -55,18 +55,18 @@ flat-timing: $(foreach run,$(FLAT_RUNS),flat-timing-$(subst _,-,$(run)))
 	@python3 scripts/flat_timing_tables.py $(FLAT_DIR) $(FLAT_RUNS)
 
 # Two bad inputs, each of which must fail the session: the copy builder's SPEF cut after its
-# first 5,000 nets, and the top's constraints with the core period tightened to 800 ps in a copy.
+# first 5,000 nets, and the top's constraints with the core period tightened to 700 ps in a copy.
 FLAT_BAD_DIR = $(CHECKS_DIR)/flat-bad
 FLAT_BAD_SPEF = $(FLAT_BAD_DIR)/bfe_copy_cut.spef
 
 flat-timing-bad: $(CHECK_NETLISTS)
 	@mkdir -p $(FLAT_BAD_DIR)/constraints
 	@awk '/^\*D_NET/ && ++nets > 5000 {exit} {print}' $(BUILD)/bfe_copy/pnr/final.spef > $(FLAT_BAD_SPEF)
-	$(call timing_session,scripts/flat_timing.tcl,$(FLAT_BAD_DIR)/cut_spef,$(call flat_variables,func,ss,$(FLAT_BAD_DIR)/cut_spef,constraints/bfe_top.func.sdc,$(subst $(BUILD)/bfe_copy/pnr/final.spef,$(FLAT_BAD_SPEF),$(FLAT_SPEFS))))
+	$(call timing_session,scripts/flat_timing.tcl,$(FLAT_BAD_DIR)/cut_spef,$(call flat_variables,func,ss,$(FLAT_BAD_DIR)/cut_spef,$(call sdc,bfe_top,func),$(subst $(BUILD)/bfe_copy/pnr/final.spef,$(FLAT_BAD_SPEF),$(FLAT_SPEFS))))
 	@python3 scripts/flat_timing_tables.py $(FLAT_BAD_DIR) cut_spef --expect-fail "loaded nets have no parasitics"
-	@cp constraints/bfe_top.func.sdc constraints/margins.sdc $(FLAT_BAD_DIR)/constraints/
-	@sed -f tests/cases/flat_tight_period.sed constraints/bfe_top.sdc > $(FLAT_BAD_DIR)/constraints/bfe_top.sdc
-	$(call timing_session,scripts/flat_timing.tcl,$(FLAT_BAD_DIR)/tight_period,$(call flat_variables,func,ss,$(FLAT_BAD_DIR)/tight_period,$(FLAT_BAD_DIR)/constraints/bfe_top.func.sdc,$(FLAT_SPEFS)))
+	@cp $(call sdc,bfe_top,func) constraints/margins.sdc $(FLAT_BAD_DIR)/constraints/
+	@sed -f tests/cases/flat_tight_period.sed $(call sdc,bfe_top) > $(FLAT_BAD_DIR)/$(call sdc,bfe_top)
+	$(call timing_session,scripts/flat_timing.tcl,$(FLAT_BAD_DIR)/tight_period,$(call flat_variables,func,ss,$(FLAT_BAD_DIR)/tight_period,$(FLAT_BAD_DIR)/$(call sdc,bfe_top,func),$(FLAT_SPEFS)))
 	@python3 scripts/flat_timing_tables.py $(FLAT_BAD_DIR) tight_period --expect-fail "setup: WNS -"
 
 # FOUR-STATE RESET CHECK

@@ -36,7 +36,7 @@ endef
 # $(1) folder
 define handoff_sdc
 	@mkdir -p $(1)
-	@cp $(foreach level,$(LEVELS),constraints/$(level).func.sdc constraints/$(level).shift.sdc constraints/$(level).sdc) \
+	@cp $(foreach level,$(LEVELS),$(call sdc,$(level),func) $(call sdc,$(level),shift) $(call sdc,$(level))) \
 	  constraints/margins.sdc $(SIGNOFF_SDC) $(1)/
 	@sed -i 's|^source $(SIGNOFF_SDC)$$|source [file join [file dirname [info script]] $(notdir $(SIGNOFF_SDC))]|' $(1)/*.sdc
 	@! grep -Hn '^ *source */' $(1)/*.sdc || { echo "handoff: an SDC still sources a file outside $(1)"; exit 1; }

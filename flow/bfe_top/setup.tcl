@@ -53,3 +53,9 @@ set hold_margin 5            ;# flat timing reads hold inside a level up to 5 ps
 # ROUTING
 # Global routing keeps a fifth of the lower layers' tracks for pin access and M5 to M7 nearly whole.
 set route_adjustments {M2-M4 0.20 M5-M7 0.10}
+
+# SPEED GRADE
+# A speed grade's build names a folder of settings, which follow the level's own.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)/$level.tcl
+}

@@ -1,1 +1,1 @@
-s/-period \[dict get {func 889 /-period [dict get {func 800 /
+s/-period \[dict get {func [0-9]\+ /-period [dict get {func 700 /
