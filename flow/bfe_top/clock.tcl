@@ -3,7 +3,13 @@ set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # CORE AND FABRIC CLOCK TREES
-clock_tree_synthesis -buf_list $tree_buffers -max_skew 30
+if {![info exists clock_max_skew]} {
+  set clock_max_skew 30
+}
+clock_tree_synthesis -buf_list $tree_buffers -max_skew $clock_max_skew
+if {[info exists early_clock_gates]} {
+  clock_gates_early {*}$early_clock_gates
+}
 
 # PARTITION CLOCK PINS
 set ::clock_tree_built 1

@@ -242,3 +242,46 @@ proc balance_partition_clocks {insertion cell corners} {
     puts "clock: $name takes $added delay buffers, left from the top's mean arrival: $gaps ps"
   }
 }
+
+# EARLY CLOCK GATES
+# Registers that capture from the chip's input ports meet data that may change right at the mean
+# clock arrival, which the ports' zero minimum delay counts from, so a branch clocked after it
+# needs delay cells on every input bit. Such clock gates move up the tree by the given number of
+# buffers, so that their registers are clocked that much earlier. A buffer left without loads is
+# taken out.
+proc clock_gates_early {patterns levels} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend gates $inst
+      }
+    }
+  }
+  if {[llength $gates] == 0} {
+    error "clock: no clock gate matches $patterns"
+  }
+
+  for {set level 0} {$level < $levels} {incr level} {
+    foreach gate $gates {
+      set pin [$gate findITerm CLK]
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        error "clock: [$gate getName] has no buffer before it"
+      }
+      set buffer [$driver getInst]
+      set input [[$buffer findITerm A] getNet]
+      $pin disconnect
+      $pin connect $input
+      puts "clock: [$gate getName] moved from [$buffer getName] to [$input getName]"
+
+      set output [[$buffer findITerm Y] getNet]
+      if {[llength [$output getITerms]] == 1} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        puts "clock: [$buffer getName] left without loads and taken out"
+      }
+    }
+  }
+}

@@ -234,11 +234,17 @@ proc serpentine {flops band_height direction} {
 }
 
 # Each gate's flops in a window of bands go together, in the order of the gates' first flops.
-# The sort is stable, so each gate's flops keep the serpentine's order.
+# The sort is stable, so each gate's flops keep the serpentine's order. Gates that the settings
+# clock early (early_clock_gates) come last in a window, so that the hops into their flops, which
+# are clocked ahead of the others, need no hold delay, and only the hop out of the window does.
 proc group_by_gate {order window direction} {
   set windows [dict create]
   foreach flop $order {
     dict lappend windows [expr {[lindex $flop 2] / $window}] $flop
+  }
+  set early_patterns {}
+  if {[info exists ::early_clock_gates]} {
+    set early_patterns [lindex $::early_clock_gates 0]
   }
   set grouped {}
   foreach key [lsort -integer -$direction [dict keys $windows]] {
@@ -247,7 +253,13 @@ proc group_by_gate {order window direction} {
     foreach flop [dict get $windows $key] {
       set gate [lindex $flop 3]
       if {![dict exists $rank $gate]} {
-        dict set rank $gate [dict size $rank]
+        set offset 0
+        foreach pattern $early_patterns {
+          if {[string match $pattern $gate]} {
+            set offset 1000000
+          }
+        }
+        dict set rank $gate [expr {[dict size $rank] + $offset}]
       }
       lappend ranked [linsert $flop end [dict get $rank $gate]]
     }

@@ -39,6 +39,28 @@ if {[file exists $flow_dir/lib/scan_stitch.tcl]} {
   source $flow_dir/lib/scan_stitch.tcl
 }
 
+# SCAN INPUT BUFFERS
+# The chains meet the scan inputs after the ports got their buffers. Where the settings ask for
+# it, each scan input gets a buffer beside its pin, as every port that switches must. In the
+# released layouts hold repair put a delay cell there instead.
+if {[info exists buffer_scan_inputs]} {
+  foreach port [get_ports scan_in*] {
+    set box [[[ord::get_db_block] findBTerm [get_full_name $port]] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] -buffer_name scan_input \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  # Setup repair would take them out again, as it takes out buffers that it does not need.
+  set_dont_touch [get_cells scan_input*]
+}
+
+# SPARE CELLS
+# Where the level's settings ask for them, after the chains, so that the spare flops stay out.
+if {[info exists spare_columns]} {
+  source $flow_dir/lib/spares.tcl
+  add_spare_clusters $spare_region_pattern $spare_columns $spare_rows $spare_flop_every core_clk
+}
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

@@ -78,6 +78,24 @@ if {[info exists ::env(THROUGH)]} {
   close $file
 }
 
+# PATH LIST
+# With PATHS set, the worst setup path to each of that many endpoints, one line each, for the
+# path classes.
+if {[info exists ::env(PATHS)]} {
+  set file [open ${prefix}_paths.tsv w]
+  puts $file "slack_ps\tstart_clock\tend_clock\tstartpoint\tendpoint"
+  foreach path [find_timing_paths -path_delay max -group_path_count $::env(PATHS) -endpoint_path_count 1 -sort_by_slack] {
+    set clocks {}
+    foreach side {startpoint_clock endpoint_clock} {
+      set clock [get_property $path $side]
+      lappend clocks [expr {$clock eq "" ? "-" : [get_name $clock]}]
+    }
+    puts $file [format "%.1f\t%s\t%s\t%s\t%s" [get_property $path slack] {*}$clocks \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $file
+}
+
 # SUMMARY
 # One line a run: stage, mode, corner, then worst setup slack, setup TNS, worst hold slack and
 # hold TNS in ps.

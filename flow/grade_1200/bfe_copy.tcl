@@ -1,0 +1,11 @@
+# SPARE CELLS
+# Two clusters over the label stage, one with a scan flop.
+set spare_region_pattern {u_label_stage.*}
+set spare_columns 1
+set spare_rows 2
+set spare_flop_every 2
+
+# SCAN INPUTS
+# The lockup latch before each chain holds scan_in for half a period, so no hold delay stands
+# between the pin and the first flop, and the pin takes a buffer of its own.
+set buffer_scan_inputs 1
