@@ -10,6 +10,10 @@ SIGNOFF_FLAGS ?=
 GRADE ?=
 BUILD := build$(if $(GRADE),/grade_$(GRADE))
 
+# Flow settings of a level, with a speed grade's own after them.
+# $(1) level
+level_flow = $(wildcard flow/$(1)/*.tcl) $(if $(GRADE),flow/grade_$(GRADE)/$(1).tcl)
+
 # Constraints of a level, and of one of its modes.
 # $(1) level, $(2) mode or nothing
 sdc = constraints/$(1)$(if $(GRADE),_$(GRADE))$(if $(2),.$(2)).sdc
@@ -54,7 +58,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 floorplan-$(1): $(BUILD)/$(1)/pnr/floorplan.odb
 
 $(BUILD)/$(1)/pnr/floorplan.sha256: $(BUILD)/$(1)/synth/$(1).v $$(if $$(filter bfe_top,$(1)),$$(PARTITION_VIEWS)) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) flow/stages/floorplan.tcl $$(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl) \
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/stages/floorplan.tcl $$(FLOW_LIB) $$(call level_flow,$(1)) \
 	  $(call sdc,$(1)) constraints/margins.sdc,$$(pnr_version))
 
 $(BUILD)/$(1)/pnr/floorplan.odb: $(BUILD)/$(1)/pnr/floorplan.sha256
@@ -63,7 +67,7 @@ $(BUILD)/$(1)/pnr/floorplan.odb: $(BUILD)/$(1)/pnr/floorplan.sha256
 place-$(1): $(BUILD)/$(1)/pnr/place.odb
 
 $(BUILD)/$(1)/pnr/place.sha256: $(BUILD)/$(1)/pnr/floorplan.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/pnr/floorplan.odb flow/stages/place.tcl $$(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl) \
+	$$(call stamp,$(BUILD)/$(1)/pnr/floorplan.odb flow/stages/place.tcl $$(FLOW_LIB) $$(call level_flow,$(1)) \
 	  $(call sdc,$(1)) constraints/margins.sdc,$$(pnr_version))
 
 $(BUILD)/$(1)/pnr/place.odb: $(BUILD)/$(1)/pnr/place.sha256
@@ -73,7 +77,7 @@ $(BUILD)/$(1)/pnr/place.odb: $(BUILD)/$(1)/pnr/place.sha256
 abstract-$(1): $(BUILD)/$(1)/views/$(1).lef
 
 $(BUILD)/$(1)/views/inputs.sha256: $(BUILD)/$(1)/pnr/final.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/pnr/final.odb flow/stages/abstract.tcl $$(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl) \
+	$$(call stamp,$(BUILD)/$(1)/pnr/final.odb flow/stages/abstract.tcl $$(FLOW_LIB) $$(call level_flow,$(1)) \
 	  $(call sdc,$(1)) constraints/margins.sdc,$$(pnr_version))
 
 # Each corner's view is written in a session of its own.
@@ -109,7 +113,7 @@ define layout_stage
 $(2)-$(1): $(BUILD)/$(1)/pnr/$(2).odb
 
 $(BUILD)/$(1)/pnr/$(2).sha256: $(BUILD)/$(1)/pnr/$(4).odb $$(if $$(filter bfe_top,$(1)),$$(PARTITION_VIEWS)) FORCE
-	$$(call stamp,$(BUILD)/$(1)/pnr/$(4).odb flow/stages/$(3).tcl $$(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl) \
+	$$(call stamp,$(BUILD)/$(1)/pnr/$(4).odb flow/stages/$(3).tcl $$(FLOW_LIB) $$(call level_flow,$(1)) \
 	  $(call sdc,$(1)) constraints/margins.sdc $$(if $$(filter bfe_top,$(1)),$$(PARTITION_LIBS)),$$(pnr_version))
 
 $(BUILD)/$(1)/pnr/$(2).odb: $(BUILD)/$(1)/pnr/$(2).sha256
@@ -259,12 +263,13 @@ ci: unit-tests counter-test counter-test-bad latency latency-bad bench bench-bfe
 
 # SIGN-OFF
 # Every level is built and checked by the own checks: the top of release 1.0 as the first ECO's
-# base, the top of release 1.1 as the metal-only ECO's base, and the top of release 1.2. The
+# base, the top of release 1.1 as the metal-only ECO's base, the top of release 1.2, and every
+# level of the 1.2 GHz grade (scripts/grade.mk). The
 # sign-off command then runs on one level at a time, the partitions first, since the top's run
 # reads their verdicts. Each level runs even when one before it fails, and the target fails if
 # any of them does. The tops of releases 1.0 and 1.1 keep their own configurations, which make
 # signoff-bfe_top and signoff-bfe_top_eco run.
-SIGNOFF_LEVELS ?= $(PARTITIONS) bfe_top_metal
+SIGNOFF_LEVELS ?= $(PARTITIONS) bfe_top_metal $(GRADE_CONFIGS)
 .PHONY: signoff power-sources-check signoff-bfe_top_eco signoff-bfe_top_metal
 
 # The ECO's steps run in makes of their own after the levels are built, one after the other,
@@ -276,6 +281,7 @@ signoff: layout scan-check own-checks power-sources-check
 	@$(MAKE) --no-print-directory metal-base-check metal-base-check-bad metal-layout metal-mask-check metal-mask-check-bad \
 	  scan-check-bfe_top_metal
 	@$(MAKE) --no-print-directory metal-own-checks
+	@$(MAKE) --no-print-directory grade
 	@failed=""; for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
 	done; \

@@ -125,7 +125,8 @@ check-targets-bad:
 # timing tables as they stand, so that nothing is rebuilt. The bad input is the top's routed DEF
 # cut before its NETS section.
 BUS_PLAN_BAD_DIR = $(CHECKS_DIR)/bus-plan-bad
-BUS_PLAN_UPDATE = --update doc/bus_plan.rst
+BUS_PLAN_DOC = $(if $(GRADE),doc/bus_plan_$(GRADE).rst,doc/bus_plan.rst)
+BUS_PLAN_UPDATE = --update $(BUS_PLAN_DOC)
 
 .PHONY: bus-plan bus-plan-bad
 bus-plan:

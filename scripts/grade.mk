@@ -7,6 +7,8 @@
 GRADE_PATCHES = eco/bad_version.patch eco/reason_order.patch
 GRADE_PERIOD_NS_1200 = 0.833
 GRADE_PERIOD_NS = $(GRADE_PERIOD_NS_$(GRADE))
+# The section of the budget note that gives the grade's port budgets.
+GRADE_BUDGETS = 1.2 GHz grade
 
 ifneq ($(GRADE),)
 GRADE_DIR = $(BUILD)/source
@@ -14,7 +16,6 @@ GRADE_SRC = $(GRADE_DIR)/src
 $(eval $(call eco_source,$(GRADE_DIR),$(GRADE_PATCHES)))
 
 RTL := $(addprefix $(GRADE_SRC)/,$(RTL))
-FLOW_LIB += $(sort $(wildcard flow/grade_$(GRADE)/*.tcl))
 export GRADE_SETTINGS := $(CURDIR)/flow/grade_$(GRADE)
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/synth/inputs.sha256: $(GRADE_SRC)/.applied))
 
@@ -30,10 +31,11 @@ $(BUILD)/designs/%.json: $(GRADE_SRC)/.applied scripts/grade_design.py
 	  --sdc $(call sdc,$*,func) -o $@
 
 # OWN CHECKS OF THE GRADE
-# Flat timing, the targets, the hold cells and the bus latencies, each also on its bad input.
+# Flat timing, the targets, the bus latencies and the bus plan, each also on its bad input, and
+# the hold-cell count's bad input. The count itself is make GRADE=1200 hold-cells.
 .PHONY: grade-own-checks
-grade-own-checks: flat-timing flat-timing-bad check-targets check-targets-bad hold-cells hold-cells-bad \
-  latency latency-bad
+grade-own-checks: flat-timing flat-timing-bad check-targets check-targets-bad hold-cells-bad latency latency-bad \
+  bus-plan bus-plan-bad
 
 else
 # SIGN-OFF OF THE GRADE
@@ -45,6 +47,12 @@ GRADE_CONFIGS = bfe_slice_1200 bfe_copy_1200 bfe_top_1200
 grade:
 	@$(MAKE) --no-print-directory GRADE=1200 designs layout scan-check
 	@$(MAKE) --no-print-directory GRADE=1200 grade-own-checks
+
+# The grade's package beside the release's, in build/grade_1200/handoff.
+.PHONY: grade-handoff
+handoff: grade-handoff
+grade-handoff:
+	@$(MAKE) --no-print-directory GRADE=1200 handoff
 
 signoff-bfe_slice_1200 signoff-bfe_copy_1200:
 	@$(MAKE) --no-print-directory GRADE=1200 designs handoff-views

@@ -6,9 +6,10 @@ HANDOFF_BAD_DIR = $(CHECKS_DIR)/handoff-bad
 SIGNOFF_SDC = /opt/signoff/sdc.tcl
 PARTITION_VIEW_FILES = $(foreach level,$(PARTITIONS),$(foreach view,$(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib,$(BUILD)/$(level)/views/$(view)))
 # The top of the package is the current release's, the metal-only ECO's layout of release 1.2.
-# The partitions are those of release 1.0, which neither ECO touches.
-HANDOFF_TOP_PNR = $(BUILD)/bfe_top_metal/pnr
-HANDOFF_TOP_NETLIST = $(BUILD)/checks-metal/netlists/bfe_top.v
+# The partitions are those of release 1.0, which neither ECO touches. A speed grade's package
+# holds its own levels.
+HANDOFF_TOP_PNR = $(if $(GRADE),$(BUILD)/bfe_top/pnr,$(BUILD)/bfe_top_metal/pnr)
+HANDOFF_TOP_NETLIST = $(if $(GRADE),$(CHECK_NETLIST_DIR)/bfe_top.v,$(BUILD)/checks-metal/netlists/bfe_top.v)
 handoff_pnr = $(if $(filter bfe_top,$(1)),$(HANDOFF_TOP_PNR),$(BUILD)/$(1)/pnr)
 handoff_netlist = $(if $(filter bfe_top,$(1)),$(HANDOFF_TOP_NETLIST),$(CHECK_NETLIST_DIR)/$(1).v)
 HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(call handoff_pnr,$(level))/final.def $(call handoff_pnr,$(level))/final.spef) \
@@ -49,7 +50,8 @@ handoff_gds_check = $(PYTHON_EXE) scripts/handoff_gds.py check $(1) --top bfe_to
   $(foreach lef,$(filter $(PLATFORM_DIR)/lef/fakeram%,$(CELL_LEFS)) $(2),--lef $(lef))
 
 # $(1) folder of the SDC, $(2) budget note, $(3) output folder or nothing
-port_budgets = python3 scripts/port_budgets.py $(PARTITIONS) --sdc-dir $(1) --doc $(2) $(if $(3),--out $(3))
+port_budgets = python3 scripts/port_budgets.py $(PARTITIONS) --sdc-dir $(1) --doc $(2) $(if $(3),--out $(3)) \
+  $(if $(GRADE),--suffix _$(GRADE) --section "$(GRADE_BUDGETS)")
 
 handoff: $(CHECK_NETLISTS) $(HANDOFF_TOP_NETLIST)
 	$(call need_files,$(HANDOFF_INPUTS))
@@ -62,7 +64,7 @@ handoff: $(CHECK_NETLISTS) $(HANDOFF_TOP_NETLIST)
 	  cp $(call handoff_pnr,$(level))/final.spef $(HANDOFF_DIR)/spef/$(level).spef &&) true
 	$(call handoff_sdc,$(HANDOFF_DIR)/sdc)
 	@$(call port_budgets,$(HANDOFF_DIR)/sdc,doc/budgets.rst,$(HANDOFF_DIR)/budgets)
-	@cp doc/bus_plan.rst $(HANDOFF_DIR)/bus_plan.rst
+	@cp $(BUS_PLAN_DOC) $(HANDOFF_DIR)/bus_plan.rst
 	@cd $(HANDOFF_DIR) && { \
 	  echo "commit $$(git -C $(CURDIR) rev-parse HEAD)$$(test -z "$$(git -C $(CURDIR) status --porcelain)" || echo ', with local changes')"; \
 	  find . -type f ! -name MANIFEST -printf '%P\n' | sort | xargs sha256sum; \

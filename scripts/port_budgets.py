@@ -37,11 +37,11 @@ def number(text):
 
 
 # CONSTRAINTS
-def read_mode(sdc_dir, level, mode):
+def read_mode(sdc_dir, level, mode, suffix=""):
     """Clock figures and {(direction, pattern, side): value} of one mode file."""
     tcl = tkinter.Tcl()
     tcl.eval(RECORDER)
-    path = sdc_dir / f"{level}.{mode}.sdc"
+    path = sdc_dir / f"{level}{suffix}.{mode}.sdc"
     tcl.eval(f"source {{{path}}}")
     outside = [name for name in tcl.splitlist(tcl.eval("set ::sourced"))
                if Path(name).parent != sdc_dir.resolve()]
@@ -67,8 +67,8 @@ def read_mode(sdc_dir, level, mode):
     return clocks, delays, outside
 
 
-def read_level(sdc_dir, level):
-    modes = {mode: read_mode(sdc_dir, level, mode) for mode in MODES}
+def read_level(sdc_dir, level, suffix=""):
+    modes = {mode: read_mode(sdc_dir, level, mode, suffix) for mode in MODES}
     outside = sorted({name for _, _, names in modes.values() for name in names})
     return modes, outside
 
@@ -240,13 +240,20 @@ def main():
     parser.add_argument("--sdc-dir", type=Path, required=True, help="folder of LEVEL.MODE.sdc and the files that they source")
     parser.add_argument("--doc", type=Path, required=True, help="the budget note with the port group and launch tables")
     parser.add_argument("--out", type=Path, help="folder for LEVEL.sdc")
+    parser.add_argument("--suffix", default="", help="the constraints are LEVEL<suffix>.MODE.sdc, as a speed grade's")
+    parser.add_argument("--section", help="read the tables of this section of the note alone, to its end")
     args = parser.parse_args()
 
     text = args.doc.read_text()
+    if args.section:
+        match = re.search(rf"^{re.escape(args.section)}\n[=-]+\n", text, re.M)
+        if not match:
+            sys.exit(f"port-budgets: the budget note has no section '{args.section}'")
+        text = text[match.end():]
     figures = doc_figures(text)
     failed = False
     for level in args.levels:
-        modes, outside = read_level(args.sdc_dir, level)
+        modes, outside = read_level(args.sdc_dir, level, args.suffix)
         for name in outside:
             print(f"FAIL: {level}: the constraints read {name}, outside {args.sdc_dir}")
             failed = True
