@@ -395,3 +395,220 @@ Min delays are 0. Every top port is driven by BUFx4_ASAP7_75t_R and loaded
 with 5 fF in the constraints. The header and AHB registers sit within a few
 microns of their pins. The F0 skid buffer needs about 90 ps of its 462, and
 hdr_ready about 180.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade (Quintet-BFE release 1.3) keeps the split above at an
+833 ps core period. The channel keeps its 28 ps and the two sides share the
+rest equally.
+
+====================================================  ===
+Part of a partition-to-partition path, 1.2 GHz grade  ps
+====================================================  ===
+driving partition, clock to its pin                   389
+channel wire, at most 10 um                           28
+receiving partition, its pin to the register's setup  389
+setup uncertainty                                     27
+period                                                833
+====================================================  ===
+
+Each partition sees the rest as an outside delay of 833 - 27 - 389 = 417 ps.
+The copy builder's egress keeps the top's absolute 355 ps plus the 20 ps of
+wire to the east edge, so it sees 375 ps outside and 431 ps inside. The
+minimum budgets count from the driver's launch at FF, which does not depend
+on the period, so the shares of release 1.2 stand.
+
+Port groups of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition and group
+     - Ports
+     - Outside, max and min (ps)
+     - Inside
+     - Path inside and estimate
+   * - slice, west inputs
+     - disp_in, lane_in
+     - 417, 53 (disp_in), 48 (lane_in)
+     - 389
+     - buffer and station setup, about 90 ps, or about 210 ps with the
+       crossing
+   * - slice, east outputs
+     - disp_out, lane_out
+     - 417, -45 (disp_out), -40 (lane_out)
+     - 389
+     - clock to output, up to about 240 ps with the crossing
+   * - slice, east inputs
+     - done_in, drain_in, credit_in
+     - 417, 48 (done_in), 43 (drain_in), 48 (credit_in)
+     - 389
+     - buffer and register setup, about 90 ps
+   * - slice, west outputs
+     - done_out, drain_out, credit_out
+     - 417, -40 (done_out), -35 (drain_out), -40 (credit_out)
+     - 389
+     - clock to output, up to about 240 ps with the crossing
+   * - u_copy, west inputs
+     - lane_in, table_in
+     - 417, 48 (lane_in), 53 (table_in)
+     - 389
+     - buffer into three FIFO entries and setup, about 90 ps
+   * - u_copy, west outputs
+     - credit_out
+     - 417, -40
+     - 389
+     - clock to output and one buffer, about 180 ps
+   * - u_copy, east outputs
+     - copy_valid, copy_desc
+     - 375, 0
+     - 431
+     - clock to output and one buffer, about 180 ps
+   * - u_copy, east input
+     - copy_ready
+     - 375, 0
+     - 431
+     - buffer, valid logic and clock-gate enables, about 190 ps
+   * - slice and u_copy
+     - core_rst_sync
+     - 417, 0
+     - 389
+     - buffer and the north-edge register, about 90 ps
+
+.. list-table:: Minimum budgets of the grade (ps)
+   :header-rows: 1
+
+   * - Driver's outputs
+     - Bits
+     - Share, driver's -min
+     - Receiver's -min
+     - Receivers
+   * - slice disp_out
+     - 328
+     - -45
+     - 53
+     - next slice's disp_in, u_copy's table_in
+   * - slice lane_out
+     - 1,328
+     - -40
+     - 48
+     - next slice's lane_in, u_copy's lane_in
+   * - slice done_out
+     - 4
+     - -40
+     - 48
+     - previous slice's done_in
+   * - slice drain_out
+     - 4
+     - -35
+     - 43
+     - previous slice's drain_in
+   * - slice credit_out
+     - 3
+     - -40
+     - 48
+     - previous slice's credit_in
+   * - u_copy credit_out
+     - 4
+     - -40
+     - 48
+     - slice 3's credit_in
+   * - slice scan_out
+     - 8
+     - -388
+     - 396
+     - next slice's scan_in, u_copy's scan_in
+
+Scan hops of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+A chain leaves a partition through a lockup latch that opens on the falling
+edge, so the hop to the next partition's first flop has half a period, 389 ps
+after the uncertainty at 833 ps. The flop side gets 206 ps of it, the channel
+28 ps and the latch side 155 ps: scan_in arrives at 600 ps and scan_out must
+leave 235 ps before the edge.
+
+In release 1.2 scan_in had a minimum delay of 0, and hold repair put delay
+cells on every scan input (two cells, 141 ps at SS, on the slice's worst)
+that then stood in the half-period hop. The latch changes only while the
+clock is low, so its output holds for half a period after the rising edge.
+The grade's partitions count on that less the channel, 416 - 28 = 388 ps, as
+the driver's share, and on 388 + 8 = 396 ps at the receiver. In shift mode
+the share is 3,900 ps, below the 4,000 ps maximum. The first slice's scan_in
+is driven by the top's own lockup latch, which holds it in the same way, and
+u_copy's scan_out drives the top's scan output pins, which the top times
+against the shift clock. Each scan input now takes a plain buffer beside its
+pin, since no delay cell stands there.
+
+Budgets against flat timing at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing on the grade's final layouts (``make GRADE=1200 flat-timing``,
+func mode, extracted parasitics, the run behind the grade's bus plan) gives
+each bus the slack below, the worst bit of its worst segment.
+
+.. list-table:: Buses in flat timing at 833 ps, func mode (ps)
+   :header-rows: 1
+
+   * - Bus
+     - Setup slack, SS
+     - Hold slack, FF
+   * - dispatch
+     - +285.5
+     - +17.7 (front end to slice 0)
+   * - table writes, slice 3 to u_copy
+     - +223.4
+     - +79.2
+   * - copy lanes
+     - +263.1
+     - +40.6
+   * - done
+     - +474.5
+     - +51.0
+   * - drain
+     - +425.2
+     - +46.5
+   * - credits
+     - +251.0
+     - +71.7
+   * - copy egress, u_copy to the top's pins
+     - +71.6
+     - +26.5
+   * - core_rst_sync, top to partitions
+     - +486.9
+     - +53.0
+
+Every group meets both sides. The egress keeps the least setup slack, since
+the top's 355 ps outside does not scale with the period and u_copy has 56 ps
+less inside than in release 1.2.
+
+Top-level budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside, ps
+     - Inside, ps
+   * - hdr_valid, hdr_data, hdr_handle, hdr_ready
+     - core_clk, 833 ps
+     - 400
+     - 406
+   * - copy_valid, copy_desc, copy_ready
+     - core_clk, 833 ps
+     - 355
+     - 451 (431 in u_copy, 20 in the egress strip)
+   * - ahb_*
+     - fabric_clk, 1,667 ps
+     - 833
+     - 807
+   * - scan_en, scan_in, scan_out
+     - core_clk in shift mode, 10 ns
+     - 4,000
+     - 5,973
+
+The top's own ports keep the specification's minimum of 0.

@@ -18,6 +18,25 @@ bfe_copy,setup_slack_ns,0.035825
 bfe_copy,synth_cells,9639
 bfe_copy,timed_endpoints,22938
 bfe_copy,wire_length_um,107240
+bfe_copy-1200,bench_copies_per_kcycle,1000
+bfe_copy-1200,bench_first_copy_cycles,16
+bfe_copy-1200,bench_first_copy_spread_cycles,0
+bfe_copy-1200,bench_headers_per_kcycle,665
+bfe_copy-1200,bench_loop_cycles,4
+bfe_copy-1200,bench_workload_from_ns,2995
+bfe_copy-1200,bench_workload_to_ns,7993
+bfe_copy-1200,cell_area_um2,2755.21
+bfe_copy-1200,core_area_um2,5054.59
+bfe_copy-1200,die_area_um2,5699.85
+bfe_copy-1200,excepted_endpoints,0
+bfe_copy-1200,exceptions,1
+bfe_copy-1200,hold_slack_ns,0.008364
+bfe_copy-1200,period_ns,0.833
+bfe_copy-1200,power_mw,7.68045
+bfe_copy-1200,setup_slack_ns,0.054825
+bfe_copy-1200,synth_cells,9640
+bfe_copy-1200,timed_endpoints,22938
+bfe_copy-1200,wire_length_um,111381
 bfe_slice,bench_copies_per_kcycle,1000
 bfe_slice,bench_first_copy_cycles,16
 bfe_slice,bench_first_copy_spread_cycles,0
@@ -37,6 +56,25 @@ bfe_slice,setup_slack_ns,0.039869
 bfe_slice,synth_cells,12873
 bfe_slice,timed_endpoints,25256
 bfe_slice,wire_length_um,251157
+bfe_slice-1200,bench_copies_per_kcycle,1000
+bfe_slice-1200,bench_first_copy_cycles,16
+bfe_slice-1200,bench_first_copy_spread_cycles,0
+bfe_slice-1200,bench_headers_per_kcycle,665
+bfe_slice-1200,bench_loop_cycles,4
+bfe_slice-1200,bench_workload_from_ns,2995
+bfe_slice-1200,bench_workload_to_ns,7993
+bfe_slice-1200,cell_area_um2,3068.14
+bfe_slice-1200,core_area_um2,11045.2
+bfe_slice-1200,die_area_um2,11712.9
+bfe_slice-1200,excepted_endpoints,0
+bfe_slice-1200,exceptions,1
+bfe_slice-1200,hold_slack_ns,0.007222
+bfe_slice-1200,period_ns,0.833
+bfe_slice-1200,power_mw,18.8926
+bfe_slice-1200,setup_slack_ns,0.047288
+bfe_slice-1200,synth_cells,12858
+bfe_slice-1200,timed_endpoints,25256
+bfe_slice-1200,wire_length_um,253562
 bfe_top,bench_copies_per_kcycle,1000
 bfe_top,bench_first_copy_cycles,16
 bfe_top,bench_first_copy_spread_cycles,0
@@ -57,6 +95,26 @@ bfe_top,setup_slack_ns,0.049424
 bfe_top,synth_cells,10751
 bfe_top,timed_endpoints,28159
 bfe_top,wire_length_um,166625
+bfe_top-1200,bench_copies_per_kcycle,1000
+bfe_top-1200,bench_first_copy_cycles,16
+bfe_top-1200,bench_first_copy_spread_cycles,0
+bfe_top-1200,bench_headers_per_kcycle,665
+bfe_top-1200,bench_loop_cycles,4
+bfe_top-1200,bench_workload_from_ns,2995
+bfe_top-1200,bench_workload_to_ns,7993
+bfe_top-1200,cell_area_um2,2551.3
+bfe_top-1200,core_area_um2,65583.9
+bfe_top-1200,die_area_um2,65813.2
+bfe_top-1200,excepted_endpoints,460
+bfe_top-1200,exceptions,7
+bfe_top-1200,hold_slack_ns,0.008734
+bfe_top-1200,max_delays_ns,0.833
+bfe_top-1200,period_ns,0.833
+bfe_top-1200,power_mw,88.3798
+bfe_top-1200,setup_slack_ns,0.048263
+bfe_top-1200,synth_cells,10751
+bfe_top-1200,timed_endpoints,28167
+bfe_top-1200,wire_length_um,169394
 bfe_top-eco,bench_copies_per_kcycle,1000
 bfe_top-eco,bench_first_copy_cycles,16
 bfe_top-eco,bench_first_copy_spread_cycles,0
