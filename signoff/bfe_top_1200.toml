@@ -193,7 +193,7 @@ says = "u_slice3 and u_copy are not in one row"
 needs = ["build/grade_1200/checks/netlists/bfe_top.v", "build/grade_1200/checks/netlists/bfe_slice.v", "build/grade_1200/checks/netlists/bfe_copy.v",
          "build/grade_1200/bfe_slice/pnr/floorplan.def", "build/grade_1200/bfe_copy/pnr/floorplan.def"]
 
-# The top keeps 5.3% hold cells against the 5% target, which make hold-cells judges. This fault
+# The top keeps 5.5% hold cells against the 5% target, which make hold-cells judges. This fault
 # runs with a 6% limit, so that it tests only that a cut net is found.
 [[fault]]
 name = "hold_cell_output_open"
