@@ -25,13 +25,13 @@ spare on every level (slice 12,861 cells, copy builder 9,641, top 10,756).
      - Global route, setup SS
      - Global route, hold FF
    * - bfe_slice
-     - -4.7
-     - +13.7
-     - +5.3
-   * - bfe_copy
      - +53.8
      - +5.6
      - +5.0
+   * - bfe_copy
+     - -4.7
+     - +13.7
+     - +5.3
    * - bfe_top
      - -0.0
      - +5.2
