@@ -31,11 +31,11 @@ $(BUILD)/designs/%.json: $(GRADE_SRC)/.applied scripts/grade_design.py
 	  --sdc $(call sdc,$*,func) -o $@
 
 # OWN CHECKS OF THE GRADE
-# Flat timing, the targets, the bus latencies and the bus plan, each also on its bad input, and
-# the hold-cell count's bad input. The count itself is make GRADE=1200 hold-cells.
+# Flat timing, the targets and the bus latencies, each also on its bad input, and the hold-cell
+# count's bad input. The count itself is make GRADE=1200 hold-cells. The bus plan reads the flat
+# timing tables as they stand, so make grade runs it and its bad input after these.
 .PHONY: grade-own-checks
-grade-own-checks: flat-timing flat-timing-bad check-targets check-targets-bad hold-cells-bad latency latency-bad \
-  bus-plan bus-plan-bad
+grade-own-checks: flat-timing flat-timing-bad check-targets check-targets-bad hold-cells-bad latency latency-bad
 
 else
 # SIGN-OFF OF THE GRADE
@@ -47,6 +47,7 @@ GRADE_CONFIGS = bfe_slice_1200 bfe_copy_1200 bfe_top_1200
 grade:
 	@$(MAKE) --no-print-directory GRADE=1200 designs layout scan-check
 	@$(MAKE) --no-print-directory GRADE=1200 grade-own-checks
+	@$(MAKE) --no-print-directory GRADE=1200 bus-plan bus-plan-bad
 
 # The grade's package beside the release's, in build/grade_1200/handoff.
 .PHONY: grade-handoff
