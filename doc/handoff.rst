@@ -13,6 +13,17 @@ ECO's layout (build/bfe_top_metal), which rewires the spare cells of the 1.1
 top, and its partitions are those of release 1.0, which neither ECO touches,
 so their views, netlists and SPEF equal 1.0's.
 
+The 1.2 GHz grade of release 1.3 has a package of its own, which ``make
+handoff`` writes beside the release's, into ``build/grade_1200/handoff``
+(``make grade-handoff`` writes it alone). It has the same layout as the
+release's package below: the grade's assembled GDS, the three final
+netlists and SPEF, the partitions' abstracts and timing views at SS, TT and
+FF, the grade's constraints (sdc/LEVEL_1200*.sdc with margins.sdc and
+sdc.tcl), the partition budgets of Partition port budgets, section 1.2 GHz
+grade, and the grade's bus plan as bus_plan.rst. Its views are committed
+under views/grade_1200/, and the grade's partition configurations compare
+them with each new build, as for the release.
+
 Contents
 --------
 

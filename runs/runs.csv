@@ -29,3 +29,6 @@ release-1.1,2e10480,bfe_top-eco,final,49.4,0,7.8,,0,65813,15333
 metal-2,before 3dc17dc,bfe_top,final,-25.3,-204.7,8.1,,0,65813,15333
 metal-3,3dc17dc,bfe_top,final,45.5,0,8.1,,0,65813,15333
 release-1.2,3658558,bfe_top-metal,final,49.4,0,7.8,,0,65813,15333
+release-1.3,e99dbd8,bfe_slice-1200,final,47.3,0,7.2,,0,11713,18414
+release-1.3,e99dbd8,bfe_copy-1200,final,54.8,0,8.4,,0,5700,12950
+release-1.3,e99dbd8,bfe_top-1200,final,48.3,0,8.7,,0,65813,15299
