@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import difflib
 import hashlib
 import re
 import subprocess
@@ -968,13 +969,46 @@ def wrapped(lines):
     return result
 
 
-def update(path, lines):
+# COMMITTED DOCUMENT
+def section(path):
     text = existing(path, "bus plan document").read_text()
     begin = text.find(BEGIN_MARK)
     end = text.find(END_MARK)
     if begin < 0 or end < begin:
         raise PlanError(f"{path} has no '{BEGIN_MARK}' and '{END_MARK}' lines")
-    path.write_text(text[:begin] + "\n".join(lines) + text[end + len(END_MARK):])
+    return text, begin, end + len(END_MARK)
+
+
+def update(path, lines):
+    text, begin, end = section(path)
+    path.write_text(text[:begin] + "\n".join(lines) + text[end:])
+
+
+# Only the commit id of the first paragraph is masked on both sides, because it moves on with
+# every commit while the layouts stay. A wrap can put it on the next line.
+COMMIT = re.compile(r"(at commit\s+)[0-9a-f]{4,40}\b")
+DIFF_LINES = 40
+
+
+def masked(lines):
+    return COMMIT.sub(r"\1<commit>", "\n".join(lines), count=1).split("\n")
+
+
+def compare(path, lines, generated="generated"):
+    text, begin, end = section(path)
+    committed = masked(text[begin:end].split("\n"))
+    difference = list(difflib.unified_diff(committed, masked(lines), str(path), generated, n=1, lineterm=""))
+    if not difference:
+        return
+    shown = difference[:DIFF_LINES]
+    if len(difference) > DIFF_LINES:
+        shown.append(f"... {len(difference) - DIFF_LINES} more diff lines")
+    raise PlanError(f"the tables in {path} differ from the build's:\n" + "\n".join(shown))
+
+
+def write(path, lines):
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
 
 
 def main():
@@ -983,15 +1017,25 @@ def main():
     parser.add_argument("--flat", type=Path, help="flat timing tables, by default BUILD/checks/flat")
     parser.add_argument("--def", dest="defs", action="append", default=[], metavar="LEVEL=PATH",
                         help="read this routed DEF for LEVEL instead of the build's")
-    parser.add_argument("--update", type=Path, metavar="RST", help="write the tables between the marks in RST")
+    parser.add_argument("--out", type=Path, metavar="FILE", help="write the tables to FILE")
+    document = parser.add_mutually_exclusive_group()
+    document.add_argument("--compare", type=Path, metavar="RST",
+                          help="fail unless the tables between the marks in RST equal these, commit id aside")
+    document.add_argument("--update", type=Path, metavar="RST", help="write the tables between the marks in RST")
     arguments = parser.parse_args()
     arguments.flat = arguments.flat or arguments.build / "checks" / "flat"
     try:
         lines = wrapped(build_tables(arguments))
-        if arguments.update:
+        if arguments.out:
+            write(arguments.out, lines)
+            print(f"bus plan: tables written to {arguments.out}")
+        if arguments.compare:
+            compare(arguments.compare, lines, str(arguments.out or "generated"))
+            print(f"bus plan: the tables in {arguments.compare} match the build")
+        elif arguments.update:
             update(arguments.update, lines)
             print(f"bus plan: tables written to {arguments.update}")
-        else:
+        elif not arguments.out:
             print("\n".join(lines))
     except PlanError as error:
         print(f"bus plan: FAIL: {error}", file=sys.stderr)

@@ -122,23 +122,40 @@ check-targets-bad:
 
 # BUS PLAN
 # The generated tables of doc/bus_plan.rst, read from the final layouts and netlists and the flat
-# timing tables as they stand, so that nothing is rebuilt. The bad input is the top's routed DEF
-# cut before its NETS section.
+# timing tables as they stand, so that nothing is rebuilt. They are written into the build and
+# compared with the committed document, which only bus-plan-update rewrites. A layout without a
+# document of its own (BUS_PLAN_DOC empty, as the 1.0 and 1.1 tops) only writes them, and
+# make metal-bus-plan compares the 1.2 top with doc/bus_plan.rst. The bad inputs are
+# the top's routed DEF cut before its NETS section, and a copy of the committed document with the
+# ingress bus given two segments.
 BUS_PLAN_BAD_DIR = $(CHECKS_DIR)/bus-plan-bad
-BUS_PLAN_DOC = $(if $(GRADE),doc/bus_plan_$(GRADE).rst,doc/bus_plan.rst)
-BUS_PLAN_UPDATE = --update $(BUS_PLAN_DOC)
+BUS_PLAN_DOC = $(if $(GRADE),doc/bus_plan_$(GRADE).rst)
+BUS_PLAN_PART_DOC = $(or $(BUS_PLAN_DOC),doc/bus_plan.rst)
+BUS_PLAN_OUT = $(CHECKS_DIR)/bus_plan.rst
+BUS_PLAN_BAD_DOC = $(BUS_PLAN_BAD_DIR)/changed_figure.rst
+bus_plan = python3 scripts/bus_plan.py --build $(BUILD) --flat $(FLAT_DIR) --def bfe_top=$(1)
 
-.PHONY: bus-plan bus-plan-bad
+.PHONY: bus-plan bus-plan-bad bus-plan-update
 bus-plan:
-	@python3 scripts/bus_plan.py --build $(BUILD) --flat $(FLAT_DIR) --def bfe_top=$(TOP_PNR)/final.def $(BUS_PLAN_UPDATE)
+	@$(call bus_plan,$(TOP_PNR)/final.def) --out $(BUS_PLAN_OUT) $(if $(BUS_PLAN_DOC),--compare $(BUS_PLAN_DOC))
+
+bus-plan-update:
+	@$(call bus_plan,$(TOP_PNR)/final.def) --update $(BUS_PLAN_DOC)
 
 bus-plan-bad:
 	@mkdir -p $(BUS_PLAN_BAD_DIR)
 	@awk '/^NETS /{exit} {print}' $(BUILD)/bfe_top/pnr/final.def > $(BUS_PLAN_BAD_DIR)/bfe_top.def
-	@! python3 scripts/bus_plan.py --build $(BUILD) --flat $(FLAT_DIR) \
-	  --def bfe_top=$(BUS_PLAN_BAD_DIR)/bfe_top.def > $(BUS_PLAN_BAD_DIR)/bus_plan.log 2>&1 \
+	@! $(call bus_plan,$(BUS_PLAN_BAD_DIR)/bfe_top.def) > $(BUS_PLAN_BAD_DIR)/bus_plan.log 2>&1 \
 	  || { echo "bus-plan-bad: a DEF without nets passed"; exit 1; }
 	@grep "no NETS section" $(BUS_PLAN_BAD_DIR)/bus_plan.log
+	@sed 's/^\(   ingress  *\)1  /\12  /' $(BUS_PLAN_PART_DOC) > $(BUS_PLAN_BAD_DOC)
+	@! cmp -s $(BUS_PLAN_PART_DOC) $(BUS_PLAN_BAD_DOC) || { echo "bus-plan-bad: the edit changed nothing"; exit 1; }
+	@! $(call bus_plan,$(TOP_PNR)/final.def) --compare $(BUS_PLAN_BAD_DOC) \
+	  > $(BUS_PLAN_BAD_DIR)/compare.log 2>&1 \
+	  || { echo "bus-plan-bad: a changed figure passed"; exit 1; }
+	@grep "differ from the build's" $(BUS_PLAN_BAD_DIR)/compare.log \
+	  && grep -E "^-   ingress +2  " $(BUS_PLAN_BAD_DIR)/compare.log \
+	  || { cat $(BUS_PLAN_BAD_DIR)/compare.log; echo "bus-plan-bad: the changed figure was not reported"; exit 1; }
 
 # HOLD CELLS
 # Hold cells of each level by the pins that they serve, against their share of the placed cells.

@@ -64,7 +64,7 @@ handoff: $(CHECK_NETLISTS) $(HANDOFF_TOP_NETLIST)
 	  cp $(call handoff_pnr,$(level))/final.spef $(HANDOFF_DIR)/spef/$(level).spef &&) true
 	$(call handoff_sdc,$(HANDOFF_DIR)/sdc)
 	@$(call port_budgets,$(HANDOFF_DIR)/sdc,doc/budgets.rst,$(HANDOFF_DIR)/budgets)
-	@cp $(BUS_PLAN_DOC) $(HANDOFF_DIR)/bus_plan.rst
+	@cp $(BUS_PLAN_PART_DOC) $(HANDOFF_DIR)/bus_plan.rst
 	@cd $(HANDOFF_DIR) && { \
 	  echo "commit $$(git -C $(CURDIR) rev-parse HEAD)$$(test -z "$$(git -C $(CURDIR) status --porcelain)" || echo ', with local changes')"; \
 	  find . -type f ! -name MANIFEST -printf '%P\n' | sort | xargs sha256sum; \

@@ -161,7 +161,7 @@ metal-hold-cells: $(METAL_PNR)/final.gds
 	$(MAKE) --no-print-directory $(METAL_CHECK_VARIABLES) hold-cells
 
 metal-bus-plan: $(METAL_PNR)/final.gds
-	$(MAKE) --no-print-directory $(METAL_CHECK_VARIABLES) bus-plan
+	$(MAKE) --no-print-directory $(METAL_CHECK_VARIABLES) BUS_PLAN_DOC=doc/bus_plan.rst bus-plan
 
 signoff-bfe_top_metal:
 	signoff run signoff/bfe_top_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
