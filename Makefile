@@ -22,6 +22,7 @@ PARTITIONS := bfe_slice bfe_copy
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/power_detail.mk
 include scripts/handoff.mk
 
 .PHONY: all synth layout early bench eq-slice ci tools-check FORCE
