@@ -307,4 +307,7 @@ include scripts/metal.mk
 # SPEED GRADE
 include scripts/grade.mk
 
+# IDLE POWER
+include scripts/power.mk
+
 FORCE:
