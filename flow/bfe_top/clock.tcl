@@ -13,4 +13,7 @@ if {[info exists early_clock_gates]} {
 
 # PARTITION CLOCK PINS
 set ::clock_tree_built 1
-balance_partition_clocks $partition_insertion BUFx4f_ASAP7_75t_SL $platform_corners
+if {![info exists partition_clock_margin]} {
+  set partition_clock_margin 0.0
+}
+balance_partition_clocks $partition_insertion BUFx4f_ASAP7_75t_SL $platform_corners $partition_clock_margin

@@ -2,7 +2,8 @@
 # The tree builder gives macros a tree of their own, which clocks the RAMs well ahead of the
 # registers around them. Their clock pins leave the clock net before the tree is built, and each
 # then gets a copy of the nearest leaf buffer that no clock gate feeds, driven from that leaf's own
-# input, so that it is clocked with the registers.
+# input, so that it is clocked with the registers. A RAM behind a clock gate of its own keeps it:
+# the gate leaves the clock net instead, and takes the place of the leaf's copy.
 proc detach_macro_clocks {masters pin_name} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -10,11 +11,27 @@ proc detach_macro_clocks {masters pin_name} {
       continue
     }
     set iterm [$inst findITerm $pin_name]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      set gate_clock [[$driver getInst] findITerm CLK]
+      [$iterm getNet] setSigType CLOCK
+      lappend detached [list $gate_clock [[$gate_clock getNet] getName] $iterm]
+      $gate_clock disconnect
+      continue
+    }
     lappend detached [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
   }
   puts "clock: [llength $detached] macro clock pins taken off the tree"
   return $detached
+}
+
+proc input_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      return [$term getNet]
+    }
+  }
 }
 
 # Whether a tree cell is reached from a clock port through buffers and inverters alone, and not
@@ -68,9 +85,12 @@ proc hang_macro_clocks {detached} {
   set block [ord::get_db_block]
   set leaves [leaf_buffers]
   foreach entry $detached {
-    lassign $entry iterm net_name
-    set inst [$iterm getInst]
-    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign $entry iterm net_name macro_pin
+    if {$macro_pin eq ""} {
+      set macro_pin $iterm
+    }
+    set inst [$macro_pin getInst]
+    lassign [$macro_pin getAvgXY] found pin_x pin_y
 
     set best ""
     set best_distance 0
@@ -81,6 +101,29 @@ proc hang_macro_clocks {detached} {
         set best $leaf
         set best_distance $distance
       }
+    }
+
+    set macro_box [$inst getBBox]
+    set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+    set dbu [$block getDbUnitsPerMicron]
+    # A RAM behind its own gate takes the strongest gate, since its clock pin loads 25 fF, which
+    # the RTL's ICGx1 took 197 ps to drive at SS. The gate stands one buffer above the leaf, where
+    # the RAM is clocked a few ps ahead of its registers: at the leaf's own input the RAMs came
+    # 30 ps after the registers' mean, and the slice took 300 more hold cells on their inputs.
+    if {$iterm ne $macro_pin} {
+      set gate [$iterm getInst]
+      $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+      set source [input_net $best]
+      set driver [$source getFirstOutput]
+      if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set source [input_net [$driver getInst]]
+      }
+      $iterm connect $source
+      $gate setLocation [expr {$pin_x + $side * 3 * $dbu}] [expr {$pin_y - 3 * $dbu}]
+      $gate setPlacementStatus PLACED
+      puts [format "clock: %s gated by %s on %s, above the leaf %s (%.1f um away)" [$inst getName] \
+        [$gate getName] [$source getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+      continue
     }
 
     # The buffer and its net take different names: a netlist can't hold a cell and a wire of one
@@ -99,9 +142,6 @@ proc hang_macro_clocks {detached} {
     $iterm connect $net
 
     # The copy stands in the rows beside the pin, and legalization moves it to a free site.
-    set macro_box [$inst getBBox]
-    set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-    set dbu [$block getDbUnitsPerMicron]
     $buffer setLocation [expr {$pin_x + $side * 3 * $dbu}] [expr {$pin_y - 3 * $dbu}]
     $buffer setPlacementStatus PLACED
     puts [format "clock: %s hung on the leaf %s (%.1f um away)" [$inst getName] [$best getName] \
@@ -115,7 +155,8 @@ proc hang_macro_clocks {detached} {
 # partition's clock pin make up the gap between the top's mean register arrival and the
 # partition's, which is its pin's arrival plus the insertion that its timing view gives, at the
 # slow corner. A buffer that would bring the partition past the top is left out, because routing
-# later moves the partitions' pins a few ps later against the top's registers.
+# later moves the partitions' pins a few ps later against the top's registers. A margin keeps
+# each partition at least that far ahead at this stage.
 proc pin_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   if {[scan [string range $text [string first "(core_clk ^) r " $text]+15 end] %f:%f early late] != 2} {
@@ -150,7 +191,21 @@ proc top_register_mean {corner} {
   ::clock_arrival::mean [dict get [::clock_arrival::sinks core_clk] $corner]
 }
 
-proc balance_partition_clocks {insertion cell corners} {
+proc remove_delay_buffer {buffer} {
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach term [$output getITerms] {
+    if {[$term getInst] ne $inst} {
+      $term disconnect
+      $term connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc balance_partition_clocks {insertion cell corners {margin 0.0}} {
   set block [ord::get_db_block]
   set ::balance_partition_names {}
   estimate_parasitics -placement
@@ -224,15 +279,22 @@ proc balance_partition_clocks {insertion cell corners} {
     set step 10.0
     while {1} {
       set gap [expr {[dict get $targets $slow] - [pin_arrival $pin $slow] - [dict get $insertion $master $slow]}]
-      if {$gap < $step || $added >= 6} {
+      if {$gap < $step + $margin || $added >= 6} {
         break
       }
       set before [pin_arrival $pin $slow]
       set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name ${name}_clock_delay \
         -net_name ${name}_clock_delay -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.5}]]]
-      set_dont_touch $buffer
       estimate_parasitics -placement
       set step [expr {[pin_arrival $pin $slow] - $before}]
+      # With a margin, a buffer that leaves the partition less than the margin ahead of the top
+      # comes out again.
+      if {$margin > 0 && $gap - $step < $margin} {
+        remove_delay_buffer $buffer
+        estimate_parasitics -placement
+        break
+      }
+      set_dont_touch $buffer
       incr added
     }
     set gaps {}
@@ -278,9 +340,10 @@ proc clock_gates_early {patterns levels} {
 
       set output [[$buffer findITerm Y] getNet]
       if {[llength [$output getITerms]] == 1} {
+        set name [$buffer getName]
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $output
-        puts "clock: [$buffer getName] left without loads and taken out"
+        puts "clock: $name left without loads and taken out"
       }
     }
   }

@@ -7,6 +7,17 @@ proc repair_hold {margin} {
   set_dont_use {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
 }
 
+# SETUP REPAIR
+# A level's settings may ask for setup slack to spare (setup_margin, ps), which the sign-off of
+# a part for metal ECOs wants.
+proc repair_setup {} {
+  if {[info exists ::setup_margin]} {
+    repair_timing -setup -setup_margin $::setup_margin
+  } else {
+    repair_timing -setup
+  }
+}
+
 # A hook named in HOLD_REPAIR_HOOK may give the repair options of the place-and-route tool in use.
 if {[info exists ::env(HOLD_REPAIR_HOOK)]} {
   source $::env(HOLD_REPAIR_HOOK)

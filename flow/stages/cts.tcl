@@ -37,7 +37,7 @@ report_clock_skew > $report_dir/cts_skew.rpt
 
 # REPAIR
 repair_design
-repair_timing -setup
+repair_setup
 repair_hold $hold_margin
 detailed_placement
 global_connect

@@ -35,7 +35,7 @@ report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
 repair_design
-repair_timing -setup
+repair_setup
 repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement

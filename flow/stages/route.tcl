@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
-repair_timing -setup
+repair_setup
 repair_hold [expr {$hold_margin + 5}]
 detailed_placement
 set rerouted 0
