@@ -3,12 +3,14 @@ SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--release holds the sign-off runs to the release bars.
 SIGNOFF_FLAGS ?=
 
-# SPEED GRADE
-# GRADE names a speed grade of the current release, which builds in a folder of its own, from
-# constraints and flow settings of its own (scripts/grade.mk). Without it, make builds the
+# PARTS
+# GRADE names a further part of the current release, which builds in a folder of its own, with
+# flow settings of its own (scripts/grade.mk): the 1.2 GHz speed grade (1200), with constraints
+# of its own, or the low-power part (lp), which keeps release 1.2's. Without it, make builds the
 # released parts.
 GRADE ?=
 BUILD := build$(if $(GRADE),/grade_$(GRADE))
+GRADE_SDC = $(filter-out lp,$(GRADE))
 
 # Flow settings of a level, with a speed grade's own after them.
 # $(1) level
@@ -16,7 +18,7 @@ level_flow = $(wildcard flow/$(1)/*.tcl) $(if $(GRADE),flow/grade_$(GRADE)/$(1).
 
 # Constraints of a level, and of one of its modes.
 # $(1) level, $(2) mode or nothing
-sdc = constraints/$(1)$(if $(GRADE),_$(GRADE))$(if $(2),.$(2)).sdc
+sdc = constraints/$(1)$(if $(GRADE_SDC),_$(GRADE_SDC))$(if $(2),.$(2)).sdc
 LEVELS := bfe_top bfe_slice bfe_copy
 PARTITIONS := bfe_slice bfe_copy
 
@@ -265,12 +267,12 @@ ci: unit-tests counter-test counter-test-bad latency latency-bad bench bench-bfe
 # SIGN-OFF
 # Every level is built and checked by the own checks: the top of release 1.0 as the first ECO's
 # base, the top of release 1.1 as the metal-only ECO's base, the top of release 1.2, and every
-# level of the 1.2 GHz grade (scripts/grade.mk). The
+# level of the 1.2 GHz grade and of the low-power part (scripts/grade.mk). The
 # sign-off command then runs on one level at a time, the partitions first, since the top's run
 # reads their verdicts. Each level runs even when one before it fails, and the target fails if
 # any of them does. The tops of releases 1.0 and 1.1 keep their own configurations, which make
 # signoff-bfe_top and signoff-bfe_top_eco run.
-SIGNOFF_LEVELS ?= $(PARTITIONS) bfe_top_metal $(GRADE_CONFIGS)
+SIGNOFF_LEVELS ?= $(PARTITIONS) bfe_top_metal $(GRADE_CONFIGS) $(LP_CONFIGS)
 .PHONY: signoff power-sources-check signoff-bfe_top_eco signoff-bfe_top_metal
 
 # The ECO's steps run in makes of their own after the levels are built, one after the other,
@@ -283,6 +285,7 @@ signoff: layout scan-check own-checks power-sources-check
 	  scan-check-bfe_top_metal
 	@$(MAKE) --no-print-directory metal-own-checks
 	@$(MAKE) --no-print-directory grade
+	@$(MAKE) --no-print-directory lp
 	@failed=""; for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
 	done; \
@@ -304,7 +307,7 @@ include scripts/eco.mk
 # RELEASE 1.2 METAL-ONLY ECO
 include scripts/metal.mk
 
-# SPEED GRADE
+# SPEED GRADE AND LOW-POWER PART
 include scripts/grade.mk
 
 # IDLE POWER

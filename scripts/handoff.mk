@@ -51,7 +51,7 @@ handoff_gds_check = $(PYTHON_EXE) scripts/handoff_gds.py check $(1) --top bfe_to
 
 # $(1) folder of the SDC, $(2) budget note, $(3) output folder or nothing
 port_budgets = python3 scripts/port_budgets.py $(PARTITIONS) --sdc-dir $(1) --doc $(2) $(if $(3),--out $(3)) \
-  $(if $(GRADE),--suffix _$(GRADE) --section "$(GRADE_BUDGETS)")
+  $(if $(GRADE_SDC),--suffix _$(GRADE_SDC) --section "$(GRADE_BUDGETS)")
 
 handoff: $(CHECK_NETLISTS) $(HANDOFF_TOP_NETLIST)
 	$(call need_files,$(HANDOFF_INPUTS))
@@ -80,10 +80,13 @@ handoff-views:
 signoff-bfe_slice signoff-bfe_copy: handoff-views
 
 # The abstracts and timing views that are committed under views/, for chip integration.
+# A part's views go into a folder of their own.
+COMMITTED_VIEWS = views$(if $(GRADE),/grade_$(GRADE))
+
 committed-views:
 	$(call need_files,$(PARTITION_VIEW_FILES))
-	$(call plain_views,views)
-	@git status --short views
+	$(call plain_views,$(COMMITTED_VIEWS))
+	@git status --short $(COMMITTED_VIEWS)
 
 # Two bad inputs, each of which must fail: the assembled GDS without the copy builder's cell,
 # and the budget note with the slice's minimum lane_in budget changed from 48 to 47 ps.
