@@ -37,6 +37,25 @@ bfe_copy-1200,setup_slack_ns,0.054825
 bfe_copy-1200,synth_cells,9640
 bfe_copy-1200,timed_endpoints,22938
 bfe_copy-1200,wire_length_um,111381
+bfe_copy-lp,bench_copies_per_kcycle,1000
+bfe_copy-lp,bench_first_copy_cycles,16
+bfe_copy-lp,bench_first_copy_spread_cycles,0
+bfe_copy-lp,bench_headers_per_kcycle,665
+bfe_copy-lp,bench_loop_cycles,4
+bfe_copy-lp,bench_workload_from_ns,3058
+bfe_copy-lp,bench_workload_to_ns,8392
+bfe_copy-lp,cell_area_um2,2746.74
+bfe_copy-lp,core_area_um2,5054.59
+bfe_copy-lp,die_area_um2,5699.85
+bfe_copy-lp,excepted_endpoints,0
+bfe_copy-lp,exceptions,1
+bfe_copy-lp,hold_slack_ns,0.008936
+bfe_copy-lp,period_ns,0.889
+bfe_copy-lp,power_mw,6.16338
+bfe_copy-lp,setup_slack_ns,0.032157
+bfe_copy-lp,synth_cells,9652
+bfe_copy-lp,timed_endpoints,22940
+bfe_copy-lp,wire_length_um,109800
 bfe_slice,bench_copies_per_kcycle,1000
 bfe_slice,bench_first_copy_cycles,16
 bfe_slice,bench_first_copy_spread_cycles,0
@@ -75,6 +94,25 @@ bfe_slice-1200,setup_slack_ns,0.047288
 bfe_slice-1200,synth_cells,12858
 bfe_slice-1200,timed_endpoints,25256
 bfe_slice-1200,wire_length_um,253562
+bfe_slice-lp,bench_copies_per_kcycle,1000
+bfe_slice-lp,bench_first_copy_cycles,16
+bfe_slice-lp,bench_first_copy_spread_cycles,0
+bfe_slice-lp,bench_headers_per_kcycle,665
+bfe_slice-lp,bench_loop_cycles,4
+bfe_slice-lp,bench_workload_from_ns,3058
+bfe_slice-lp,bench_workload_to_ns,8392
+bfe_slice-lp,cell_area_um2,3082.31
+bfe_slice-lp,core_area_um2,11045.2
+bfe_slice-lp,die_area_um2,11712.9
+bfe_slice-lp,excepted_endpoints,0
+bfe_slice-lp,exceptions,1
+bfe_slice-lp,hold_slack_ns,0.005911
+bfe_slice-lp,period_ns,0.889
+bfe_slice-lp,power_mw,10.5419
+bfe_slice-lp,setup_slack_ns,0.024577
+bfe_slice-lp,synth_cells,13020
+bfe_slice-lp,timed_endpoints,25262
+bfe_slice-lp,wire_length_um,255727
 bfe_top,bench_copies_per_kcycle,1000
 bfe_top,bench_first_copy_cycles,16
 bfe_top,bench_first_copy_spread_cycles,0
@@ -135,6 +173,26 @@ bfe_top-eco,setup_slack_ns,0.049424
 bfe_top-eco,synth_cells,10751
 bfe_top-eco,timed_endpoints,28167
 bfe_top-eco,wire_length_um,167492
+bfe_top-lp,bench_copies_per_kcycle,1000
+bfe_top-lp,bench_first_copy_cycles,16
+bfe_top-lp,bench_first_copy_spread_cycles,0
+bfe_top-lp,bench_headers_per_kcycle,665
+bfe_top-lp,bench_loop_cycles,4
+bfe_top-lp,bench_workload_from_ns,3058
+bfe_top-lp,bench_workload_to_ns,8392
+bfe_top-lp,cell_area_um2,2562
+bfe_top-lp,core_area_um2,65583.9
+bfe_top-lp,die_area_um2,65813.2
+bfe_top-lp,excepted_endpoints,460
+bfe_top-lp,exceptions,7
+bfe_top-lp,hold_slack_ns,0.007884
+bfe_top-lp,max_delays_ns,0.889
+bfe_top-lp,period_ns,0.889
+bfe_top-lp,power_mw,53.1773
+bfe_top-lp,setup_slack_ns,0.046526
+bfe_top-lp,synth_cells,10781
+bfe_top-lp,timed_endpoints,28167
+bfe_top-lp,wire_length_um,167991
 bfe_top-metal,bench_copies_per_kcycle,1000
 bfe_top-metal,bench_first_copy_cycles,16
 bfe_top-metal,bench_first_copy_spread_cycles,0
