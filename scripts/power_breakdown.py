@@ -280,9 +280,14 @@ def measure(folder, config, library):
 
 
 # PARTITIONS AT THE TOP
+def block_level(levels, master):
+    """The run of a hardened block, by its module: a part's configurations carry a suffix (bfe_slice-lp)."""
+    return levels.get(master) or next((level for level in levels.values() if level.report.get("top") == master), None)
+
+
 def add_partitions(level, levels):
     for master, (count, milliwatts) in level.blocks.items():
-        own = levels.get(master)
+        own = block_level(levels, master)
         if own is None:
             raise Failure(f"{level.name}: {master} counts with the power of its own run; give its sign-off folder too")
         if f"{own.total():.4g}" != milliwatts:
@@ -342,7 +347,7 @@ def level_table(level):
 def expanded(top, levels):
     """mW by group with each partition instance opened, and the columns that make it up."""
     columns = [(f"{top.name} own", 1, top)]
-    columns += [(f"{master} x{count}", count, levels[master]) for master, (count, _) in top.blocks.items()]
+    columns += [(f"{master} x{count}", count, block_level(levels, master)) for master, (count, _) in top.blocks.items()]
     values = {group: [count * level.total(group) for _, count, level in columns] for group in GROUPS if group != PARTITIONS}
     return [name for name, _, _ in columns], values
 

@@ -336,15 +336,22 @@ def check(detail):
 
 
 # DESIGN
+def block_detail(details, master):
+    """A hardened block's run, by its module: a part's configurations carry a suffix (bfe_slice-lp)."""
+    return details.get(master) or next(
+        (detail for detail in details.values() if detail.level.report.get("top") == master), None)
+
+
 # The top's own cells and each partition instance with the figures of its own run.
 class Design:
     def __init__(self, top, details):
         self.top = top
         self.parts = [(top, 1)]
         for master, (count, _) in top.level.blocks.items():
-            if master not in details:
+            detail = block_detail(details, master)
+            if detail is None:
                 raise Failure(f"{top.name}: {master} counts with its own run; give its sign-off folder too")
-            self.parts.append((details[master], count))
+            self.parts.append((detail, count))
         self.rams = [(detail, ram, count) for detail, count in self.parts for ram in detail.rams]
         self.clock, self.leakage, self.registers = {}, {}, {}
         for detail, count in self.parts:
@@ -361,7 +368,7 @@ class Design:
         for key, row in self.top.registers.items():
             merge(self.registers, key, row)
         for name, master, _ in self.top.members[PARTITIONS]:
-            for (gated, port), row in details[master].registers.items():
+            for (gated, port), row in block_detail(details, master).registers.items():
                 top_port, gates = self.top.tracer.root(name, port)
                 merge(self.registers, (gated or gates > 0, top_port), row)
 
