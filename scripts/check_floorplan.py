@@ -5,18 +5,24 @@ import os
 import re
 import sys
 import tomllib
+from collections import namedtuple
 from pathlib import Path
 
 # TARGETS
-# Starting utilization and its tolerance, in percent.
-UTILIZATION = 56.0
+# The outline targets of a part. Every part keeps the outlines of release 1.0 unless it has its
+# own. Utilization is in percent, heights and the M4 pin top in um (M4 pins stay below the
+# slice's macro band), the ratio is the top's width over its height, and the die area, in um2,
+# is judged only where a part sets one.
+Outline = namedtuple("Outline", "utilization partition_height m4_pin_top outline_ratio die_area")
+RELEASE_OUTLINE = Outline(56.0, 144.99, 58.0, (2.5, 3.5), None)
+PART_OUTLINES = {
+    "compact": Outline(66.0, 128.25, 41.2, (2.6, 3.4), 58500.0),
+}
 UTILIZATION_TOLERANCE = 1.0
-PARTITION_HEIGHT = 144.99
 # Rows keep this far from a macro, in x and y.
 MACRO_HALO = {"bfe_slice": (2.0, 2.0), "bfe_copy": (2.0, 2.0), "bfe_top": (1.0, 1.0)}
 MAX_CHANNEL = 10.0
 PIN_BAND = 2.0            # M6 straps stop at least this far from the west and east edges
-M4_PIN_TOP = 58.0         # M4 pins stay below the slice's macro band
 ALLOWED_ORIENTATIONS = {"N", "FN"}
 
 PIN_SIDES = {
@@ -160,8 +166,9 @@ def bit(port):
 
 # CHECKS
 class Checker:
-    def __init__(self, level, design, sizes, root, floorplan, chains):
+    def __init__(self, level, design, sizes, root, floorplan, chains, outline=RELEASE_OUTLINE):
         self.level = level
+        self.outline = outline
         self.design = design
         self.sizes = sizes
         self.root = root
@@ -189,9 +196,10 @@ class Checker:
 
     def check_outline(self):
         x0, y0, x1, y1 = self.design["die"]
-        if self.level != "bfe_top" and abs((y1 - y0) - PARTITION_HEIGHT) > 0.01:
-            self.fail(f"outline: partition height {y1 - y0:.3f} um, not {PARTITION_HEIGHT} um")
-        if self.level == "bfe_top" and (x1 - x0) < 2.5 * (y1 - y0):
+        height = self.outline.partition_height
+        if self.level != "bfe_top" and abs((y1 - y0) - height) > 0.01:
+            self.fail(f"outline: partition height {y1 - y0:.3f} um, not {height} um")
+        if self.level == "bfe_top" and (x1 - x0) < self.outline.outline_ratio[0] * (y1 - y0):
             self.fail(f"outline: top {x1 - x0:.1f} x {y1 - y0:.1f} um is not about 3:1")
 
     def check_utilization(self):
@@ -208,8 +216,9 @@ class Checker:
             area += size[0] * size[1]
         utilization = 100.0 * area / ((cx1 - cx0) * (cy1 - cy0))
         print(f"utilization: {utilization:.1f}%")
-        if self.level != "bfe_top" and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-            self.fail(f"utilization: starting utilization {utilization:.1f}%, target {UTILIZATION}%"
+        target = self.outline.utilization
+        if self.level != "bfe_top" and abs(utilization - target) > UTILIZATION_TOLERANCE:
+            self.fail(f"utilization: starting utilization {utilization:.1f}%, target {target}%"
                       f" within {UTILIZATION_TOLERANCE}")
 
     def check_macros(self):
@@ -282,7 +291,7 @@ class Checker:
             if side in ("west", "east"):
                 if pin["layer"] not in ("M4", "M6"):
                     self.fail(f"pins: {port} is on {pin['layer']}, not M4 or M6")
-                if self.level != "bfe_top" and pin["layer"] == "M4" and y > M4_PIN_TOP:
+                if self.level != "bfe_top" and pin["layer"] == "M4" and y > self.outline.m4_pin_top:
                     self.fail(f"pins: {port} is on M4 inside the macro band")
             if self.level == "bfe_top" and port.startswith("ahb_") and x > die[2] / 2:
                 self.fail(f"pins: {port} is not in the west half of the north edge")
@@ -407,6 +416,8 @@ def main():
     parser.add_argument("--chains", type=Path,
                         help="chain report of the scan stitch (default: reports/scan_chains.tsv beside the DEF)")
     parser.add_argument("--root", default=Path(__file__).resolve().parent.parent, type=Path)
+    parser.add_argument("--part", choices=sorted(PART_OUTLINES),
+                        help="a part with outlines of its own (default: the outlines of release 1.0)")
     arguments = parser.parse_args()
 
     lefs = sorted(PLATFORM_LEF.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
@@ -419,8 +430,9 @@ def main():
 
     chains = arguments.chains or Path(arguments.def_file).parent / "reports" / "scan_chains.tsv"
     design = read_def(arguments.def_file)
+    outline = PART_OUTLINES.get(arguments.part, RELEASE_OUTLINE)
     failures = Checker(arguments.level, design, read_lef_sizes(lefs), arguments.root, arguments.floorplan,
-                       chains).run()
+                       chains, outline).run()
     for failure in failures:
         print(f"FAIL: {failure}")
     print(f"{arguments.level}: {'FAIL' if failures else 'PASS'} ({len(failures)} failures)")

@@ -7,11 +7,13 @@ from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import PLATFORM_LEF, UTILIZATION, UTILIZATION_TOLERANCE, read_def, read_lef_sizes  # noqa: E402
+from check_floorplan import (PART_OUTLINES, PLATFORM_LEF, RELEASE_OUTLINE, UTILIZATION_TOLERANCE,  # noqa: E402
+                             read_def, read_lef_sizes)
 
 # TARGETS
+# The outline targets (starting utilization, the top's width over height, about 3:1 with the long
+# side east-west, and its die area) are the part's, from check_floorplan.py.
 SLVT_SHARE = 32.0          # percent of the cells of all levels together
-OUTLINE_RATIO = (2.5, 3.5)  # width over height of the top, about 3:1 with the long side east-west
 MAX_CHANNEL = 10.0         # um between neighbor partitions
 SRAM_MACROS = 13
 PLANNED_CELLS = 111000     # reported beside the count, not judged
@@ -20,6 +22,7 @@ TOP = "bfe_top"
 PARTITIONS = ("bfe_slice", "bfe_copy")
 MACROS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FILL = re.compile(r"^(FILLER|DECAP)")
 CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 FLAVOR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 FLAVOR_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
@@ -103,10 +106,13 @@ def check_cells(report, netlists):
 # STARTING UTILIZATION
 # Every component of the floorplan DEF counts: synthesized cells after the scan flop swap, port
 # buffers, taps and macros, over the core that the rows span.
-def check_utilization(report, floorplans):
+def cell_lefs():
     lefs = sorted(PLATFORM_LEF.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
-    lefs += [PLATFORM_LEF / f"{macro}.lef" for macro in MACROS]
-    sizes = read_lef_sizes(lefs)
+    return lefs + [PLATFORM_LEF / f"{macro}.lef" for macro in MACROS]
+
+
+def check_utilization(report, floorplans, outline):
+    sizes = read_lef_sizes(cell_lefs())
     print("Starting utilization, floorplan databases")
     print(f"{'level':10} {'cells um2':>10} {'macros um2':>10} {'core um2':>10} {'util %':>7}")
     for level, path in floorplans.items():
@@ -139,8 +145,8 @@ def check_utilization(report, floorplans):
             continue
         utilization = 100.0 * (cells + macros) / core
         print(f"{level:10} {cells:10.1f} {macros:10.1f} {core:10.1f} {utilization:7.1f}")
-        if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-            report.fail(f"utilization: {level} starts at {utilization:.1f}%, target {UTILIZATION}% "
+        if abs(utilization - outline.utilization) > UTILIZATION_TOLERANCE:
+            report.fail(f"utilization: {level} starts at {utilization:.1f}%, target {outline.utilization}% "
                         f"within {UTILIZATION_TOLERANCE}")
     print()
 
@@ -160,7 +166,7 @@ def read_top_def(path):
     return tuple(int(value) / units for value in die.groups()), placed
 
 
-def check_outline(report, top_def, partition_lefs):
+def check_outline(report, top_def, partition_lefs, outline):
     try:
         die, placed = read_top_def(top_def)
         sizes = read_lef_sizes(partition_lefs)
@@ -171,9 +177,15 @@ def check_outline(report, top_def, partition_lefs):
     height = die[3] - die[1]
     ratio = width / height
     print(f"Top outline: {width:.2f} x {height:.2f} um, {ratio:.2f}:1")
-    if not OUTLINE_RATIO[0] <= ratio <= OUTLINE_RATIO[1]:
+    low, high = outline.outline_ratio
+    if not low <= ratio <= high:
         report.fail(f"outline: the top is {ratio:.2f}:1, wanted about 3:1 "
-                    f"({OUTLINE_RATIO[0]} to {OUTLINE_RATIO[1]}) with the long side east-west")
+                    f"({low} to {high}) with the long side east-west")
+    if outline.die_area is not None:
+        area = width * height
+        print(f"Top die area: {area:.1f} um2, at most {outline.die_area:.0f}")
+        if area > outline.die_area:
+            report.fail(f"outline: the top's die area is {area:.1f} um2, at most {outline.die_area:.0f}")
 
     boxes = []
     for name, master, x, y, orientation in placed:
@@ -200,6 +212,81 @@ def check_outline(report, top_def, partition_lefs):
         if abs(west[1] - east[1]) > 0.001:
             report.fail(f"outline: {west[4]} and {east[4]} are not in one row")
     print(f"front end region {boxes[0][0] - die[0]:.2f} um wide, north strip {die[3] - max(box[3] for box in boxes):.2f} um")
+    print()
+
+
+# OUTLINE BY LEVEL
+# Die and core of each level, with its utilization at the floorplan, counted as above, and as
+# placed, where fill and decap cells are left out and the top counts its partition instances.
+# Each partition's final DEF is read beside its floorplan DEF and the top's floorplan DEF beside
+# its final DEF. The table is a report: a layout that it cannot read leaves dashes and a note, and
+# fails nothing.
+ROW_HEIGHT = 0.27
+OUTLINE_SECTIONS = (
+    ("UNITS statement", r"^UNITS DISTANCE MICRONS (\d+)"),
+    ("DIEAREA statement", r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"),
+    ("COMPONENTS section", r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS"),
+)
+
+
+def read_outline(path):
+    text = Path(path).read_text()
+    found = []
+    for name, pattern in OUTLINE_SECTIONS:
+        match = re.search(pattern, text, re.M | re.S)
+        if not match:
+            raise ValueError(f"{path} has no {name}")
+        found.append(match)
+    units_match, die_match, components_match = found
+    units = int(units_match.group(1))
+    die = [int(value) / units for value in die_match.groups()]
+    rows = []
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M):
+        x, y, count, step = (int(value) for value in row.groups())
+        width = count * step if count > 1 else 0
+        rows.append((x / units, y / units, (x + width) / units, y / units + ROW_HEIGHT))
+    if not rows:
+        raise ValueError(f"{path} has no rows")
+    masters = Counter(re.findall(r"^\s*-\s+\S+\s+(\S+)", components_match.group(1), re.M))
+    return die, rows, masters
+
+
+# Die area, core area and utilization of one layout.
+def measure_outline(path, sizes, placed):
+    die, rows, masters = read_outline(path)
+    unknown = sorted(master for master in masters if master not in sizes)
+    if unknown:
+        raise ValueError(f"no size for {', '.join(unknown)} in {path}")
+    core = (max(row[2] for row in rows) - min(row[0] for row in rows)) * \
+        (max(row[3] for row in rows) - min(row[1] for row in rows))
+    area = sum(sizes[master][0] * sizes[master][1] * count for master, count in masters.items()
+               if not (placed and FILL.match(master)))
+    return (die[2] - die[0]) * (die[3] - die[1]), core, 100.0 * area / core
+
+
+def report_outlines(floorplans, top_def, partition_lefs):
+    sizes = read_lef_sizes(cell_lefs() + [path for path in partition_lefs if Path(path).exists()])
+    layouts = {TOP: (Path(top_def).parent / "floorplan.def", Path(top_def))}
+    for level in PARTITIONS:
+        layouts[level] = (Path(floorplans[level]), Path(floorplans[level]).parent / "final.def")
+    print("Outline by level, floorplan and final layouts")
+    print(f"{'level':10} {'die um2':>10} {'core um2':>10} {'start %':>7} {'placed %':>8}")
+    notes = []
+    for level, (floorplan, final) in layouts.items():
+        measured = {}
+        for stage, path in (("floorplan", floorplan), ("final", final)):
+            try:
+                measured[stage] = measure_outline(path, sizes, stage == "final")
+            except (OSError, ValueError) as error:
+                notes.append(f"note: {level}, {stage} layout: {error}")
+        die, core = (measured.get("final") or measured.get("floorplan") or (None, None))[:2]
+        start = measured["floorplan"][2] if "floorplan" in measured else None
+        placed = measured["final"][2] if "final" in measured else None
+        columns = [(die, 10), (core, 10), (start, 7), (placed, 8)]
+        print(f"{level:10} " + " ".join(f"{value:{width}.1f}" if value is not None else "-".rjust(width)
+                                        for value, width in columns))
+    for note in notes:
+        print(note)
     print()
 
 
@@ -252,6 +339,8 @@ def main():
     parser.add_argument("--floorplan", action="append", default=[], metavar="LEVEL=FILE")
     parser.add_argument("--top-def", type=Path)
     parser.add_argument("--partition-lef", action="append", default=[], type=Path)
+    parser.add_argument("--part", choices=sorted(PART_OUTLINES),
+                        help="a part with outlines of its own (default: the outlines of release 1.0)")
     parser.add_argument("--expect-fail", action="append", default=[], metavar="PATTERN",
                         help="pass only if, for each PATTERN, a failure matches it")
     arguments = parser.parse_args()
@@ -265,10 +354,12 @@ def main():
     partition_lefs = arguments.partition_lef or [build / level / "views" / f"{level}.lef" for level in PARTITIONS]
     flat = arguments.flat or build / "checks" / "flat"
 
+    outline = PART_OUTLINES.get(arguments.part, RELEASE_OUTLINE)
     report = Report()
     check_cells(report, netlists)
-    check_utilization(report, floorplans)
-    check_outline(report, top_def, partition_lefs)
+    check_utilization(report, floorplans, outline)
+    check_outline(report, top_def, partition_lefs, outline)
+    report_outlines(floorplans, top_def, partition_lefs)
     check_clocks(report, flat)
     if arguments.expect_fail:
         missed = [pattern for pattern in arguments.expect_fail

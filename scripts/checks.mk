@@ -105,9 +105,10 @@ TARGETS_CASES = tests/cases
 
 check-targets: flat-timing-func-ss flat-timing-func-ff
 	@python3 scripts/check_targets.py --build $(BUILD) --flat $(FLAT_DIR) --top-def $(TOP_PNR)/final.def \
-	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(CHECK_NETLIST_DIR)/$(level).v)
+	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(CHECK_NETLIST_DIR)/$(level).v)$(PART_OUTLINE)
 
-# Small layouts and netlists that miss every target once.
+# Small layouts and netlists that miss every target once. The top's layout (420 x 210 um) also
+# exceeds the die area of a part that sets one.
 check-targets-bad:
 	@python3 scripts/check_targets.py --build $(BUILD) \
 	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(TARGETS_CASES)/targets_$(subst bfe_,,$(level)).v) \
@@ -118,7 +119,11 @@ check-targets-bad:
 	  --expect-fail "SLVT is" --expect-fail "SRAM macros" --expect-fail "bfe_slice starts at" \
 	  --expect-fail "cannot read the floorplan of bfe_copy" --expect-fail "the top is 2.00:1" \
 	  --expect-fail "between u_slice3 and u_copy" --expect-fail "lists 1 instances" \
-	  --expect-fail "u_slice2 registers arrive"
+	  --expect-fail "u_slice2 registers arrive"$(PART_OUTLINE)$(if $(PART_OUTLINE), --expect-fail "the top's die area is")
+
+# A part in outlines of its own is held to its own outline targets, every other part to those of
+# release 1.0. The floorplan check of the slice takes the same option.
+PART_OUTLINE = $(if $(filter compact,$(GRADE)), --part compact)
 
 # BUS PLAN
 # The generated tables of doc/bus_plan.rst, read from the final layouts and netlists and the flat
@@ -182,6 +187,37 @@ hold-cells-bad: $(CHECK_NETLIST_DIR)/bfe_slice.v
 	  || { echo "hold-cells-bad: a delay cell without loads passed"; exit 1; }
 	@grep -E "^FAIL: bfe_slice: hold cell hold[0-9]+ drives nothing" $(HOLD_CELLS_BAD_DIR)/hold_cells.log \
 	  || { cat $(HOLD_CELLS_BAD_DIR)/hold_cells.log; echo "hold-cells-bad: the cut net was not reported"; exit 1; }
+
+# AREA BY GROUP
+# The cell area of each level's routed DEF and of the whole design by group of cells, read from
+# the DEFs as they stand, so that nothing is rebuilt and a missing DEF fails. The bad inputs are
+# copies of the slice DEF, one with the master of its first hold cell renamed, which has no LEF
+# size, and one without its COMPONENTS section.
+AREA_GROUPS_TSV = $(CHECKS_DIR)/area_groups.tsv
+AREA_GROUPS_BAD_DIR = $(CHECKS_DIR)/area-groups-bad
+AREA_GROUPS_SLICE = $(BUILD)/bfe_slice/pnr/final.def
+area_groups = python3 scripts/area_groups.py $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+.PHONY: area-groups area-groups-bad
+area-groups:
+	@$(area_groups) $(foreach lef,$(PARTITION_VIEWS),--lef $(lef)) --out $(AREA_GROUPS_TSV) \
+	  $(foreach level,$(PARTITIONS),--def $(level)=$(BUILD)/$(level)/pnr/final.def) --def bfe_top=$(TOP_PNR)/final.def
+
+area-groups-bad:
+	@mkdir -p $(AREA_GROUPS_BAD_DIR)
+	@test -f $(AREA_GROUPS_SLICE) || { echo "area-groups-bad: no routed DEF at $(AREA_GROUPS_SLICE)"; exit 1; }
+	@sed '0,/^ *- hold[0-9]* /s/^\( *- hold[0-9]* [^ ]*\)/\1_RENAMED/' $(AREA_GROUPS_SLICE) > $(AREA_GROUPS_BAD_DIR)/renamed.def
+	@! cmp -s $(AREA_GROUPS_SLICE) $(AREA_GROUPS_BAD_DIR)/renamed.def || { echo "area-groups-bad: the edit changed nothing"; exit 1; }
+	@! $(area_groups) --def bfe_slice=$(AREA_GROUPS_BAD_DIR)/renamed.def > $(AREA_GROUPS_BAD_DIR)/renamed.log 2>&1 \
+	  || { echo "area-groups-bad: a master without a LEF size passed"; exit 1; }
+	@grep -E "^FAIL: bfe_slice: no LEF size for master [^ ]+_RENAMED \(1 component\)$$" $(AREA_GROUPS_BAD_DIR)/renamed.log \
+	  || { cat $(AREA_GROUPS_BAD_DIR)/renamed.log; echo "area-groups-bad: the renamed master was not reported"; exit 1; }
+	@awk '/^COMPONENTS /{skip = 1} !skip {print} /^END COMPONENTS/{skip = 0}' $(AREA_GROUPS_SLICE) \
+	  > $(AREA_GROUPS_BAD_DIR)/no_components.def
+	@! $(area_groups) --def bfe_slice=$(AREA_GROUPS_BAD_DIR)/no_components.def > $(AREA_GROUPS_BAD_DIR)/no_components.log 2>&1 \
+	  || { echo "area-groups-bad: a DEF without components passed"; exit 1; }
+	@grep "^FAIL: bfe_slice: .* has no COMPONENTS section$$" $(AREA_GROUPS_BAD_DIR)/no_components.log \
+	  || { cat $(AREA_GROUPS_BAD_DIR)/no_components.log; echo "area-groups-bad: the missing section was not reported"; exit 1; }
 
 # COUNTER UNIT TEST
 # The event counter alone, preloaded below each carry and below the wrap. It passes with exit

@@ -37,6 +37,25 @@ def test_targets_missed_on_bad_layouts():
     for line in expected:
         assert line in result.stdout, result.stdout
     assert "targets: FAIL (8 failures)" in result.stdout, result.stdout
+    assert "die area" not in result.stdout, result.stdout
+
+
+def test_compact_part_targets():
+    # The same cases against the compact part's outline targets, where the 420 x 210 um top also
+    # exceeds the die area.
+    result = run(ROOT / "scripts/check_targets.py", "--part", "compact",
+                 "--floorplan", f"bfe_slice={CASES / 'targets_slice_floorplan.def'}",
+                 "--top-def", CASES / "targets_top.def",
+                 "--partition-lef", CASES / "targets_partitions.lef",
+                 "--flat", CASES / "targets_flat")
+    assert result.returncode == 1, result.stdout + result.stderr
+    expected = [
+        "FAIL: utilization: bfe_slice starts at 1.5%, target 66.0% within 1.0",
+        "FAIL: outline: the top is 2.00:1, wanted about 3:1 (2.6 to 3.4)",
+        "FAIL: outline: the top's die area is 88200.0 um2, at most 58500",
+    ]
+    for line in expected:
+        assert line in result.stdout, result.stdout
 
 
 def test_flat_session_without_verdict_fails(tmp_path):
