@@ -313,4 +313,7 @@ include scripts/grade.mk
 # IDLE POWER
 include scripts/power.mk
 
+# CONGESTION PICTURE
+include scripts/congestion.mk
+
 FORCE:
