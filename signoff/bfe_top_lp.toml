@@ -6,8 +6,8 @@ design = "build/grade_lp/designs/bfe_top.json"
 slice_views = "build/grade_lp/bfe_slice/views"
 copy_views = "build/grade_lp/bfe_copy/views"
 
-# The 1.2 GHz grade of release 1.2, built by make GRADE=lp from the RTL with both patches, with
-# the grade's partitions as hardened blocks.
+# The low-power part of release 1.2, built by make GRADE=lp from the RTL with both patches and
+# the RAM clock gates, with the part's partitions as hardened blocks.
 
 [files]
 synth = "build/grade_lp/bfe_top/synth/bfe_top.v"
