@@ -6,15 +6,17 @@ SIGNOFF_FLAGS ?=
 # PARTS
 # GRADE names a further part of the current release, which builds in a folder of its own, with
 # flow settings of its own (scripts/grade.mk): the 1.2 GHz speed grade (1200), with constraints
-# of its own, or the low-power part (lp), which keeps release 1.2's. Without it, make builds the
-# released parts.
+# of its own, the low-power part (lp), which keeps release 1.2's, or the compact part (compact),
+# the low-power part in smaller outlines. Without it, make builds the released parts.
 GRADE ?=
 BUILD := build$(if $(GRADE),/grade_$(GRADE))
-GRADE_SDC = $(filter-out lp,$(GRADE))
+GRADE_SDC = $(filter-out lp compact,$(GRADE))
 
-# Flow settings of a level, with a speed grade's own after them.
+# Flow settings of a level, with a part's own after them. The compact part takes the low-power
+# part's settings first, and its own outline settings, shared by the levels, after them.
 # $(1) level
-level_flow = $(wildcard flow/$(1)/*.tcl) $(if $(GRADE),flow/grade_$(GRADE)/$(1).tcl)
+grade_flow_compact = flow/grade_lp/$(1).tcl flow/grade_compact/outline.tcl
+level_flow = $(wildcard flow/$(1)/*.tcl) $(if $(GRADE),$(call grade_flow_$(GRADE),$(1)) flow/grade_$(GRADE)/$(1).tcl)
 
 # Constraints of a level, and of one of its modes.
 # $(1) level, $(2) mode or nothing
@@ -253,16 +255,18 @@ scan-check: $(foreach level,$(LEVELS),scan-check-$(level)) scan-check-cut
 # FLOORPLAN AND SCAN TARGETS
 .PHONY: floorplan-check-bfe_slice unit-tests
 floorplan-check-bfe_slice: $(BUILD)/bfe_slice/pnr/place.odb
-	python3 scripts/check_floorplan.py bfe_slice $(BUILD)/bfe_slice/pnr/floorplan.def --floorplan
-	python3 scripts/check_floorplan.py bfe_slice $(BUILD)/bfe_slice/pnr/place.def
+	python3 scripts/check_floorplan.py bfe_slice $(BUILD)/bfe_slice/pnr/floorplan.def --floorplan$(PART_OUTLINE)
+	python3 scripts/check_floorplan.py bfe_slice $(BUILD)/bfe_slice/pnr/place.def$(PART_OUTLINE)
 
 # The system Python holds the test runner.
 unit-tests:
 	/usr/bin/python3 -m pytest -q tests
 
 # The landing checks: benches with mutants, the main partition through global placement with its
-# floorplan, scan and equivalence checks, and each level's constraints.
+# floorplan, scan and equivalence checks, each level's constraints, and the low-power part's RAM
+# clock gate test with its planted fault, which take seconds.
 ci: unit-tests counter-test counter-test-bad latency latency-bad bench bench-bfe_top_eco bench-bfe_top_metal synth place-bfe_slice floorplan-check-bfe_slice scan-check-bfe_slice scan-check-cut eq-slice early
+	@$(MAKE) --no-print-directory GRADE=lp macro-gates macro-gates-bad
 
 # SIGN-OFF
 # Every level is built and checked by the own checks: the top of release 1.0 as the first ECO's
@@ -272,7 +276,7 @@ ci: unit-tests counter-test counter-test-bad latency latency-bad bench bench-bfe
 # reads their verdicts. Each level runs even when one before it fails, and the target fails if
 # any of them does. The tops of releases 1.0 and 1.1 keep their own configurations, which make
 # signoff-bfe_top and signoff-bfe_top_eco run.
-SIGNOFF_LEVELS ?= $(PARTITIONS) bfe_top_metal $(GRADE_CONFIGS) $(LP_CONFIGS)
+SIGNOFF_LEVELS ?= $(PARTITIONS) bfe_top_metal $(GRADE_CONFIGS) $(LP_CONFIGS) $(COMPACT_CONFIGS)
 .PHONY: signoff power-sources-check signoff-bfe_top_eco signoff-bfe_top_metal
 
 # The ECO's steps run in makes of their own after the levels are built, one after the other,
@@ -286,6 +290,7 @@ signoff: layout scan-check own-checks power-sources-check
 	@$(MAKE) --no-print-directory metal-own-checks
 	@$(MAKE) --no-print-directory grade
 	@$(MAKE) --no-print-directory lp
+	@$(MAKE) --no-print-directory compact
 	@failed=""; for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
 	done; \

@@ -7,7 +7,7 @@ set core_height [expr {$core_top - $row_margin}]
 # Rows beside the label RAM break into two pieces.
 set label_rows 156
 set row_pieces [expr {$partition_rows + $label_rows}]
-set core_width [core_width $core_height 0.56 $row_pieces]
+set core_width [core_width $core_height $start_utilization $row_pieces]
 set die_width [expr {$core_width + 2 * $pin_band}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 # break into three pieces, the others stay whole.
 set macro_band_rows 311
 set row_pieces [expr {$partition_rows + 2 * $macro_band_rows}]
-set core_width [core_width $core_height 0.56 $row_pieces]
+set core_width [core_width $core_height $start_utilization $row_pieces]
 set die_width [expr {$core_width + 2 * $pin_band}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

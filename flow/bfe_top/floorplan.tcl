@@ -5,11 +5,9 @@ set dbu [$block getDbUnitsPerMicron]
 # The partitions stand in a row west to east behind the front-end region, with plain channels
 # between them. The strip north of them carries the clock trunk, the resets and scan enable.
 set partitions {u_slice0 u_slice1 u_slice2 u_slice3 u_copy}
-set front_end_width 25.056
-set channel_width 8.208
 set east_margin 4.32
 set partition_y 3.84
-set die_height [expr {574 * 0.27}]
+set die_height [expr {$top_rows * 0.27}]
 set x $front_end_width
 foreach name $partitions {
   dict set partition_x $name $x

@@ -22,6 +22,13 @@ foreach partition {bfe_slice bfe_copy} {
   }
 }
 
+# OUTLINE
+# The front-end region west of the partitions, the plain channels between them, and the die
+# height in rows, which leaves a strip north of the partitions for the clock trunk.
+set front_end_width 25.056
+set channel_width 8.208
+set top_rows 574
+
 # LAYERS
 set signal_layers M2-M7
 

@@ -8,6 +8,8 @@ set row_margin 0.27           ;# rows stop a row short of the south and north ed
 set pin_band 2.16             ;# rows and straps stop this far from the west and east edges
 set m4_pin_top 58.0           ;# M4 pins stay below the slice's macro band
 set pin_length 0.2
+set start_utilization 0.56    ;# cells (scan flops counted), taps and macros over the core
+set partition_max_skew 20     ;# ps, the clock tree's skew bound
 
 proc netlist_area {} {
   set db [ord::get_db]

@@ -46,6 +46,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_setup
 repair_hold [expr {$hold_margin + 5}]
+if {[info exists scan_input_hold_trim]} {
+  trim_scan_input_holds $scan_input_hold_trim
+}
 detailed_placement
 set rerouted 0
 foreach inst [$block getInsts] {
