@@ -37,6 +37,25 @@ bfe_copy-1200,setup_slack_ns,0.054825
 bfe_copy-1200,synth_cells,9640
 bfe_copy-1200,timed_endpoints,22938
 bfe_copy-1200,wire_length_um,111381
+bfe_copy-compact,bench_copies_per_kcycle,1000
+bfe_copy-compact,bench_first_copy_cycles,16
+bfe_copy-compact,bench_first_copy_spread_cycles,0
+bfe_copy-compact,bench_headers_per_kcycle,665
+bfe_copy-compact,bench_loop_cycles,4
+bfe_copy-compact,bench_workload_from_ns,3058
+bfe_copy-compact,bench_workload_to_ns,8392
+bfe_copy-compact,cell_area_um2,2694.75
+bfe_copy-compact,core_area_um2,4303.32
+bfe_copy-compact,die_area_um2,4875.55
+bfe_copy-compact,excepted_endpoints,0
+bfe_copy-compact,exceptions,1
+bfe_copy-compact,hold_slack_ns,0.006135
+bfe_copy-compact,period_ns,0.889
+bfe_copy-compact,power_mw,5.99624
+bfe_copy-compact,setup_slack_ns,0.03354
+bfe_copy-compact,synth_cells,9652
+bfe_copy-compact,timed_endpoints,22940
+bfe_copy-compact,wire_length_um,115242
 bfe_copy-lp,bench_copies_per_kcycle,1000
 bfe_copy-lp,bench_first_copy_cycles,16
 bfe_copy-lp,bench_first_copy_spread_cycles,0
@@ -94,6 +113,25 @@ bfe_slice-1200,setup_slack_ns,0.047288
 bfe_slice-1200,synth_cells,12858
 bfe_slice-1200,timed_endpoints,25256
 bfe_slice-1200,wire_length_um,253562
+bfe_slice-compact,bench_copies_per_kcycle,1000
+bfe_slice-compact,bench_first_copy_cycles,16
+bfe_slice-compact,bench_first_copy_spread_cycles,0
+bfe_slice-compact,bench_headers_per_kcycle,665
+bfe_slice-compact,bench_loop_cycles,4
+bfe_slice-compact,bench_workload_from_ns,3058
+bfe_slice-compact,bench_workload_to_ns,8392
+bfe_slice-compact,cell_area_um2,3098.03
+bfe_slice-compact,core_area_um2,9379.02
+bfe_slice-compact,die_area_um2,9972.72
+bfe_slice-compact,excepted_endpoints,0
+bfe_slice-compact,exceptions,1
+bfe_slice-compact,hold_slack_ns,0.004617
+bfe_slice-compact,period_ns,0.889
+bfe_slice-compact,power_mw,10.3114
+bfe_slice-compact,setup_slack_ns,0.048864
+bfe_slice-compact,synth_cells,13020
+bfe_slice-compact,timed_endpoints,25262
+bfe_slice-compact,wire_length_um,263331
 bfe_slice-lp,bench_copies_per_kcycle,1000
 bfe_slice-lp,bench_first_copy_cycles,16
 bfe_slice-lp,bench_first_copy_spread_cycles,0
@@ -153,6 +191,26 @@ bfe_top-1200,setup_slack_ns,0.048263
 bfe_top-1200,synth_cells,10751
 bfe_top-1200,timed_endpoints,28167
 bfe_top-1200,wire_length_um,169394
+bfe_top-compact,bench_copies_per_kcycle,1000
+bfe_top-compact,bench_first_copy_cycles,16
+bfe_top-compact,bench_first_copy_spread_cycles,0
+bfe_top-compact,bench_headers_per_kcycle,665
+bfe_top-compact,bench_loop_cycles,4
+bfe_top-compact,bench_workload_from_ns,3058
+bfe_top-compact,bench_workload_to_ns,8392
+bfe_top-compact,cell_area_um2,2595.71
+bfe_top-compact,core_area_um2,57047.5
+bfe_top-compact,die_area_um2,57271.2
+bfe_top-compact,excepted_endpoints,460
+bfe_top-compact,exceptions,7
+bfe_top-compact,hold_slack_ns,0.006908
+bfe_top-compact,max_delays_ns,0.889
+bfe_top-compact,period_ns,0.889
+bfe_top-compact,power_mw,52.1379
+bfe_top-compact,setup_slack_ns,0.031045
+bfe_top-compact,synth_cells,10781
+bfe_top-compact,timed_endpoints,28167
+bfe_top-compact,wire_length_um,160754
 bfe_top-eco,bench_copies_per_kcycle,1000
 bfe_top-eco,bench_first_copy_cycles,16
 bfe_top-eco,bench_first_copy_spread_cycles,0
