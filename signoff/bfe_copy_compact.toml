@@ -1,4 +1,4 @@
-include = "signoff/bfe_copy.limits.toml"
+include = "signoff/bfe_copy_compact.limits.toml"
 name = "bfe_copy-compact"
 design = "build/grade_compact/designs/bfe_copy.json"
 

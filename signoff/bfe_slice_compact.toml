@@ -1,4 +1,4 @@
-include = "signoff/bfe_slice.limits.toml"
+include = "signoff/bfe_slice_compact.limits.toml"
 name = "bfe_slice-compact"
 design = "build/grade_compact/designs/bfe_slice.json"
 

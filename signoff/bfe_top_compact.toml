@@ -1,4 +1,4 @@
-include = ["signoff/bfe_top.limits.toml", "signoff/bfe_top_compact.power.toml"]
+include = ["signoff/bfe_top_compact.limits.toml", "signoff/bfe_top_compact.power.toml"]
 name = "bfe_top-compact"
 design = "build/grade_compact/designs/bfe_top.json"
 
