@@ -27,3 +27,30 @@ power-detail-bad:
 	  || { echo "power-detail-bad: a register without a clock net passed"; exit 1; }
 	@grep "no net on the clock pin .*_DFF_P_/CLK" $(POWER_DETAIL_BAD_DIR)/power_detail.log \
 	  || { cat $(POWER_DETAIL_BAD_DIR)/power_detail.log; echo "power-detail-bad: the missing clock net was not reported"; exit 1; }
+
+# TOP IR TRACE
+# The top's worst VDD and VSS nodes of a sign-off run, traced to their nearest landings and
+# straps, with the cell power around them and the front-end region's power per um2, for the
+# compact part and the low-power part of release 1.4 (runs note Compact part: top supply drop and
+# global-route overflow). It reads the sign-off folders as they stand (make signoff writes them).
+# The bad input is a copy of the compact top's IR folder whose VSS voltages are empty.
+IR_TRACE_RUNS = bfe_top-compact:28.08 bfe_top-lp:25.056
+IR_TRACE_BAD_DIR = $(CHECKS_DIR)/ir-trace-bad
+IR_TRACE_BAD_SOURCE = $(BUILD)/signoff/bfe_top-compact
+
+.PHONY: ir-trace ir-trace-bad
+ir-trace:
+	@for run in $(IR_TRACE_RUNS); do \
+	  python3 scripts/ir_trace.py $(BUILD)/signoff/$${run%%:*} --front-end-width $${run##*:} || exit 1; done
+
+ir-trace-bad:
+	@rm -rf $(IR_TRACE_BAD_DIR)
+	@mkdir -p $(IR_TRACE_BAD_DIR)/run/ir $(IR_TRACE_BAD_DIR)/run/layout
+	@ln -s $(abspath $(IR_TRACE_BAD_SOURCE))/layout/final.def $(IR_TRACE_BAD_DIR)/run/layout/final.def
+	@for file in VDD.tcl VSS.tcl VDD.voltage.csv; do \
+	  ln -s $(abspath $(IR_TRACE_BAD_SOURCE))/ir/$$file $(IR_TRACE_BAD_DIR)/run/ir/$$file; done
+	@head -n 1 $(IR_TRACE_BAD_SOURCE)/ir/VSS.voltage.csv > $(IR_TRACE_BAD_DIR)/run/ir/VSS.voltage.csv
+	@! python3 scripts/ir_trace.py $(IR_TRACE_BAD_DIR)/run --front-end-width 28.08 > $(IR_TRACE_BAD_DIR)/ir_trace.log 2>&1 \
+	  || { echo "ir-trace-bad: an empty voltage table passed"; exit 1; }
+	@grep "VSS.voltage.csv has no rows" $(IR_TRACE_BAD_DIR)/ir_trace.log \
+	  || { cat $(IR_TRACE_BAD_DIR)/ir_trace.log; echo "ir-trace-bad: the empty table was not reported"; exit 1; }
