@@ -21,3 +21,18 @@ picture-congestion-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call congestion_picture,$(level))))
+
+# M6 OVER THE MASK RAMS
+# The routed nets whose M6 wires cross the middle of each mask RAM in the compact slice's macro
+# band, by port buffer and by the macros and stations they touch (runs note Compact part: top
+# supply drop and global-route overflow). The bad input is a line that no wire crosses.
+SLICE_RAM_BAND = --y-min 43.968 --y-max 127.968
+.PHONY: slice-m6-crossings slice-m6-crossings-bad
+slice-m6-crossings:
+	@python3 scripts/wire_crossings.py $(BUILD)/bfe_slice/pnr/final.def --layer M6 --x 34.0 --x 61.0 $(SLICE_RAM_BAND) \
+	  --group u_mask_low --group u_neighbor_ram --group lane_station --west 25.792 --channel 42.512 52.832
+
+slice-m6-crossings-bad:
+	@! python3 scripts/wire_crossings.py $(BUILD)/bfe_slice/pnr/final.def --layer M6 --x 500.0 $(SLICE_RAM_BAND) \
+	  > $(BUILD)/bfe_slice/pnr/m6_crossings_bad.log 2>&1 || { echo "slice-m6-crossings-bad: a line outside the die passed"; exit 1; }
+	@grep "no net on M6 crosses" $(BUILD)/bfe_slice/pnr/m6_crossings_bad.log

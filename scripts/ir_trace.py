@@ -126,6 +126,8 @@ def main():
     parser.add_argument("--front-end-width", type=float, required=True)
     parser.add_argument("--radius", type=float, default=20.0)
     parser.add_argument("--supply", type=float, default=0.7)
+    parser.add_argument("--corner-box", type=float, nargs=2, default=(41.0, 40.0),
+                        help="width and height of the box at the die's SW corner")
     args = parser.parse_args()
     ir = args.run / "ir"
     for name in ("VDD.tcl", "VSS.tcl", "VDD.voltage.csv", "VSS.voltage.csv"):
@@ -158,12 +160,27 @@ def main():
                 gap, strap = min((abs(v - at), v) for v in where)
                 print(f"{net}: nearest {layer} strap at {axis} = {strap:.3f} um, {gap:.2f} um from the node "
                       f"({len(where)} straps)")
+    def clock(names):
+        return [n for n in names if n.startswith(("clkbuf", "clkload"))]
+
+    def leaves(names):
+        return [n for n in names if n.startswith("clkbuf_leaf")]
+
+    width, height = args.corner_box
+    corner = [n for n, (_, cx, cy) in cells.items() if cx < width and cy < height]
+    print(f"SW corner box {width:g} x {height:g} um: {sum(watts.get(n, 0.0) for n in corner) * 1000:.3f} mW, "
+          f"of it clock buffers {sum(watts.get(n, 0.0) for n in clock(corner)) * 1000:.3f} mW; "
+          f"{len(leaves(corner))} clock leaf buffers")
     front = [n for n, (_, cx, _) in cells.items() if cx < args.front_end_width and watts.get(n, 0.0) > 0]
+    print(f"front end: {len(leaves(front))} clock leaf buffers, clock buffers "
+          f"{sum(watts.get(n, 0.0) for n in clock(front)) * 1000:.3f} mW")
     front_w = sum(watts.get(n, 0.0) for n in front)
     area = args.front_end_width * die_height
     print(f"front end: {len(front)} cells with power west of {args.front_end_width} um, {front_w * 1000:.3f} mW, "
           f"{front_w * 1e6 / area:.3f} uW/um2, {front_w / args.supply * 1e6 / area:.3f} uA/um2 over {area:.0f} um2 "
           f"(cell origins up to {die_height:.2f} um)")
+    own = sum(watts.get(n, 0.0) for n in cells)
+    print(f"top's own cells: {own * 1000:.3f} mW, {100 * front_w / own:.1f}% of it in the front end")
     return 0
 
 
