@@ -184,22 +184,54 @@ plan pass, each own check also failing on its bad input.
 Sign-off status
 ---------------
 
-Every check of the three configurations passes except the die-area goals of
-the locked limits, which hold each level to release 1.0's outline (slice at
-least 11,712, copy builder 5,699, top 65,812 um2). Those limits were fixed at
-the RTL freeze of 1.0, before this part's outline existed, and this release
-exists to undercut them, so each is listed in signoff/pending and each run
-ends SIGNOFF OPEN. The top's levels check is open for the same reason,
-since it reads the partitions' OPEN verdicts. Under the release bars these
-configurations fail on those items alone. The part's own goals of
-9,973, 4,876 and 58,500 um2 and 62 mW pass.
+Release 1.5 (commit b5bc604) passed every check of the three configurations
+except the die-area goals of the locked limits it then included, which held
+each level to release 1.0's outline (slice at least 11,712, copy builder
+5,699, top 65,812 um2). Those goals were fixed at the RTL freeze of 1.0,
+before this part's outline existed, so each was listed as pending, and
+under the release bars the three configurations failed on those items
+alone (the top's levels check with them, since it reads the partitions'
+verdicts). Release 1.5.1 closes them.
+
+Release 1.5.1
+-------------
+
+What changed: the specification's limits now hold a limits file for each
+level of the compact part, the level's limits without release 1.0's outline
+goal. The three compact configurations include them in place of the 1.0
+level limits (the top keeps its power file), and the three die-area rows
+left signoff/pending. The part's own goals of 9,973, 4,876 and 58,500 um2
+and 62 mW stay in its configurations. No flow input changed; the build
+does not read the configuration files.
+
+What was rerun: from a fresh clone of commit 8cd5c06 with an empty build
+folder, ``make -j3 THREADS=4 signoff SIGNOFF_FLAGS=--release`` (128 minutes)
+gave SIGNOFF PASS on all twelve configurations, with every DEF byte for byte
+its release's (compact: slice 87315f103b1d, copy fca1e64a4b9b, top
+d3b20eaecef9) and the compact part's figures equal to release 1.5's run.
+In the same clone ``signoff lock`` gave LOCK PASS and ``make handoff`` wrote
+the four packages, each MANIFEST naming 8cd5c06; git status stayed clean.
+Local record runs at commit 27fdb02 gave SIGNOFF PASS on the three compact
+configurations and left runs/signoff.csv unchanged. The CI command passed
+locally in a fresh clone of commit f1d5b3c.
+
+What was not rerun: no layout step changed, so no layout was rebuilt
+other than by the release run's own rebuild, and no flow setting was
+tried. The top's VSS drop and the overflowing gcell edges were traced on
+the released layouts only (runs note Compact part: top supply drop and
+global-route overflow); their proposed fixes are not measured.
 
 Weaknesses
 ----------
 
 - The slice's global route ends with 9 gcell edges over capacity by one
   track and the top's with 2, where the plan asked for none; detailed
-  routing on them is clean on every level.
+  routing on them is clean on every level. The runs note Compact part: top
+  supply drop and global-route overflow places them and names the next
+  layout's fixes.
+- The top's VSS drop reads 1.00% against 0.89% in 1.4 (bar 1.2%): the bump
+  model puts no VSS landing in the front-end strip, and the shorter strip
+  packs more clock leaf buffers near its SW corner (same runs note).
 - The slice's hold slack at sign-off is +4.6 ps against +5.9 ps in 1.4: the
   trim leaves 5 ps of hold slack at FF in the route stage's timing on the
   trimmed scan inputs.
