@@ -45,7 +45,7 @@ endef
 cell_lib_dir = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
   $(wildcard $(cell_lib_dir)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(cell_lib_dir)/$(macro).lib)
+  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32 $(PART_MACROS),$(cell_lib_dir)/$(macro).lib)
 EQUIV_BUDGET ?= 1800
 
 # eqcheck refuses a path through a link and inputs in its working folder, so it runs in the real
