@@ -6,21 +6,25 @@ SIGNOFF_FLAGS ?=
 # PARTS
 # GRADE names a further part of the current release, which builds in a folder of its own, with
 # flow settings of its own (scripts/grade.mk): the 1.2 GHz speed grade (1200), with constraints
-# of its own, the low-power part (lp), which keeps release 1.2's, or the compact part (compact),
-# the low-power part in smaller outlines. Without it, make builds the released parts.
+# of its own, the low-power part (lp), which keeps release 1.2's, the compact part (compact),
+# the low-power part in smaller outlines, or the memory derivative (m256), the low-power part with
+# each slice's mask table in one fakeram7_256x256. Without it, make builds the released parts.
 GRADE ?=
 BUILD := build$(if $(GRADE),/grade_$(GRADE))
-GRADE_SDC = $(filter-out lp compact,$(GRADE))
+GRADE_SDC = $(filter-out lp compact m256,$(GRADE))
+# The memory derivative's slice has constraints of its own, which derate its table's timing view.
+level_sdc_suffix = $(if $(GRADE_SDC),_$(GRADE_SDC),$(if $(and $(filter m256,$(GRADE)),$(filter bfe_slice,$(1))),_m256))
 
 # Flow settings of a level, with a part's own after them. The compact part takes the low-power
 # part's settings first, and its own outline settings, shared by the levels, after them.
 # $(1) level
 grade_flow_compact = flow/grade_lp/$(1).tcl flow/grade_compact/outline.tcl
+grade_flow_m256 = flow/grade_lp/$(1).tcl $(if $(filter bfe_slice,$(1)),flow/grade_m256/slice_floorplan.tcl)
 level_flow = $(wildcard flow/$(1)/*.tcl) $(if $(GRADE),$(call grade_flow_$(GRADE),$(1)) flow/grade_$(GRADE)/$(1).tcl)
 
 # Constraints of a level, and of one of its modes.
 # $(1) level, $(2) mode or nothing
-sdc = constraints/$(1)$(if $(GRADE_SDC),_$(GRADE_SDC))$(if $(2),.$(2)).sdc
+sdc = constraints/$(1)$(call level_sdc_suffix,$(1))$(if $(2),.$(2)).sdc
 LEVELS := bfe_top bfe_slice bfe_copy
 PARTITIONS := bfe_slice bfe_copy
 
@@ -150,7 +154,7 @@ $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/pnr/final.spef: $(BUILD)/$(le
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 $(PART_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
 block_gds_bfe_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/pnr/final.gds)
@@ -276,7 +280,7 @@ ci: unit-tests counter-test counter-test-bad latency latency-bad bench bench-bfe
 # reads their verdicts. Each level runs even when one before it fails, and the target fails if
 # any of them does. The tops of releases 1.0 and 1.1 keep their own configurations, which make
 # signoff-bfe_top and signoff-bfe_top_eco run.
-SIGNOFF_LEVELS ?= $(PARTITIONS) bfe_top_metal $(GRADE_CONFIGS) $(LP_CONFIGS) $(COMPACT_CONFIGS)
+SIGNOFF_LEVELS ?= $(PARTITIONS) bfe_top_metal $(GRADE_CONFIGS) $(LP_CONFIGS) $(COMPACT_CONFIGS) $(M256_CONFIGS)
 .PHONY: signoff power-sources-check signoff-bfe_top_eco signoff-bfe_top_metal
 
 # The ECO's steps run in makes of their own after the levels are built, one after the other,
@@ -291,6 +295,7 @@ signoff: layout scan-check own-checks power-sources-check
 	@$(MAKE) --no-print-directory grade
 	@$(MAKE) --no-print-directory lp
 	@$(MAKE) --no-print-directory compact
+	@$(MAKE) --no-print-directory m256
 	@failed=""; for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
 	done; \

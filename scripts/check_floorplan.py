@@ -17,6 +17,7 @@ Outline = namedtuple("Outline", "utilization partition_height m4_pin_top outline
 RELEASE_OUTLINE = Outline(56.0, 144.99, 58.0, (2.5, 3.5), None)
 PART_OUTLINES = {
     "compact": Outline(66.0, 128.25, 41.2, (2.6, 3.4), 58500.0),
+    "m256": Outline(56.0, 144.99, 58.0, (2.5, 3.5), 65814.0),
 }
 UTILIZATION_TOLERANCE = 1.0
 # Rows keep this far from a macro, in x and y.
@@ -235,7 +236,11 @@ class Checker:
                 self.fail(f"macros: {name} lies outside the die")
             if self.level != "bfe_top" and die[3] - y1 > 0.5:
                 self.fail(f"macros: {name} is {die[3] - y1:.2f} um from the north edge")
-        if self.level == "bfe_slice":
+        tables = [name for name, component in self.macros.items()
+                  if component["master"] == "fakeram7_256x256"]
+        if self.level == "bfe_slice" and tables:
+            self.check_mask_table(tables)
+        elif self.level == "bfe_slice":
             masks = [name for name, component in self.macros.items()
                      if component["master"] == "fakeram_256x128"]
             if len(masks) != 2:
@@ -244,6 +249,25 @@ class Checker:
             west, east = sorted(masks, key=lambda name: self.macros[name]["location"][0])
             if (self.macros[west]["orientation"], self.macros[east]["orientation"]) != ("FN", "N"):
                 self.fail("macros: the mask halves do not face each other (west FN, east N)")
+
+    # A slice with one mask table: the table's pins (east in FN) and the neighbor RAM's (west in N)
+    # face each other across the table channel, with the table to the west.
+    def check_mask_table(self, tables):
+        if len(tables) != 1:
+            self.fail(f"macros: {len(tables)} mask tables, not 1")
+            return
+        neighbors = [name for name, component in self.macros.items()
+                     if component["master"] == "fakeram_256x64"]
+        if len(neighbors) != 1:
+            self.fail(f"macros: {len(neighbors)} neighbor RAMs, not 1")
+            return
+        table, neighbor = tables[0], neighbors[0]
+        if (self.macros[table]["orientation"], self.macros[neighbor]["orientation"]) != ("FN", "N"):
+            self.fail("macros: the mask table and the neighbor RAM do not face each other (table FN, neighbor N)")
+        elif self.macro_box(table)[2] > self.macro_box(neighbor)[0]:
+            self.fail("macros: the mask table is not west of the neighbor RAM")
+        else:
+            print(f"macros: table channel {self.macro_box(neighbor)[0] - self.macro_box(table)[2]:.3f} um")
 
     def check_keepouts(self):
         boxes = [self.macro_box(name) for name in self.macros]
@@ -421,7 +445,7 @@ def main():
     arguments = parser.parse_args()
 
     lefs = sorted(PLATFORM_LEF.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
-    lefs += [PLATFORM_LEF / f"{macro}.lef" for macro in ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32")]
+    lefs += [PLATFORM_LEF / f"{macro}.lef" for macro in ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_256x256")]
     lefs += [Path(path) for path in arguments.lef]
     missing = [str(path) for path in lefs if not path.exists()]
     if missing or not Path(arguments.def_file).exists():

@@ -16,11 +16,12 @@ from check_floorplan import (PART_OUTLINES, PLATFORM_LEF, RELEASE_OUTLINE, UTILI
 SLVT_SHARE = 32.0          # percent of the cells of all levels together
 MAX_CHANNEL = 10.0         # um between neighbor partitions
 SRAM_MACROS = 13
+PART_SRAM_MACROS = {"m256": 9}   # the memory derivative's slices hold one mask table each
 PLANNED_CELLS = 111000     # reported beside the count, not judged
 
 TOP = "bfe_top"
 PARTITIONS = ("bfe_slice", "bfe_copy")
-MACROS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32")
+MACROS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_256x256")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILL = re.compile(r"^(FILLER|DECAP)")
 CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
@@ -60,7 +61,7 @@ def vt_mix(masters):
     return flavors
 
 
-def check_cells(report, netlists):
+def check_cells(report, netlists, sram_macros=SRAM_MACROS):
     masters = {}
     for level, path in netlists.items():
         try:
@@ -98,8 +99,8 @@ def check_cells(report, netlists):
 
     macros = sum(masters[level].get(macro, 0) * copies[level] for level in (TOP,) + PARTITIONS for macro in MACROS)
     print(f"SRAM macros: {macros}, cells as placed: {cells} (planned about {PLANNED_CELLS})")
-    if macros != SRAM_MACROS:
-        report.fail(f"cells: {macros} SRAM macros, not {SRAM_MACROS}")
+    if macros != sram_macros:
+        report.fail(f"cells: {macros} SRAM macros, not {sram_macros}")
     print()
 
 
@@ -356,7 +357,7 @@ def main():
 
     outline = PART_OUTLINES.get(arguments.part, RELEASE_OUTLINE)
     report = Report()
-    check_cells(report, netlists)
+    check_cells(report, netlists, PART_SRAM_MACROS.get(arguments.part, SRAM_MACROS))
     check_utilization(report, floorplans, outline)
     check_outline(report, top_def, partition_lefs, outline)
     report_outlines(floorplans, top_def, partition_lefs)

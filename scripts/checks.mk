@@ -123,7 +123,7 @@ check-targets-bad:
 
 # A part in outlines of its own is held to its own outline targets, every other part to those of
 # release 1.0. The floorplan check of the slice takes the same option.
-PART_OUTLINE = $(if $(filter compact,$(GRADE)), --part compact)
+PART_OUTLINE = $(if $(filter compact m256,$(GRADE)), --part $(GRADE))
 
 # BUS PLAN
 # The generated tables of doc/bus_plan.rst, read from the final layouts and netlists and the flat
@@ -270,7 +270,7 @@ counter-test-bad:
 LATENCY_DIR = $(CHECKS_DIR)/latency
 LATENCY_BAD_DIR = $(CHECKS_DIR)/latency-bad
 LATENCY_SOURCES = tb/bfe_latency_tb.sv tb/bfe_latency_probe.sv \
-  $(foreach model,fakeram_256x64 fakeram_256x128 fakeram7_256x32 ICGx1_ASAP7_75t_R,tb/models/$(model).v) \
+  $(foreach model,fakeram_256x64 fakeram_256x128 fakeram7_256x32 $(PART_MACROS) ICGx1_ASAP7_75t_R,tb/models/$(model).v) \
   $(RTL) tb/bfe_tb.sv
 LATENCY_MISMATCH = LATENCY FAIL slice 0: lane_out to copy_valid took 7 cycles, the plan gives 6
 

@@ -4,7 +4,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+foreach macro [concat {fakeram_256x128 fakeram_256x64 fakeram7_256x32} [expr {[info exists ::env(PART_MACROS)] ? $::env(PART_MACROS) : ""}]] {
   read_lef $platform_dir/lef/$macro.lef
 }
 foreach lef [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]] {

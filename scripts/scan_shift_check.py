@@ -15,7 +15,7 @@ PERIOD_NS = 10
 HOLD_CYCLES = 4
 CELL_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
 VTS = ("R", "L", "SL")
-MACRO_MODELS = ("fakeram_256x64", "fakeram_256x128", "fakeram7_256x32")
+MACRO_MODELS = ("fakeram_256x64", "fakeram_256x128", "fakeram7_256x32", "fakeram7_256x256")
 ROOT = Path(__file__).resolve().parent.parent
 
 

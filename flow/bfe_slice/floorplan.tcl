@@ -1,3 +1,9 @@
+# A part with a floorplan of its own names it in its settings (slice_floorplan).
+if {[info exists slice_floorplan]} {
+  source $slice_floorplan
+  return
+}
+
 set block [ord::get_db_block]
 set die_height [expr {$partition_rows * 0.27}]
 set core_top [expr {$die_height - $row_margin}]

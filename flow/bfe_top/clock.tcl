@@ -16,4 +16,7 @@ set ::clock_tree_built 1
 if {![info exists partition_clock_margin]} {
   set partition_clock_margin 0.0
 }
-balance_partition_clocks $partition_insertion BUFx4f_ASAP7_75t_SL $platform_corners $partition_clock_margin
+if {![info exists partition_delay_cell]} {
+  set partition_delay_cell BUFx4f_ASAP7_75t_SL
+}
+balance_partition_clocks $partition_insertion $partition_delay_cell $platform_corners $partition_clock_margin

@@ -11,11 +11,16 @@ set platform_corner [lindex $platform_corners 0]
 set platform_vts {R L SL}
 
 # TECHNOLOGY AND CELLS
+# A part that places macros beyond the release's three names them in PART_MACROS.
+set platform_macros {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+if {[info exists ::env(PART_MACROS)]} {
+  lappend platform_macros {*}$::env(PART_MACROS)
+}
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $platform_vts {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+foreach macro $platform_macros {
   read_lef $platform_dir/lef/$macro.lef
 }
 
@@ -42,7 +47,7 @@ foreach corner $platform_corners {
     read_corner_liberty $corner ${lib}_SEQ_${vt}VT_${corner}_nldm_220123.lib
   }
   # The macros have a typical view only, which stands in at every corner.
-  foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+  foreach macro $platform_macros {
     read_corner_liberty $corner $platform_dir/lib/NLDM/$macro.lib
   }
 }

@@ -1,9 +1,10 @@
 # BUMP SOURCES
-# VDD and VSS bumps each stand on a square grid of the given pitch, the VSS grid shifted by half
-# a pitch in both directions. A bump lands on the M9 straps of its net within a square of the
+# VDD and VSS bumps each stand on a square grid of the given pitch, by default the VSS grid
+# shifted by half a pitch in both directions. The offsets give each rail's first bump in x and y
+# as shares of the pitch. A bump lands on the M9 straps of its net within a square of the
 # landing width, and each landing is fed at points 2 um apart along those straps. The list is
 # written in the form of the sign-off settings.
-proc write_power_sources {pitch landing file} {
+proc write_power_sources {pitch landing file {offsets {VDD {0.5 0.5} VSS {1.0 1.0}}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -13,7 +14,8 @@ proc write_power_sources {pitch landing file} {
 
   set out [open $file w]
   puts $out "\[power\]"
-  foreach {net_name offset} [list VDD [expr {$pitch / 2.0}] VSS $pitch] {
+  foreach net_name {VDD VSS} {
+    lassign [dict get $offsets $net_name] share_x share_y
     set straps {}
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
@@ -24,8 +26,8 @@ proc write_power_sources {pitch landing file} {
       }
     }
     set points {}
-    for {set x $offset} {$x + $half <= $die_width} {set x [expr {$x + $pitch}]} {
-      for {set y $offset} {$y + $half <= $die_height} {set y [expr {$y + $pitch}]} {
+    for {set x [expr {$share_x * $pitch}]} {$x + $half <= $die_width} {set x [expr {$x + $pitch}]} {
+      for {set y [expr {$share_y * $pitch}]} {$y + $half <= $die_height} {set y [expr {$y + $pitch}]} {
         foreach strap $straps {
           lassign $strap strap_x strap_bottom strap_top
           if {abs($strap_x - $x) > $half} {

@@ -49,7 +49,11 @@ write_def $out_dir/final.def
 write_sdc $out_dir/final.sdc
 write_verilog -remove_cells $platform_fill_cells $out_dir/$level.v
 if {[info exists bump_pitch]} {
-  write_power_sources $bump_pitch $bump_landing $report_dir/power_sources.toml
+  if {[info exists bump_offsets]} {
+    write_power_sources $bump_pitch $bump_landing $report_dir/power_sources.toml $bump_offsets
+  } else {
+    write_power_sources $bump_pitch $bump_landing $report_dir/power_sources.toml
+  }
 }
 
 # PARASITICS AND TIMING

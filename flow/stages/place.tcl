@@ -31,7 +31,8 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# A level may add options of its own (place_options in its settings).
+global_placement -timing_driven {*}[expr {[info exists place_options] ? $place_options : {}}] -density $place_density
 
 # SCAN CHAINS
 # The chains are stitched by location once the flops have their places.

@@ -6,7 +6,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 BENCH = ROOT / "scripts/xcheck/bfe_xcheck_tb.sv"
-MACRO_MODELS = ("fakeram_256x64", "fakeram_256x128", "fakeram7_256x32")
+MACRO_MODELS = ("fakeram_256x64", "fakeram_256x128", "fakeram7_256x32", "fakeram7_256x256")
 CLOCK_GATE_MODEL = "ICGx1_ASAP7_75t_R"
 
 
