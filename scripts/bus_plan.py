@@ -355,15 +355,17 @@ class Routes:
             raise PlanError(f"net {name} in {self.path} does not connect {'/'.join(filter(None, pin))}")
         return entry
 
+    # Lengths are summed in database units and in net order, so that the totals do not depend
+    # on the order of a set.
     def microns(self, nets):
         total = Counter()
-        for name in nets:
+        for name in sorted(nets):
             entry = self.nets.get(name)
             if entry is None:
                 raise PlanError(f"net {name} is not in {self.path}")
             for layer, length in entry["lengths"].items():
-                total[layer] += length / self.units
-        return total
+                total[layer] += length
+        return Counter({layer: length / self.units for layer, length in total.items()})
 
 
 # PARTITION PIN LAYERS
