@@ -947,6 +947,137 @@ bfe_copy    39.312 x 144.990        5,699.8    55.8%
 bfe_top     424.656 x 154.980       65,813.2   -
 ==========  ======================  =========  ===========
 
+Memory derivative (m256 part)
+-----------------------------
+
+The m256 part is the low-power part of Quintet-BFE release 1.4 with the
+forwarding-mask table of each slice in one fakeram7_256x256 in place of the
+two fakeram_256x128 halves. Its RTL is release 1.2's with both release
+patches, the RAM clock gates and the mask table change applied after them
+(``make GRADE=m256``). The front end, the copy builder and the rest of the
+slice are the low-power part's, and the part reuses that part's copy builder
+layout.
+
+What is seen at the ports does not change:
+
+- Table rows are written over AHB-Lite as Quintet-BFE interface, section
+  Table rows, describes.
+- A loop iteration takes 4 cycles.
+- The first copy of a packet leaves 16 cycles after its header is accepted,
+  on every slice, so the spread is 0.
+- Headers and copies move at the rates of section Latency and throughput.
+
+The bench runs of the part's slice and top configurations measured 16
+cycles with a spread of 0, 4 cycles an iteration, and 1,000 copies and 665
+headers per 1,000 cycles.
+
+Mask table
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Per slice
+     - Address
+     - Row
+   * - forwarding mask
+     - fakeram7_256x256 (u_mask.u_macro)
+     - 1
+     - {table, neighbor}
+     - mask bit positions 1 to 256
+
+The macro is 33.25 x 84.00 um and has its 523 signal pins on one 84 um edge,
+on M4. These are 256 read and 256 write data pins, 8 address pins, we_in,
+ce_in and clk, with the read pins in the lowest 37 um. Its typical view
+gives 218 ps from clk to rd_out and 50 ps of setup, as the halves' views did,
+so L1 and L2 keep the timing of section Loop.
+
+In L1 the loop drives the one table address {table, n}, and L2 takes the
+256-bit row as M. A TARGET_MASK word is written as one whole row in a single
+cycle, with no read in it, the next cycle in which the loop does not read the
+table. A write therefore still waits at most one cycle and never stalls the
+loop.
+
+The table has one clock gate, u_mask.u_clock_gate, beside the macro in
+bfe_mask_ram. Its enable is mask_busy || mask_pending. It opens for every L1
+cycle of a lookup, because ce_in waits on the neighbor row's valid bit, and
+for a waiting write. The wrapper's assertion ce_in_clock_open fails when
+ce_in is high in a cycle whose clock edge the gate holds back. ``make
+GRADE=m256 macro-gates`` runs the bench's tables and workload runs with it,
+and two planted faults must fail there:
+
+- macro-gates-bad opens the neighbor RAM's gate for reads alone.
+- macro-gates-mask-bad opens the table's gate for lookups alone
+  (mask_busy), so that every table write meets a shut gate. The assertion
+  fails in u_mask, and the bench sees none of the written rows on
+  copy_desc.
+
+Limits
+~~~~~~
+
+The part is held to the specification's locked limits for its slice and
+top. They are release 1.0's without the outlines, with the macro power of
+the new table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - bfe_slice
+     - bfe_top
+   * - Planned cells (synthesized at most 1.5 times)
+     - 40,000
+     - 26,000
+   * - Static IR drop on each rail
+     - 0.8%
+     - 1.2%
+   * - Routing
+     - M1 to M6, supply on M6
+     - M1 to M7, supply on M9
+   * - Clocks in function mode
+     - core_clk 0.889 ns
+     - core_clk 0.889 ns, fabric_clk 1.667 ns
+   * - Clocks in shift mode
+     - core_clk 10 ns
+     - core_clk and fabric_clk 10 ns
+   * - Uncertainty, setup and hold
+     - 27 ps and 8 ps
+     - 27 ps and 8 ps
+   * - Longest set_max_delay
+     - none
+     - 0.889 ns
+   * - Macro power for IR, at full rate
+     - fakeram7_256x256 5.0 mW, fakeram_256x64 1.5 mW
+     - none
+   * - Bench goals
+     - none
+     - copies at least 800 and headers at least 500 per 1,000 cycles, first
+       copy at most 20 cycles, spread 0, loop at most 5 cycles
+
+The table reads the 256 mask bits of both halves in one access, so its
+power at full rate is taken as theirs, 2 x 2.5 mW. A slice thus still draws
+6.5 mW of macro power for IR, and the share of the drop between the levels
+is that of section Layers and power. The top's limits also hold its edge
+budgets in function mode (hdr 400 ps, copy 355 ps, AHB-Lite 833 ps) and the
+scan ports' 4 ns in shift mode. The slice keeps release 1.2's port budgets
+(Partition port budgets, section Port groups).
+
+Goals of the part
+~~~~~~~~~~~~~~~~~
+
+The part keeps release 1.4's outlines, and its sign-off configurations add
+these goals of its own:
+
+==============================  ======================================
+Goal                            Bound
+==============================  ======================================
+bfe_slice die area              at most 11,713 um2 (80.784 x 144.990 um)
+bfe_top die area                at most 65,814 um2 (424.656 x 154.980 um)
+power_mw, whole design          at most 62 mW at TT on the bench workload
+==============================  ======================================
+
 Open
 ----
 

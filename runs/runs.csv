@@ -32,3 +32,12 @@ release-1.2,3658558,bfe_top-metal,final,49.4,0,7.8,,0,65813,15333
 release-1.3,e99dbd8,bfe_slice-1200,final,47.3,0,7.2,,0,11713,18414
 release-1.3,e99dbd8,bfe_copy-1200,final,54.8,0,8.4,,0,5700,12950
 release-1.3,e99dbd8,bfe_top-1200,final,48.3,0,8.7,,0,65813,15299
+m256-slice-trial-1,5c0ce13,bfe_slice-m256,grt,28.0,0,14.0,1,,11713,
+m256-slice-trial-2,5c0ce13,bfe_slice-m256,grt,37.1,0,5.5,1,,11713,
+m256-slice-trial-3,5c0ce13,bfe_slice-m256,grt,-34.2,-34.2,4.5,449,,11713,
+m256-slice-trial-4,5c0ce13,bfe_slice-m256,grt,34.0,0,12.3,0,,11713,
+m256-top-trial-1,5c0ce13,bfe_top-m256,grt,31.7,0,9.7,5,,65813,
+m256-top-trial-3,5c0ce13,bfe_top-m256,grt,41.3,0,18.2,4,,65813,
+m256-top-trial-4,5c0ce13,bfe_top-m256,grt,40.2,0,19.4,0,,65813,
+m256-record,d30ca00,bfe_slice-m256,final,37.1,0,5.9,0,0,11713,18234
+m256-record,d30ca00,bfe_top-m256,final,45.9,0,6.0,0,0,65813,15605

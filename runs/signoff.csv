@@ -151,6 +151,25 @@ bfe_slice-lp,setup_slack_ns,0.024577
 bfe_slice-lp,synth_cells,13020
 bfe_slice-lp,timed_endpoints,25262
 bfe_slice-lp,wire_length_um,255727
+bfe_slice-m256,bench_copies_per_kcycle,1000
+bfe_slice-m256,bench_first_copy_cycles,16
+bfe_slice-m256,bench_first_copy_spread_cycles,0
+bfe_slice-m256,bench_headers_per_kcycle,665
+bfe_slice-m256,bench_loop_cycles,4
+bfe_slice-m256,bench_workload_from_ns,3058
+bfe_slice-m256,bench_workload_to_ns,8392
+bfe_slice-m256,cell_area_um2,3066.06
+bfe_slice-m256,core_area_um2,11045.2
+bfe_slice-m256,die_area_um2,11712.9
+bfe_slice-m256,excepted_endpoints,0
+bfe_slice-m256,exceptions,1
+bfe_slice-m256,hold_slack_ns,0.005928
+bfe_slice-m256,period_ns,0.889
+bfe_slice-m256,power_mw,9.80442
+bfe_slice-m256,setup_slack_ns,0.037109
+bfe_slice-m256,synth_cells,12848
+bfe_slice-m256,timed_endpoints,25240
+bfe_slice-m256,wire_length_um,237226
 bfe_top,bench_copies_per_kcycle,1000
 bfe_top,bench_first_copy_cycles,16
 bfe_top,bench_first_copy_spread_cycles,0
@@ -251,6 +270,26 @@ bfe_top-lp,setup_slack_ns,0.046526
 bfe_top-lp,synth_cells,10781
 bfe_top-lp,timed_endpoints,28167
 bfe_top-lp,wire_length_um,167991
+bfe_top-m256,bench_copies_per_kcycle,1000
+bfe_top-m256,bench_first_copy_cycles,16
+bfe_top-m256,bench_first_copy_spread_cycles,0
+bfe_top-m256,bench_headers_per_kcycle,665
+bfe_top-m256,bench_loop_cycles,4
+bfe_top-m256,bench_workload_from_ns,3058
+bfe_top-m256,bench_workload_to_ns,8392
+bfe_top-m256,cell_area_um2,2577.39
+bfe_top-m256,core_area_um2,65583.9
+bfe_top-m256,die_area_um2,65813.2
+bfe_top-m256,excepted_endpoints,460
+bfe_top-m256,exceptions,7
+bfe_top-m256,hold_slack_ns,0.005952
+bfe_top-m256,max_delays_ns,0.889
+bfe_top-m256,period_ns,0.889
+bfe_top-m256,power_mw,50.2816
+bfe_top-m256,setup_slack_ns,0.04585
+bfe_top-m256,synth_cells,10781
+bfe_top-m256,timed_endpoints,28167
+bfe_top-m256,wire_length_um,163067
 bfe_top-metal,bench_copies_per_kcycle,1000
 bfe_top-metal,bench_first_copy_cycles,16
 bfe_top-metal,bench_first_copy_spread_cycles,0

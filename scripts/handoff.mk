@@ -51,7 +51,8 @@ handoff_gds_check = $(PYTHON_EXE) scripts/handoff_gds.py check $(1) --top bfe_to
 
 # $(1) folder of the SDC, $(2) budget note, $(3) output folder or nothing
 port_budgets = python3 scripts/port_budgets.py $(PARTITIONS) --sdc-dir $(1) --doc $(2) $(if $(3),--out $(3)) \
-  $(if $(GRADE_SDC),--suffix _$(GRADE_SDC) --section "$(GRADE_BUDGETS)")
+  $(if $(GRADE_SDC),--suffix _$(GRADE_SDC) --section "$(GRADE_BUDGETS)") \
+  $(foreach level,$(PARTITIONS),$(if $(and $(call level_sdc_suffix,$(level)),$(if $(GRADE_SDC),,x)),--level-suffix $(level)=$(call level_sdc_suffix,$(level))))
 
 handoff: $(CHECK_NETLISTS) $(HANDOFF_TOP_NETLIST)
 	$(call need_files,$(HANDOFF_INPUTS))

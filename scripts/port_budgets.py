@@ -242,7 +242,10 @@ def main():
     parser.add_argument("--out", type=Path, help="folder for LEVEL.sdc")
     parser.add_argument("--suffix", default="", help="the constraints are LEVEL<suffix>.MODE.sdc, as a speed grade's")
     parser.add_argument("--section", help="read the tables of this section of the note alone, to its end")
+    parser.add_argument("--level-suffix", action="append", default=[], metavar="LEVEL=SUFFIX",
+                        help="this level's constraints alone are LEVEL<SUFFIX>.MODE.sdc, as the memory derivative's slice")
     args = parser.parse_args()
+    level_suffixes = dict(item.split("=", 1) for item in args.level_suffix)
 
     text = args.doc.read_text()
     if args.section:
@@ -253,7 +256,7 @@ def main():
     figures = doc_figures(text)
     failed = False
     for level in args.levels:
-        modes, outside = read_level(args.sdc_dir, level, args.suffix)
+        modes, outside = read_level(args.sdc_dir, level, level_suffixes.get(level, args.suffix))
         for name in outside:
             print(f"FAIL: {level}: the constraints read {name}, outside {args.sdc_dir}")
             failed = True
