@@ -548,7 +548,8 @@ Where requests meet
      - Outcome
    * - Table write and a packet reading that row
      - Each RAM read sees the whole old row or the whole new row. Both mask
-       halves are written in the same cycle. A packet whose iterations
+       halves are written in the same cycle (the memory derivative writes
+       its one mask row in one cycle). A packet whose iterations
        straddle a write can see the old row in one iteration and the new row
        in a later one. Software changes a table in use by writing a spare
        table partition, committing the label block to it, and waiting for the
