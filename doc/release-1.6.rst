@@ -112,8 +112,9 @@ Timing, area and checks
 -----------------------
 
 The figures are those of the record runs (``make signoff-bfe_slice_m256``
-and ``make signoff-bfe_top_m256`` with --record) and of the part's own
-checks, at the commits the README names. Figures that rest on the
+and ``make signoff-bfe_top_m256`` with --record, commit f833c03 on the
+layouts of d30ca00), which the release run of 0bdbc46 held its figures to,
+and of the part's own checks on the same layouts. Figures that rest on the
 typical-only SRAM views are estimates.
 
 .. table:: Memory derivative against the low-power part (release 1.4)
@@ -134,6 +135,25 @@ typical-only SRAM views are estimates.
    power at TT, bench workload     53.177 mW                   50.28 mW (goal 62)
    cells as placed                 101,568                     101,434
    ==============================  ==========================  ==========================
+
+Sign-off status
+---------------
+
+From a fresh clone of commit 0bdbc46 with an empty build folder, ``make
+-j3 THREADS=4 signoff SIGNOFF_FLAGS=--release`` (172 minutes) gave SIGNOFF
+PASS on all fourteen configurations, bfe_slice-m256 and bfe_top-m256 with
+31 checks each, every earlier DEF byte for byte its release's and the
+part's equal to its record runs. The top's levels check read the part's
+slice report and the low-power part's copy builder report, both PASS. In
+the same clone ``signoff lock`` gave LOCK PASS and ``make handoff`` wrote
+every package, the part's with its assembled GDS, partition abstracts,
+budgets and bus plan, each MANIFEST naming 0bdbc46; git status stayed
+clean. The CI command passed locally in a fresh clone of 0bdbc46. The runs
+note Release 1.6 sign-off runs has the verdicts.
+
+What was not rerun: the other parts' layouts changed only by the release
+run's own rebuild, which gave their DEFs byte for byte. The top's hold-cell
+count is not part of the sign-off target and stays open.
 
 Weaknesses
 ----------
