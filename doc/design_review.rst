@@ -164,6 +164,13 @@ and area sums, and the IR split.
 A later change to the architecture gets the same kind of review, and its
 findings are added to this table.
 
+The parts of releases 1.3 to 1.6 change no function at the ports. Two of
+them change the RTL around the SRAM macros: the RAM clock gates of release
+1.4, which gate every macro's clock, and the mask table of release 1.6. This note holds no review of either. They
+are checked by the locked bench and by the planted faults of the RAM gate
+tests (Quintet-BFE release 1.4, and Quintet-BFE specification, section
+Memory derivative (m256 part)).
+
 Change request for release 1.1
 ------------------------------
 

@@ -156,8 +156,9 @@ bits behind the entries give NO_BOS whatever they hold.
 
 Code 6 is new in release 1.1. Release 1.0 does not read the version field
 and forwards such a header. Release 1.1 ranks BAD_VERSION last, after
-BSL_MISMATCH and TTL_EXPIRED, and release 1.2 ranks it as above. The codes
-and the set of dropped headers are the same in both.
+BSL_MISMATCH and TTL_EXPIRED. Release 1.2 ranks it as above, and so do the
+parts of releases 1.3 to 1.6, which are built from its RTL. The codes and
+the set of dropped headers are the same from release 1.1 on.
 
 Copy egress
 -----------

@@ -7,7 +7,12 @@ bitstring and dispatches the packet to one of four mask-loop slices. A slice
 turns the bitstring into one copy for each neighbor that it reaches, and the
 copy builder on the east edge adds the neighbor's label and egress port. The
 block is built in ASAP7 at 1.125 GHz (889 ps) and is closed at SS (0.63 V,
-100 C), with hold checked at FF (0.77 V, 0 C) too.
+100 C), with hold checked at FF (0.77 V, 0 C) too. This is release 1.2, the
+part at 1.125 GHz with 13 SRAM macros. Releases 1.3 to 1.6 add four parts of
+the same design, a 1.2 GHz grade, a low-power part, a compact part and a
+memory derivative, which the README (section Parts) and their release notes
+describe. Section Memory derivative (m256 part) gives the one part whose
+memories differ.
 
 What is seen at the ports and in the registers is specified in Quintet-BFE
 interface. This note gives the structure behind it, the floorplan, the
@@ -44,7 +49,8 @@ Levels and instances
 bfe_slice and bfe_copy are hardened partitions. The four slices are copies of
 one layout. Each slice therefore carries all the feedthroughs that any place
 in the row needs. The 13 macros sit behind the wrappers bfe_neighbor_ram,
-bfe_mask_ram and bfe_label_ram. Bus widths and field positions are those of
+bfe_mask_ram and bfe_label_ram. The memory derivative places 9, with one
+fakeram7_256x256 behind bfe_mask_ram in each slice. Bus widths and field positions are those of
 bfe_pkg, and this note uses its names. The measured cell counts are given in
 Sizes.
 
@@ -625,7 +631,9 @@ takes the copy 17 cycles after it. The testbench counts from the accept edge
 to the edge that raises copy_valid. Its latency run (+test=latency at commit
 3933f8b) measured 16 cycles on each of the four slices, a spread of 0, and 4
 cycles between successive copies of one packet. Both counts are within the
-specification's limit of 20.
+specification's limit of 20. In the release 1.6 run at commit 0bdbc46 the
+bench of every part's top measured the same (Release 1.6 sign-off runs,
+section Figures by configuration).
 
 Throughput:
 
@@ -640,42 +648,87 @@ Throughput:
   descriptor a cycle.
 
 The workload run (+test=workload at commit 3933f8b) measured 1,000 copies
-and 665 headers per 1,000 cycles, against 800 and 500 required.
+and 665 headers per 1,000 cycles, against 800 and 500 required, and so did
+every part's top in the release 1.6 run.
 
 Sizes
 -----
 
-We counted cells twice: in the synthesized netlists at QUEUE_DEPTH 6, and
-in the routed layouts, which add port buffers, clock buffers, repair buffers
-and hold cells. Counts exclude taps and fillers, and the whole design counts the
-slice four times.
+We count cells at three points of each layout: the synthesized netlist, the
+placement stage's layout, which adds the port buffers and the placement's
+repair buffers, and the routed layout, which adds the clock trees and the
+hold cells. Counts leave out taps, fillers, decaps and SRAM macros, and the
+whole design counts the slice four times. The routed count is the one that
+the README, the target check and the hold-cell count call placed cells.
 
-==========================  =======  ===========  =======  ==========
-Level                       Plan     Synthesized  Routed   Hold cells
-==========================  =======  ===========  =======  ==========
-bfe_top, own logic          13,000   10,756       18,421   3,951
-bfe_slice, each             20,000   12,876       21,236   3,685
-bfe_copy                    18,000   9,640        16,506   4,270
-whole design, four slices   111,000  71,900       119,871  22,961
-==========================  =======  ===========  =======  ==========
+The released design at 1.125 GHz is release 1.2, with 13 SRAM macros:
 
-All counts come from the build of commit 2b357d3 (synthesis logs and the
-final databases, run signoff-1, round 4). The top gained ten tie cells in
-synthesis when the RTL tied u_slice0's scan inputs low.
+==========================  =======  ===========  ======  ======  ==========
+Level                       Plan     Synthesized  Placed  Routed  Hold cells
+==========================  =======  ===========  ======  ======  ==========
+bfe_top, own logic          13,000   10,756       13,464  15,333  801
+bfe_slice, each             20,000   12,876       17,188  17,990  641
+bfe_copy                    18,000   9,640        11,975  12,574  350
+whole design, four slices   111,000  71,900       94,191  99,867  3,715
+==========================  =======  ===========  ======  ======  ==========
 
-Synthesized, the design is 35% under the plan. Both partitions are mostly
-registers (the slice holds 5,291 flops of its 12,876 cells and the copy
-builder 5,516 of its 9,640), and their wide logic is AND and AND-NOT of
-256-bit words, selects and a find-first-set, which maps into few complex
-gates. Routed, the design is 8% over the plan, and a fifth of the routed
-cells are hold cells. Of these, 51% sit behind port inputs, because every
-level is closed against a minimum input delay of 0, and 19% delay scan paths
-into SI pins. The scan chains keep each clock gate's flops together, since a
-hop between two gates' branches carries their skew. That took the hold cells
-from 31,875 to 22,961. A trial on the slice with a minimum input delay of
-13 ps and a minimum output delay of -10 ps on its bus ports, before that
-change, removed only 114 of its 4,988 hold cells, and we kept the zero
-budgets.
+The counts come from the layouts of the release 1.6 run at commit 0bdbc46,
+which rebuilt release 1.2's layouts byte for byte (Release 1.6 sign-off
+runs, section Cell counts). The top's placed count is that of the 1.0 top.
+Release 1.1's ECO added 117 cells to the routed top (92 of them spare
+cells), and release 1.2's metal-only ECO added none. The top's synthesized
+count holds ten tie cells from the RTL freeze, which tied u_slice0's scan
+inputs low.
+
+The parts of releases 1.3 to 1.6 come from the same RTL and count as
+follows for the whole design (the same section gives each level):
+
+=====================================  ===========  ======  =======  ==========
+Part                                   Synthesized  Placed  Routed   Hold cells
+=====================================  ===========  ======  =======  ==========
+1.2 GHz grade (release 1.3)            71,841       94,984  101,905  3,821
+low-power part (release 1.4)           72,531       95,112  101,568  3,309
+compact part (release 1.5)             72,531       94,267  104,138  3,108
+memory derivative (release 1.6)        71,839       93,685  101,434  3,757
+=====================================  ===========  ======  =======  ==========
+
+Synthesized, release 1.2 is 35% under the plan of 111,000 cells, and routed
+it is 10% under (99,867 cells). The parts lie 6% to 9% under the plan when
+routed. Both partitions are mostly registers (the slice holds 5,291 flops of
+its 12,876 cells and the copy builder 5,516 of its 9,640), and their wide
+logic is AND and AND-NOT of 256-bit words, selects and a find-first-set,
+which maps into few complex gates. Placement adds about 22,300 cells, most
+of them buffers on the port bits and repair buffers (a slice takes 1,336
+input and 1,667 output port buffers and 1,383 repair buffers).
+
+Hold cells are 3.7% of release 1.2's routed cells. Every level is closed
+against a minimum input delay of 0, and the 3,715 hold cells fall into
+these classes of the hold-cell count (``make metal-hold-cells``): 1,216 on
+the slices' output ports, 921 on SRAM inputs, 832 behind input ports (750
+of them at the top's own ports), 537 on scan inputs and 209 on other paths.
+The top's 801 are 5.2% of its routed cells, over the 5% target, and that
+item is open (README, section Status). The other parts' tops keep 4.3% to
+6.1%.
+
+The trial of commit 2b357d3 (run signoff-1, round 4), before the hold-cell
+closure, counted 119,871 routed cells with 22,961 hold cells:
+
+==========================  ===========  =======  ==========
+Level                       Synthesized  Routed   Hold cells
+==========================  ===========  =======  ==========
+bfe_top, own logic          10,756       18,421   3,951
+bfe_slice, each             12,876       21,236   3,685
+bfe_copy                    9,640        16,506   4,270
+whole design, four slices   71,900       119,871  22,961
+==========================  ===========  =======  ==========
+
+A fifth of those routed cells were hold cells, 51% of them behind port
+inputs and 19% on scan paths into SI pins. Keeping each clock gate's flops
+together in the scan chains had already taken the hold cells from 31,875 to
+22,961, and a trial on the slice with a minimum input delay of 13 ps and a
+minimum output delay of -10 ps on its bus ports removed only 114 of its
+4,988 hold cells, so we kept the zero budgets. The runs note Sign-off 2
+gives the hold-cell closure that led to the released counts.
 
 The slice queue depth is the sizing parameter, and may be 4, 5 or 6. One
 entry costs about 660 cells a slice in synthesis, so the whole range moves
@@ -717,10 +770,12 @@ builder is 39.3 um wide against the plan's 46 um, because its netlist holds
 9,640 cells against the estimate of 18,000. The outlines are fixed at RTL
 freeze from the synthesized netlist, by the same sum.
 
-In a slice the three RAMs sit side by side along the north edge, in
+In release 1.2's slice the three RAMs sit side by side along the north edge, in
 orientation N or FN only. The mask halves are mirrored so that their pins (on
 one side edge, M4) face the loop logic between them. The 61 um band south of
-the mask RAMs holds the queue and most station registers.
+the mask RAMs holds the queue and most station registers. The memory
+derivative's floorplan is given in Quintet-BFE release 1.6, section Slice
+floorplan.
 
 Top outline
 ~~~~~~~~~~~
@@ -772,12 +827,16 @@ M1 to M7. M8 and M9 carry power only.
   landings 20 um further east. A landing is modeled as the M9 strap points
   of its rail inside a 12 um square. Each square must therefore hold M9
   straps of its rail.
+- The memory derivative's top puts both rails in the same columns, VDD at
+  y = 20 + 40j and VSS at y = 40 + 40j um (Quintet-BFE release 1.6, section
+  Top).
 
 The static drop is at most 2% of the supply on each rail. Drops of the levels
 add. The top takes 1.2% (from the bumps to the partition pins and the top's
 cells) and each partition 0.8% (from its M6 pins to its cells). For IR the
 macros draw 2.5 mW a 256x128, 1.5 mW a 256x64 and 1 mW a 256x32, which is
-6.5 mW a slice and 27 mW in all. Logic power comes from the workload run.
+6.5 mW a slice and 27 mW in all (the memory derivative's table takes the
+halves' 5.0 mW). Logic power comes from the workload run.
 
 Clock trees and scan
 --------------------
@@ -808,7 +867,9 @@ then u_copy. Each partition ends its chains in a lockup latch (DLLx1) at its
 scan output, which gives half a shift cycle of hold margin between
 partitions. Chain 8 holds the fabric-domain flops. The reset synchronizers
 stay off the chains, and no chain ends on the first stage of a synchronizer.
-With about 28,400 core registers a chain holds about 3,500 flops. ASAP7's
+In release 1.2's layouts chains 0 to 7 hold 30,514 core scan flops, 3,812
+to 3,817 a chain, and chain 8 holds 85 (scan shift check of the release 1.6
+run, Release 1.6 sign-off runs, section Scan chains). ASAP7's
 scan flop has only an inverted output, and data inverts at each stage of a
 chain.
 
@@ -928,8 +989,10 @@ and the run record that gives it.
 Release 1.1 changes the front end after freeze, for the change request that
 adds the version check (section Front end). As for any change after a
 hand-off, rtl/ and the testbench stay as released in 1.0, so that the flow
-still rebuilds the released top, and the change is the patch in eco/ that
-make applies to a copy of them. The routed 1.0 top then takes the change by
+still rebuilds the 1.0 top, and the change is the first patch in eco/
+(bad_version.patch) that make applies to a copy of them. Later releases add
+their patches after it in the same way: reason_order.patch (1.2),
+macro_clock_gates.patch (1.4) and mask_ram_256.patch (1.6). The routed 1.0 top then takes the change by
 ECO (Quintet-BFE release 1.1). The partitions' modules are unchanged, and the
 only change to bfe_pkg is the code of the new drop reason, which the
 partitions carry as data. The cases reviewed for the change are in Design
