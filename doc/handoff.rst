@@ -1,31 +1,558 @@
 Hand-off package
 ================
 
-Chip integration receives the assembled layout of bfe_top, with u_slice0 to
-u_slice3 and u_copy merged in, together with the views, netlists, parasitics
-and constraints that the top was built and timed with. ``make handoff``
-writes the package into ``build/handoff`` from the layouts as they stand. It
-rebuilds no layout, so ``make signoff`` (or ``make layout eco-layout
-metal-layout``) comes first, and it stops if a layout output is missing.
+Quintet-BFE is a BIER-over-MPLS forwarding engine in ASAP7. Its top level,
+bfe_top, holds the front end and the AHB-Lite slave as its own logic and
+places four mask-loop slices (bfe_slice, u_slice0 to u_slice3) and one copy
+builder (bfe_copy, u_copy) as hardened partitions. Chip integration receives
+one package for each part of the design. A package is the assembled layout
+of bfe_top with every partition merged in, together with the partitions'
+abstracts and timing views and the netlists, parasitics, constraints, port
+budgets and bus plan that the top was built and timed with.
 
-The package is that of the current release, 1.2. Its top is the metal-only
-ECO's layout (build/bfe_top_metal), which rewires the spare cells of the 1.1
-top, and its partitions are those of release 1.0, which neither ECO touches,
-so their views, netlists and SPEF equal 1.0's.
+``make handoff`` writes the packages from the layouts as they stand. It
+rebuilds no layout, so ``make signoff`` (or the layout targets of each part)
+comes first, and it stops if a layout output is missing. Release 1.6 has
+five packages. All five carry the function of release 1.2 (its RTL with both
+release patches) and its cycle counts. In the release 1.6 fresh-clone run
+(commit 0bdbc46) the bench of every one of the fourteen sign-off
+configurations measured a 4-cycle loop, 16 cycles from a header to its first
+copy with a spread of 0, and 1000 copies and 665 headers per 1000 cycles.
+The parts differ in clock, outlines, SRAM macros and RAM clock gating.
 
-The 1.2 GHz grade of release 1.3 has a package of its own, which ``make
-handoff`` writes beside the release's, into ``build/grade_1200/handoff``
-(``make grade-handoff`` writes it alone). It has the same layout as the
-release's package below: the grade's assembled GDS, the three final
-netlists and SPEF, the partitions' abstracts and timing views at SS, TT and
-FF, the grade's constraints (sdc/LEVEL_1200*.sdc with margins.sdc and
-sdc.tcl), the partition budgets of Partition port budgets, section 1.2 GHz
-grade, and the grade's bus plan as bus_plan.rst. Its views are committed
-under views/grade_1200/, and the grade's partition configurations compare
-them with each new build, as for the release.
+.. list-table:: The five packages, as ``make handoff`` wrote them in the release 1.6 fresh-clone run, commit 0bdbc46
+   :header-rows: 1
+
+   * - Package
+     - Release, commit
+     - Folder
+     - Target that writes it alone
+     - SRAM macros
+     - Top outline, die
+     - Core clock
+   * - Release part
+     - 1.2, 3658558
+     - build/handoff
+     - none
+     - 13
+     - 424.656 x 154.980 um, 65,813 um2
+     - 889 ps (1.125 GHz)
+   * - 1.2 GHz grade
+     - 1.3, e99dbd8
+     - build/grade_1200/handoff
+     - ``make grade-handoff``
+     - 13
+     - 424.656 x 154.980 um, 65,813 um2
+     - 833 ps (1.2 GHz)
+   * - Low-power part
+     - 1.4, 83a312b
+     - build/grade_lp/handoff
+     - ``make lp-handoff``
+     - 13
+     - 424.656 x 154.980 um, 65,813 um2
+     - 889 ps
+   * - Compact part
+     - 1.5, b5bc604 (signed off as 1.5.1, 8cd5c06)
+     - build/grade_compact/handoff
+     - ``make compact-handoff``
+     - 13
+     - 414.288 x 138.240 um, 57,271 um2
+     - 889 ps
+   * - Memory derivative (m256 part)
+     - 1.6, 0bdbc46
+     - build/grade_m256/handoff
+     - ``make m256-handoff``
+     - 9
+     - 424.656 x 154.980 um, 65,813 um2
+     - 889 ps
+
+Each part's target is the same as ``make GRADE=PART handoff`` (``make
+grade-handoff`` is ``make 1200-handoff``). No target writes the release
+part's package alone, because ``make handoff`` without GRADE writes the four
+parts' packages as well. The fabric clock is 600 MHz (1,667 ps) in every
+package, and the shift mode runs both clocks at 100 MHz (10 ns). Each
+package holds 29 files and the MANIFEST, and each MANIFEST of the release 1.6 fresh-clone run
+names commit 0bdbc46 with no local changes.
+
+Which package to use
+--------------------
+
+Power and die area below come from the tops' sign-off runs in the release
+1.6 fresh-clone run, commit 0bdbc46 (power for the whole design at TT on the
+bench workload). The hold-cell shares come from ``make hold-cells`` on the same run's
+layouts (Release 1.6 sign-off runs, section Cell counts).
+
+- The 13-macro part at 1.125 GHz as released is the release part's package.
+  Its RAM clocks run free and the design draws 84.70 mW. It is the only
+  package whose top is an ECO layout, and a further metal-only fix would be
+  made on it through the spare cells that release 1.2 left. Its top keeps
+  5.2% hold cells against 5%.
+- A 1.2 GHz core clock needs the 1.2 GHz grade's package (833 ps,
+  88.38 mW). Its top keeps 5.5% hold cells against 5%, and its IR margin at
+  1.2 GHz is an estimate (see its section).
+- The power-recovered part is the low-power part's package. It is release
+  1.2 with each SRAM macro's clock gated by its accesses, in the release's
+  outlines with its 13 macros, and draws 53.18 mW against the part's goal
+  of 62 mW. It has no open row in signoff/pending, nor has the compact
+  part.
+- The smallest die is the compact part's package, the low-power part in
+  smaller outlines (57,271 um2 against 65,813 um2, 52.14 mW). Its partition
+  outlines differ from every other package's, so its abstracts cannot stand
+  in for theirs.
+- The fewest macros and the lowest power are in the memory derivative's
+  package, 9 SRAM macros and 50.28 mW in the release's outlines, with one
+  fakeram7_256x256 per slice as the forwarding mask table. Its top keeps
+  the largest hold-cell miss of the five, 6.1% against 5%.
+
+The release part, the 1.2 GHz grade, the low-power part and the memory
+derivative share the partition and top outlines of release 1.0. The release
+part, the low-power part, the compact part and the memory derivative keep
+release 1.2's port budgets at 889 ps.
+
+Release part (release 1.2)
+--------------------------
+
+``make handoff`` writes this package into build/handoff, with the parts'
+packages. It is release 1.2 (commit 3658558) at 1.125 GHz with 13 SRAM
+macros. Its top is an ECO layout, the metal-only ECO of release 1.2
+(build/bfe_top_metal), which rewired three spare cells of the 1.1 top. That
+top was itself an ECO on the routed 1.0 top. The partitions are release
+1.0's layouts, which neither ECO touches, so their views, netlists and SPEF
+equal 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release part
+   * - Layouts
+     - DEF sha256 slice 247895b52a52, copy builder 7c1c4540f07d, top
+       0d0e442700c7, byte for byte release 1.2's in the release 1.6
+       fresh-clone run (Release 1.6 sign-off runs, section Layouts)
+   * - SRAM macros
+     - 13. Each slice has one fakeram_256x64 (neighbor index) and two
+       fakeram_256x128 (mask halves), and the copy builder one
+       fakeram7_256x32 (label table).
+   * - Outlines, die
+     - slice 80.784 x 144.990 um (11,712.9 um2), copy builder 39.312 x
+       144.990 um (5,699.8 um2), top 424.656 x 154.980 um (65,813.2 um2,
+       2.74:1)
+   * - Clocks
+     - core_clk 889 ps and fabric_clk 1,667 ps in func, both 10 ns in shift
+   * - Constraints in sdc/
+     - bfe_top, bfe_slice and bfe_copy, each as LEVEL.func.sdc,
+       LEVEL.shift.sdc and LEVEL.sdc
+   * - Port budgets
+     - Partition port budgets, sections Port groups and Hold
+   * - Bus plan
+     - Quintet-BFE bus plan
+   * - Committed views
+     - views/
+
+.. list-table:: Sign-off, release 1.6 fresh-clone run, commit 0bdbc46
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS / hold at FF, ps
+     - Static IR drop, worst rail
+     - Power at TT, mW
+   * - bfe_slice
+     - SIGNOFF PASS, 31 checks
+     - +39.9 / +8.2
+     - 0.42%
+     - 18.21
+   * - bfe_copy
+     - SIGNOFF PASS, 31 checks
+     - +35.8 / +7.3
+     - 0.33%
+     - 7.14
+   * - bfe_top-metal
+     - SIGNOFF PASS, 32 checks (with its [frozen] table against the 1.1 top)
+     - +49.4 / +7.8
+     - 1.09%
+     - 84.70 (whole design)
+
+Hold cells (``make metal-hold-cells`` on the release 1.6 run's layouts,
+Release 1.6 sign-off runs, section Cell counts): slice 641 (3.6%),
+copy builder 350 (2.8%), top 801 (5.2%).
+
+Open in this package:
+
+- The top keeps 801 hold cells, 5.2% of its 15,333 placed cells (5.3% in
+  1.0), against the target of 5%. ``make hold-cells``, ``make
+  eco-hold-cells`` and ``make metal-hold-cells`` fail there. 750 of them sit
+  behind the top's own input ports (headers and AHB-Lite), whose minimum
+  input delay of 0 is the specification's. The runs note Sign-off 2: hold
+  cells, clock balance and the surviving mutants lists the classes. The
+  README lists the item as open (section Status), and signoff/pending has
+  no row for it.
+- In the top's sign-off run control mutant 94 (u_config.executing held at 1
+  as the commit registers' enable) survives, and the control score is 95%
+  (release 1.6 fresh-clone run). A sequential proof (tests/proofs/mutant94)
+  shows it equal to the design at bfe_config's ports.
+- The ECO of 1.2 left 77 spare gates and 4 spare flops unused (Quintet-BFE
+  release 1.2, section Spares). One spare flop sits 39 um from its clock
+  leaf. The ECO of 1.1 is not metal-only and left the partitions' placement
+  status PLACED at their 1.0 places.
+- In the netlist of 1.1 the BAD_VERSION cause shares the TTL_EXPIRED term of
+  the drop logic, which 1.2 keeps. The proofs of equivalence cover it.
+- The top's scan output gates may be redundant (README, section Status).
+- The slice's static IR drop (0.42%) depends on which clock buffer lands at
+  the rail ends of the mask RAMs' channel, and the slice's gated branches
+  still lie up to 10.2 ps apart at FF, with 52 hold cells on its scan hops
+  and 292 in the copy builder (README, section Status).
+
+1.2 GHz grade (release 1.3)
+---------------------------
+
+``make handoff`` writes this package into build/grade_1200/handoff, and
+``make grade-handoff`` writes it alone. It is release 1.3 (commit e99dbd8),
+every level implemented again from the RTL of release 1.2 and closed at an
+833 ps core period, in release 1.0's outlines, with 13 SRAM macros. Its top
+is built by the flow, not by ECO, with the partitions FIXED at their 1.0
+places, and the spare cells are placed by the flow (two clusters in each
+partition and eight at the top). It is the only package with port budgets
+of its own and with constraints of its own at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2 GHz grade
+   * - Layouts
+     - DEF sha256 slice 9e639e110b39, copy builder 771768b7ca93, top
+       b481e7599299, byte for byte release 1.3's in the release 1.6
+       fresh-clone run
+   * - SRAM macros
+     - 13, as the release part
+   * - Outlines, die
+     - as the release part
+   * - Clocks
+     - core_clk 833 ps and fabric_clk 1,667 ps in func, both 10 ns in shift
+   * - Constraints in sdc/
+     - bfe_top_1200, bfe_slice_1200 and bfe_copy_1200, each as
+       LEVEL_1200.func.sdc, LEVEL_1200.shift.sdc and LEVEL_1200.sdc
+   * - Port budgets
+     - Partition port budgets, section 1.2 GHz grade
+   * - Bus plan
+     - Quintet-BFE bus plan, 1.2 GHz grade
+   * - Committed views
+     - views/grade_1200/
+
+.. list-table:: Sign-off, release 1.6 fresh-clone run, commit 0bdbc46
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS / hold at FF, ps
+     - Static IR drop, worst rail
+     - Power at TT, mW
+   * - bfe_slice-1200
+     - SIGNOFF PASS, 31 checks
+     - +47.3 / +7.2
+     - 0.33%
+     - 18.89
+   * - bfe_copy-1200
+     - SIGNOFF PASS, 31 checks
+     - +54.8 / +8.4
+     - 0.35%
+     - 7.68
+   * - bfe_top-1200
+     - SIGNOFF PASS, 31 checks
+     - +48.3 / +8.7
+     - 1.13%
+     - 88.38 (whole design)
+
+Hold cells (``make GRADE=1200 hold-cells`` on the release 1.6 run's
+layouts, Release 1.6 sign-off runs, section Cell counts): slice 639
+(3.5%), copy builder 418 (3.2%), top 847 (5.5%).
+
+Open in this package:
+
+- The top keeps 847 hold cells, 5.5% of its 15,299 placed cells, against 5%
+  (signoff/pending, row hold-cells-bfe_top_1200). ``make GRADE=1200
+  hold-cells`` fails there. 656 sit behind the input ports, one on each
+  header bit, and the runs note Grade 1200: the top's hold cells gives the
+  what-if and the two further layouts (1,308 and 1,487 hold cells).
+- The sign-off adds the locked macro power at its 1.125 GHz figure. Scaled
+  to 1.2 GHz, the top's static IR drop is an own estimate of 1.15%, with an
+  upper bound of 1.20% against the bar of 1.2% (Quintet-BFE release 1.3,
+  section Figures).
+- Control mutant 94 survives in the top's sign-off run, as in the release
+  part (control score 95%, release 1.6 fresh-clone run), and the same
+  sequential proof covers it.
+
+Low-power part (release 1.4)
+----------------------------
+
+``make handoff`` writes this package into build/grade_lp/handoff, and
+``make lp-handoff`` writes it alone. It is release 1.4 (commit 83a312b),
+release 1.2's RTL with both patches and the RAM clock gate patch, which
+gates the clock of each SRAM macro by its accesses. Every level is
+implemented again at 889 ps in release 1.0's outlines with 13 SRAM macros,
+and the top is built by the flow with spare clusters placed as in the
+grade. The constraints and port budgets are release 1.2's, so the sdc/ and
+budgets/ files equal the release part's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Low-power part
+   * - Layouts
+     - DEF sha256 slice be5ea982dab6, copy builder 07a2710a2068, top
+       33af48126182, byte for byte release 1.4's in the release 1.6
+       fresh-clone run
+   * - SRAM macros
+     - 13, as the release part, each behind its clock gate
+   * - Outlines, die
+     - as the release part
+   * - Clocks
+     - as the release part
+   * - Constraints in sdc/
+     - as the release part (release 1.2's file names)
+   * - Port budgets
+     - Partition port budgets, sections Port groups and Hold
+   * - Bus plan
+     - Quintet-BFE bus plan, low-power part
+   * - Committed views
+     - views/grade_lp/
+
+.. list-table:: Sign-off, release 1.6 fresh-clone run, commit 0bdbc46
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS / hold at FF, ps
+     - Static IR drop, worst rail
+     - Power at TT, mW
+   * - bfe_slice-lp
+     - SIGNOFF PASS, 31 checks
+     - +24.6 / +5.9
+     - 0.39%
+     - 10.54
+   * - bfe_copy-lp
+     - SIGNOFF PASS, 31 checks
+     - +32.2 / +8.9
+     - 0.32%
+     - 6.16
+   * - bfe_top-lp
+     - SIGNOFF PASS, 31 checks
+     - +46.5 / +7.9
+     - 0.89%
+     - 53.18 (whole design, goal 62)
+
+Hold cells (``make GRADE=lp hold-cells`` on the release 1.6 run's layouts,
+Release 1.6 sign-off runs, section Cell counts): slice 543
+(3.0%), copy builder 381 (3.0%), top 756 (4.9%).
+
+The memory derivative's top reads this package's copy builder, and
+bfe_copy-lp is the copy builder's sign-off for both parts.
+
+Open in this package (README, section Status), with no row in
+signoff/pending:
+
+- The partitions' tree skew bound stays at 20 ps. The top's u_config keeps
+  673 registers on a free clock (0.92 mW).
+- The slice keeps +24.6 ps of setup against +39.9 ps in 1.2, on a scan
+  input whose last hold cell leaves +21.3 ps of hold slack at FF (runs note
+  Compact part: closure).
+- The top's 756 hold cells (4.9%) lie just within the 5% target.
+- The idle power figures of Quintet-BFE release 1.4, section Idle power,
+  are the project's own estimate.
+
+Compact part (release 1.5)
+--------------------------
+
+``make handoff`` writes this package into build/grade_compact/handoff, and
+``make compact-handoff`` writes it alone. It is release 1.5 (commit
+b5bc604), the low-power part implemented again in smaller outlines at
+889 ps with 13 SRAM macros. Release 1.5.1 (commit 8cd5c06) signed off the
+same layouts against the specification's limits for the compact part. The
+partitions start at 66% utilization and stand 475 rows high. It is the only
+package whose outlines differ from release 1.0's, so its abstracts, pin
+places and top outline are its own. The constraints and port budgets are
+release 1.2's, and the sdc/ and budgets/ files equal the release part's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact part
+   * - Layouts
+     - DEF sha256 slice 87315f103b1d, copy builder fca1e64a4b9b, top
+       d3b20eaecef9, byte for byte release 1.5's in the release 1.6
+       fresh-clone run
+   * - SRAM macros
+     - 13, as the low-power part
+   * - Outlines, die
+     - slice 77.760 x 128.250 um (9,972.7 um2), copy builder 38.016 x
+       128.250 um (4,875.6 um2), top 414.288 x 138.240 um (57,271.2 um2,
+       3.0:1)
+   * - Clocks
+     - as the release part
+   * - Constraints in sdc/
+     - as the release part (release 1.2's file names)
+   * - Port budgets
+     - Partition port budgets, sections Port groups and Hold
+   * - Bus plan
+     - Quintet-BFE bus plan, compact part
+   * - Committed views
+     - views/grade_compact/
+
+.. list-table:: Sign-off, release 1.6 fresh-clone run, commit 0bdbc46
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS / hold at FF, ps
+     - Static IR drop, worst rail
+     - Power at TT, mW
+   * - bfe_slice-compact
+     - SIGNOFF PASS, 31 checks
+     - +48.9 / +4.6
+     - 0.20%
+     - 10.31
+   * - bfe_copy-compact
+     - SIGNOFF PASS, 31 checks
+     - +33.5 / +6.1
+     - 0.27%
+     - 6.00
+   * - bfe_top-compact
+     - SIGNOFF PASS, 31 checks
+     - +31.0 / +6.9
+     - 1.00% (VSS)
+     - 52.14 (whole design, goal 62)
+
+Hold cells (``make GRADE=compact hold-cells`` on the release 1.6 run's
+layouts, Release 1.6 sign-off runs, section Cell counts): slice 539
+(2.8%), copy builder 280 (2.2%), top 672 (4.3%).
+
+Open in this package (README, section Status, and Quintet-BFE release 1.5,
+section Weaknesses), with no row in signoff/pending:
+
+- Global routing of the slice ends with 9 gcell edges over capacity by one
+  track and of the top with 2. Detailed routing on them is clean on every
+  level. The runs note Compact part: top supply drop and global-route
+  overflow places each edge.
+- The top's VSS drop reads 1.00% against 0.89% in 1.4 (bar 1.2%). The same
+  runs note traces it to the bump model, which puts no VSS landing in the
+  front-end strip, and to the front end's clock leaf buffers near the SW
+  corner.
+- The slice's hold slack at sign-off is +4.6 ps, the lowest of the five
+  packages, because the scan input trim leaves 5 ps at FF in the route
+  stage.
+- Repair buffers and repeaters grew by 152.5 um2 over the design (7.9%),
+  and no attempt on them was made.
+
+Memory derivative (release 1.6)
+-------------------------------
+
+``make handoff`` writes this package into build/grade_m256/handoff, and
+``make m256-handoff`` writes it alone. It is release 1.6 (commit 0bdbc46),
+the low-power part with each slice's forwarding mask table in one
+fakeram7_256x256 (33.25 x 84 um, 523 signal pins on one edge) in place of
+the two fakeram_256x128 halves, at 889 ps, in release 1.4's outlines. The
+design places 9 SRAM macros. The table change is a fourth patch after the
+low-power part's.
+
+Three things set this package apart:
+
+- The copy builder is the low-power part's layout. The part lays it out
+  again from the same netlist and settings, and its DEF, SPEF and views
+  equal the low-power part's (``make GRADE=m256 copy-reuse-check``). In the
+  release 1.6 fresh-clone run the package's bfe_copy netlist, SPEF, views
+  and budget file have the same sha256 as those of the low-power package.
+  The copy builder's stream in gds/bfe_top.gds is the part's own, which
+  carries the time it was written and is not compared with the low-power
+  part's.
+- The slice has constraints of its own, release 1.2's with the table's
+  typical-only view derated as the other macros. They are
+  sdc/bfe_slice_m256.func.sdc, sdc/bfe_slice_m256.shift.sdc and
+  sdc/bfe_slice_m256.sdc, beside release 1.2's files for bfe_top and
+  bfe_copy. The slice's port budgets are release 1.2's, and the package's
+  budgets/ files equal the low-power package's.
+- The top's bump model puts VDD and VSS bumps in the same columns, so the
+  front-end strip has a VSS landing (Quintet-BFE release 1.6, section Top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Memory derivative
+   * - Layouts
+     - DEF sha256 slice 0427ac60d642, copy builder 07a2710a2068 (the
+       low-power part's), top 88944d311a48, those of the record runs of
+       commit f833c03 on the layouts of commit d30ca00, in the release 1.6
+       fresh-clone run
+   * - SRAM macros
+     - 9. Each slice has one fakeram_256x64 and one fakeram7_256x256, and
+       the copy builder one fakeram7_256x32.
+   * - Outlines, die
+     - as the release part
+   * - Clocks
+     - as the release part
+   * - Constraints in sdc/
+     - bfe_slice_m256 for the slice, release 1.2's file names for bfe_top
+       and bfe_copy
+   * - Port budgets
+     - Partition port budgets, sections Port groups and Hold
+   * - Bus plan
+     - Quintet-BFE bus plan, memory derivative
+   * - Committed views
+     - views/grade_m256/ (its bfe_copy files equal views/grade_lp/ byte for
+       byte)
+
+.. list-table:: Sign-off, release 1.6 fresh-clone run, commit 0bdbc46
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS / hold at FF, ps
+     - Static IR drop, worst rail
+     - Power at TT, mW
+   * - bfe_slice-m256
+     - SIGNOFF PASS, 31 checks
+     - +37.1 / +5.9
+     - 0.39% (VDD)
+     - 9.80
+   * - bfe_copy-lp (the copy builder)
+     - SIGNOFF PASS, 31 checks
+     - +32.2 / +8.9
+     - 0.32%
+     - 6.16
+   * - bfe_top-m256
+     - SIGNOFF PASS, 31 checks (its levels check read bfe_slice-m256 and
+       bfe_copy-lp, both PASS)
+     - +45.9 / +6.0
+     - 0.64% (VSS)
+     - 50.28 (whole design, goal 62)
+
+Hold cells (``make GRADE=m256 hold-cells`` on the release 1.6 run's
+layouts, Release 1.6 sign-off runs, section Cell counts): slice 605
+(3.3%), copy builder 381 (3.0%), top 956 (6.1%).
+
+Open in this package:
+
+- The top keeps 956 hold cells, 6.1% of its 15,605 placed cells, against 5%
+  (signoff/pending, row hold-cells-bfe_top_m256). ``make GRADE=m256
+  hold-cells`` fails there. 767 sit behind the input ports, about one on
+  each bit into the header buffer's two entries. The routability-driven
+  placement that cleared the top's overflow raised them from the low-power
+  top's 756 (runs note Memory derivative: top, section Hold cells).
+- The slice's floorplan was judged at global route on one netlist and one
+  seed (runs note Memory derivative: slice floorplan).
+- The copy builder's GDS is not compared with the low-power part's, as
+  above.
+- The copy builder keeps the low-power part's tree skew bound of 20 ps.
 
 Contents
 --------
+
+Every package has the same layout. Where a file name depends on the part,
+the table gives the release part's name, and the package sections give the
+others.
 
 .. list-table::
    :header-rows: 1
@@ -37,34 +564,40 @@ Contents
      - The top with every partition's layout merged in. One top cell, and a
        partition's own cells carry the partition's name as a prefix, so that
        no cell name repeats.
-     - ``make metal-layout``, then read back by ``make handoff``
+     - ``make metal-layout`` for the release part, ``make GRADE=PART
+       layout`` for a part, then read back by ``make handoff``
    * - views/bfe_slice.lef, views/bfe_copy.lef
      - Partition abstracts: outline, pins, supply straps on M6, and M1 to M6
        as obstructions over the whole outline.
-     - ``make abstract-bfe_slice``, ``make abstract-bfe_copy``
+     - ``make abstract-bfe_slice``, ``make abstract-bfe_copy`` (with
+       GRADE=PART for a part)
    * - views/LEVEL_ss.lib, LEVEL_tt.lib, LEVEL_ff.lib
      - Partition timing views at SS, TT and FF for both partitions, with the
        clock insertion on core_clk.
      - the same targets, one session a corner
    * - netlists/LEVEL.v
-     - Final gate netlist of each level, without tap and filler cells; the
-       top's holds both ECOs' cells and the spare cells, three of them in
-       use.
+     - Final gate netlist of each level, without tap and filler cells. The
+       release part's top holds both ECOs' cells and the spare cells, three
+       of them in use. A part's partitions and top hold the spare clusters
+       that its flow placed.
      - written from the final database, as for the own checks
    * - spef/LEVEL.spef
      - Parasitics extracted from each level's final layout.
-     - the final layout stage, for the top the metal-only ECO's finish stage
+     - the final layout stage, for the release part's top the metal-only
+       ECO's finish stage
    * - sdc/LEVEL.func.sdc, sdc/LEVEL.shift.sdc
      - Each level's constraints by mode. The files that they source
        (LEVEL.sdc, margins.sdc and the sign-off command's port budget
-       procedures, sdc.tcl) lie beside them and are sourced from that folder.
+       procedures, sdc.tcl) lie beside them and are sourced from that
+       folder. The 1.2 GHz grade's levels and the memory derivative's slice
+       have part-specific names.
      - copied from constraints/ by ``make handoff``
    * - budgets/bfe_slice.sdc, budgets/bfe_copy.sdc
      - Each partition's port budgets, clock, port drive and load, for both
        modes (``$mode``, func by default).
      - ``make handoff`` (scripts/port_budgets.py)
    * - bus_plan.rst
-     - The Quintet-BFE bus plan.
+     - The part's bus plan.
      - copied
    * - MANIFEST
      - The commit of the checkout that wrote the package, and the sha256 of
@@ -78,7 +611,7 @@ each view is unchanged.
 Checks while packaging
 ----------------------
 
-``make handoff`` fails when any of these fails:
+``make handoff`` fails when any of these fails, for each package:
 
 - The GDS is read back with KLayout. It must hold exactly one top cell,
   bfe_top. Every partition instance of the top's final netlist, and every
@@ -88,16 +621,62 @@ Checks while packaging
   that also fails the check.
 - The budget script reads the package's SDC in plain Tcl and records every
   port delay of the func and shift mode files. It compares the functional
-  figures with the tables of Partition port budgets: the period and setup
-  uncertainty, each port group's maximum and minimum and its inside share
-  (period less uncertainty less outside), each driver's hold share and each
-  receiver's minimum (share plus the 8 ps hold uncertainty). It fails on a
-  difference, on a table port that has no budget, and on an SDC that reads a
-  file outside the package's folder.
+  figures with the tables of Partition port budgets (for the 1.2 GHz grade,
+  those of its section 1.2 GHz grade): the period and setup uncertainty,
+  each port group's maximum and minimum and its inside share (period less
+  uncertainty less outside), each driver's hold share and each receiver's
+  minimum (share plus the 8 ps hold uncertainty). It fails on a difference,
+  on a table port that has no budget, and on an SDC that reads a file
+  outside the package's folder.
 - The MANIFEST is checked with sha256sum after it is written.
 
+.. list-table:: ``make handoff`` in the release 1.6 fresh-clone run, commit 0bdbc46
+   :header-rows: 1
+
+   * - Package
+     - GDS read-back
+     - Budget figures equal to the note, slice / copy builder
+     - Files
+   * - Release part
+     - pass: 222 cells, 5 partition instances and 13 SRAM macros resolved
+     - 52 / 28
+     - 29
+   * - 1.2 GHz grade
+     - pass: 232 cells, 5 partition instances and 13 SRAM macros resolved
+     - 55 / 30
+     - 29
+   * - Low-power part
+     - pass: 226 cells, 5 partition instances and 13 SRAM macros resolved
+     - 52 / 28
+     - 29
+   * - Compact part
+     - pass: 230 cells, 5 partition instances and 13 SRAM macros resolved
+     - 52 / 28
+     - 29
+   * - Memory derivative
+     - pass: 225 cells, 5 partition instances and 9 SRAM macros resolved
+     - 52 / 28
+     - 29
+
+The empty cells were the RAM cells alone in every package. The scan ports'
+budgets are not in the tables of release 1.2's budgets (Partition port
+budgets, sections Port groups and Hold), so they are written to the budget
+files but not compared. The grade's section gives the scan hops, so its
+check compares scan_in and the slice's scan_out and leaves out scan_en and
+the copy builder's scan_out.
+
 ``make handoff-bad`` runs both checks on a bad input each, and passes only
-when both fail with the expected message.
+when both fail with the expected message. After the release 1.6 run we ran
+it with GRADE=PART for each part on that run's layouts, in a clone of
+0bdbc46 (Release 1.6 sign-off runs, section Hand-off checks of the parts).
+It passed for the low-power, compact and memory derivative parts. For the
+1.2 GHz grade it fails: the GDS without bfe_copy fails the read-back as it
+should, but the budget edit lies in release 1.2's Port groups table, which
+the grade's check does not read, so the bad note passes (55 and 30 figures,
+none differ) and ``make GRADE=1200 handoff-bad`` stops with "a changed
+budget passed". The grade's budget comparison has therefore not been seen
+to fail on a bad input. The fix is a grade edit in the make target, which
+is a flow input and waits for the next change to the flow.
 
 .. list-table::
    :header-rows: 1
@@ -106,10 +685,10 @@ when both fail with the expected message.
      - Input
      - Result
    * - ``make handoff``
-     - layouts of commit 3ec15ed
-     - pass: 5 partition instances and 13 SRAM macros resolved, empty RAM
-       cells only; 52 slice and 28 copy-builder budget figures equal to the
-       note; 29 files
+     - release layouts of commit 3ec15ed
+     - pass. 5 partition instances and 13 SRAM macros were resolved, with
+       empty RAM cells only, 52 slice and 28 copy builder budget figures
+       equal to the note, and 29 files.
    * - ``make handoff-bad``
      - the GDS without the bfe_copy cell
      - fails: 19 top cells, u_copy not found, no cell bfe_copy
@@ -117,16 +696,15 @@ when both fail with the expected message.
      - the budget note with the slice's minimum lane_in budget at 47 ps
      - fails: lane_in is 48 ps in the constraints and 47 ps in the note
 
-The scan ports' budgets are not in the note's tables, so they are written to
-the budget files but not compared.
-
 How the top reads the partitions
 --------------------------------
 
 The top's layout stages never open a partition's database. They read each
 partition's LEF abstract for its outline, pins and obstructions, so it
 routes over the partitions only on M7, and the Liberty view of the corner
-for its port timing.
+for its port timing. The memory derivative's top reads its own build of the
+copy builder's views in layout, which equal the low-power part's, and the
+low-power part's build of them in sign-off.
 
 Each corner's view is written in a session of its own, because a view
 written with several corners loaded takes the slow clock to output at every
@@ -143,62 +721,112 @@ balanced against it, so that each partition's registers arrive with the
 top's own (Partition port budgets, Clock balance). The port budgets count
 from that mean arrival (Partition port budgets, Hold).
 
-.. list-table:: Clock insertion in the views of commit 3ec15ed (ps)
+.. list-table:: Clock insertion in the committed views of commit 0bdbc46, which equal the packages of the release 1.6 fresh-clone run (ps)
    :header-rows: 1
 
-   * - Partition
-     - SS
+   * - Package
+     - bfe_slice SS
      - TT
      - FF
-   * - bfe_slice
+     - bfe_copy SS
+     - TT
+     - FF
+   * - Release part
      - 211.25
      - 162.30
      - 136.20
-   * - bfe_copy
      - 160.79
      - 124.16
      - 104.50
+   * - 1.2 GHz grade
+     - 219.41
+     - 168.82
+     - 141.46
+     - 181.30
+     - 139.15
+     - 116.41
+   * - Low-power part
+     - 211.82
+     - 161.68
+     - 134.89
+     - 175.30
+     - 134.47
+     - 112.37
+   * - Compact part
+     - 192.30
+     - 148.32
+     - 125.38
+     - 147.35
+     - 112.65
+     - 93.97
+   * - Memory derivative
+     - 201.45
+     - 154.95
+     - 129.33
+     - 175.30
+     - 134.47
+     - 112.37
 
 To time the top alone, read the top's netlist and SPEF, the partitions'
-LEF and the Liberty of the corner, and sdc/bfe_top.func.sdc or
-sdc/bfe_top.shift.sdc. Flat timing instead links every level's netlist and
+LEF and the Liberty of the corner, and the top's func or shift constraints
+(sdc/bfe_top.func.sdc or sdc/bfe_top.shift.sdc, and sdc/bfe_top_1200.*.sdc
+in the grade's package). Flat timing instead links every level's netlist and
 reads every SPEF under the top's constraints, as the own checks do.
 
 Committed views
 ---------------
 
-views/ in the repository holds the same eight files as the package's
-views/, and ``make committed-views`` refreshes it from the last layout. The
-partitions' sign-off configurations list them as rebuilt views, so every
-run of the sign-off command on a partition compares them with the views just
-built. Liberty figures must agree within 1% or 0.5 ps, and comments are not
-compared. The LEF is compared word for word, so it is held to the package's
-copy without its first line, which ``make handoff-views`` writes and ``make
-signoff-bfe_slice`` and ``make signoff-bfe_copy`` refresh first. A run
-started by hand after a new layout needs ``make handoff-views`` before it.
-The top's configuration reads the built views and has no entry of its own.
+The repository holds the same eight files as each package's views/, in
+views/ for the release part and views/grade_PART/ for a part. ``make
+committed-views`` (``make GRADE=PART committed-views`` for a part) refreshes
+them from the last layout. The partitions' sign-off configurations list them
+as rebuilt views, so every run of the sign-off command on a partition
+compares them with the views just built. Liberty figures must agree within
+1% or 0.5 ps, and comments are not compared. The LEF is compared word for
+word, so it is held to the package's copy without its first line, which
+``make handoff-views`` writes and the make targets of the partitions'
+configurations (``make signoff-bfe_slice``, ``make signoff-bfe_slice_lp``
+and so on) refresh first. A run started by hand after a new layout needs
+``make handoff-views`` (with GRADE=PART for a part) before it. The tops'
+configurations read the built views and have no entry of their own.
 
-With the layouts of commit 3ec15ed, ``signoff run --only rebuilt`` passed
-4 of 4 items on each partition.
+The memory derivative has no copy builder configuration, so nothing compares
+views/grade_m256/bfe_copy* with a build. They equal views/grade_lp/bfe_copy*
+byte for byte at commit 0bdbc46, and bfe_copy-lp compares those.
+
+In the release 1.6 fresh-clone run (commit 0bdbc46) the rebuilt check passed
+4 of 4 items in each of the nine partition configurations, and the views
+of all five packages equal the committed copies byte for byte.
 
 We also reran ``make abstract-bfe_slice abstract-bfe_copy`` in a separate
 checkout of commit 3ec15ed, with copies of both partitions' build folders
 and their views deleted. Every stage stamp was unchanged, so only the six
 view sessions ran. All eight views came out byte for byte equal to those of
 the build. They hold no date and no path, and the only text that depends on
-the run is the tool's version on the first line.
+the run is the tool's version on the first line. No such rerun is recorded
+for the parts.
 
 Not checked, or estimated
 -------------------------
 
+These hold for every package unless a package is named.
+
 - The SRAM macros have typical timing views only. The partitions'
-  constraints derate them by 10% (0.90 early, 1.10 late) at every corner, so
-  RAM paths in the SS and FF views, and every figure that rests on them, are
-  estimates.
+  constraints derate them by 10% (0.90 early, 1.10 late) at every corner,
+  the memory derivative's fakeram7_256x256 included, so RAM paths in the SS
+  and FF views, and every figure that rests on them, are estimates.
 - The kit ships no layout of the SRAM macros. bfe_slice_fakeram_256x128,
   bfe_slice_fakeram_256x64 and bfe_copy_fakeram7_256x32 are empty cells in
-  the GDS. The read-back finds all 13 placements, but nothing checks what
-  will fill them.
+  the GDS, and in the memory derivative's GDS bfe_slice_fakeram7_256x256
+  stands in place of the first. The read-back finds all 13 placements (9 in
+  the memory derivative), but nothing checks what will fill them.
+- Power and static IR drop add the locked full-rate macro power, since the
+  views hold none. The memory derivative's table takes 5.0 mW, the sum of
+  the two halves. The grade's figures take the 1.125 GHz figure unscaled.
+- The static IR figures rest on the bump sources of each top's sign-off
+  configuration, which the package does not carry. The compact part's are
+  release 1.0's bump model on its smaller die, and the memory derivative's
+  come from a model with both rails in the same columns.
 - ASAP7 has no LVS deck. The sign-off command's lvs holds each cell's layout
   to its library's and traces the metal and vias to every pin, supplies
   included, but extracts no devices.
@@ -206,6 +834,10 @@ Not checked, or estimated
   them or a fifth of the die, whichever is more), not on the whole GDS.
 - The read-back checks the GDS's cells and placements, not its shapes. The
   sign-off command holds the GDS to the database.
+- One mutant survives at every top (the HEADERS counter's bit 31 held at
+  0, survivor 15 in each top's run of the release 1.6 fresh-clone run). The
+  counter's own unit bench (``make counter-test``) kills it outside the
+  sign-off command.
 - The budget files name core_clk without a reference pin. In the
   constraints the same figures count from the mean register arrival that
   sdc.tcl measures once the tree is built. Before the tree, or in a tool
