@@ -258,6 +258,27 @@ partition instances and 13 RAMs resolved, and ``signoff lock`` passed. The
 runs note Release 1.3 sign-off runs gives the verdicts, figures and the
 grade top's check list.
 
+Sign-off summary
+----------------
+
+Every level of release 1.2 and of the 1.2 GHz grade of release 1.3 is
+signed off. From a fresh clone of commit e99dbd8 beside the locked limits,
+with an empty build folder, ``make -j3 THREADS=4 signoff
+SIGNOFF_FLAGS=--release`` rebuilt every level and gave SIGNOFF PASS with the
+release bars on all six configurations, in 69 minutes: bfe_slice (31
+checks), bfe_copy (31) and bfe_top-metal (32, the top of 1.2, with both
+partitions as hardened blocks and its [frozen] table against the 1.1 top),
+each at 889 ps with layouts byte for byte those of release 1.2, and
+bfe_slice-1200, bfe_copy-1200 and bfe_top-1200 (31 each) at 833 ps, in the
+func and shift modes at SS, TT and FF, with the specification's die-area
+goals. The runs note Release 1.3 sign-off runs has the verdicts, figures and
+the grade top's check list. runs/signoff.csv holds the figures, and each run
+held its figures to it. signoff/pending lists one open item of the
+project's own, the grade top's hold cells. ``signoff lock`` passed in the
+same clone. The tops of releases 1.0 and 1.1 keep their own configurations
+(bfe_top and bfe_top-eco), which ``make signoff-bfe_top`` and ``make
+signoff-bfe_top_eco`` run; the second gave SIGNOFF PASS at commit 3658558.
+
 Open
 ----
 

@@ -291,3 +291,16 @@ and hold in both modes at both corners (the scan bus has no functional
 path). The scan shift check, the target check, the latency probe, the
 RAM gate test and the bus plan pass, each own check also failing on its
 bad input.
+
+Sign-off
+--------
+
+Release 1.4 (commit 83a312b): from a fresh clone beside the locked limits,
+with an empty build folder, ``make -j3 THREADS=4 signoff
+SIGNOFF_FLAGS=--release`` rebuilt every level and gave SIGNOFF PASS with the
+release bars on all nine configurations in 107 minutes: bfe_slice, bfe_copy
+and bfe_top-metal of 1.2, the grade's three and bfe_slice-lp, bfe_copy-lp
+and bfe_top-lp (31 checks each), with the DEFs of 1.2 and 1.3 byte for byte
+those releases' and the part's those of its record runs. The clone's git
+status stayed clean. ``make handoff``, ``signoff lock`` and CI were not run
+on this commit.

@@ -221,6 +221,26 @@ tried. The top's VSS drop and the overflowing gcell edges were traced on
 the released layouts only (runs note Compact part: top supply drop and
 global-route overflow); their proposed fixes are not measured.
 
+Sign-off summary
+----------------
+
+Release 1.5.1 (commit 8cd5c06, notes to the commits after it): release
+1.5's layouts signed off against the specification's limits for the compact
+part, which carry no outline goal of release 1.0. From a fresh clone beside
+the locked limits, with an empty build folder, ``make -j3 THREADS=4 signoff
+SIGNOFF_FLAGS=--release`` rebuilt every level in 128 minutes and gave
+SIGNOFF PASS with the release bars on all twelve configurations: bfe_slice,
+bfe_copy and bfe_top-metal (1.2), the three of the 1.2 GHz grade (1.3), the
+three of the low-power part (1.4) and bfe_slice-compact, bfe_copy-compact and
+bfe_top-compact (1.5), each DEF byte for byte its release's (compact: slice
+87315f103b1d, copy fca1e64a4b9b, top d3b20eaecef9). In the same clone
+``signoff lock`` gave LOCK PASS, ``make handoff`` wrote the four packages
+(the compact part's in build/grade_compact/handoff), each MANIFEST naming
+commit 8cd5c06, and git status stayed clean. The project's own CI command
+(.ci/run, with an empty HOME) passed locally in a fresh clone of commit
+f1d5b3c in 19 minutes. Release 1.5 (commit b5bc604) gave SIGNOFF FAIL on the
+compact part on the locked die-area goals of 1.0 alone.
+
 Weaknesses
 ----------
 

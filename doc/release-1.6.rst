@@ -35,7 +35,7 @@ How the part is built
 ``make GRADE=m256 TARGET`` runs any level target in build/grade_m256 from
 the low-power part's sources with the mask table patch. Synthesis, the
 layout sessions and the checks load the fakeram7_256x256 beside the
-release's macros. Each level reads flow/grade_lp/LEVEL.tcl, then
+three macros of release 1.2. Each level reads flow/grade_lp/LEVEL.tcl, then
 flow/grade_m256/LEVEL.tcl, after its own settings, and the slice takes the
 part's floorplan (flow/grade_m256/slice_floorplan.tcl). The slice has
 constraints of its own, release 1.2's with the new macro's typical-only
@@ -97,8 +97,9 @@ The runs note Memory derivative: top gives the trials.
 
 - The bump model puts both rails' bumps in the same columns, VDD at
   y = 20 + 40j and VSS at y = 40 + 40j um, so the west column, over the
-  front end, has both. The release's model had no VSS landing in the
-  front-end strip, which draws most of the top's own current.
+  front end, has both. The bump model of releases 1.0 to 1.5 had no VSS
+  landing in the front-end strip, which draws most of the top's own
+  current.
 - With the low-power part's settings the top's global route ended 5 tracks
   over, every one beside an M7 strap pair over the front end. Placement
   that weighs routing demand, aiming at 90% of capacity in crowded gcells,
