@@ -3,15 +3,19 @@ Release 1.6 sign-off runs
 
 ``make -j3 THREADS=4 signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone
 of commit 0bdbc46 beside the locked limits, with an empty build folder, from
-18:00 to 20:52 UTC (172 minutes). It rebuilt every level of releases
+18:00 to 20:50 UTC (170 minutes, from the first stage stamp of the build
+folder to the last line of the log). It rebuilt every level of releases
 1.0 to 1.2, of the 1.2 GHz grade, of the low-power part, of the compact part
 and of the memory derivative, ran the own checks of each, and then the
 sign-off command (version 1.6d) with the release bars on the fourteen
 configurations in turn. In the same clone ``signoff lock`` gave LOCK PASS
-(20 locked files, 0 missing or changed) and ``make handoff`` wrote the five packages (release 1.2's in build/handoff and
-one for each part, the memory derivative's in build/grade_m256/handoff, with
-its assembled GDS, partition abstracts, budgets and bus plan), each MANIFEST
-naming commit 0bdbc46. git status stayed clean.
+(20 locked files, 0 missing or changed) and ``make handoff`` wrote the five
+packages (release 1.2's in build/handoff and one for each part, the memory
+derivative's in build/grade_m256/handoff, with its assembled GDS, partition
+abstracts, budgets and bus plan), each MANIFEST naming commit 0bdbc46. git
+status stayed clean. The CI command (.ci/run, with an empty HOME) passed
+locally in another fresh clone of commit 0bdbc46 in 22 minutes, beside this
+run.
 
 Verdicts
 --------
@@ -36,15 +40,40 @@ Verdicts
 Layouts
 -------
 
-Every DEF came out byte for byte its release's: bfe_slice 247895b52a52,
-bfe_copy 7c1c4540f07d, the 1.0 top 1e10fad0c86c, the 1.1 top 3ca8c5fc9deb,
-the 1.2 top 0d0e442700c7; the grade's 9e639e110b39, 771768b7ca93 and
-b481e7599299; the low-power part's be5ea982dab6, 07a2710a2068 and
-33af48126182; the compact part's 87315f103b1d, fca1e64a4b9b and
-d3b20eaecef9. The memory derivative's are those of its record runs: slice
-0427ac60d642, copy builder 07a2710a2068 (the low-power part's, which the
-run's copy-reuse-check compared with the DEF, SPEF and views of that
-part's build in the same clone), top 88944d311a48.
+Every DEF came out byte for byte its release's, and the memory derivative's
+those of its record runs (sha256, first 12 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - bfe_slice
+     - bfe_copy
+     - bfe_top
+   * - Release 1.2 (1.0 partitions)
+     - 247895b52a52
+     - 7c1c4540f07d
+     - 0d0e442700c7 (1.1 top 3ca8c5fc9deb, 1.0 top 1e10fad0c86c)
+   * - 1.2 GHz grade
+     - 9e639e110b39
+     - 771768b7ca93
+     - b481e7599299
+   * - Low-power part
+     - be5ea982dab6
+     - 07a2710a2068
+     - 33af48126182
+   * - Compact part
+     - 87315f103b1d
+     - fca1e64a4b9b
+     - d3b20eaecef9
+   * - Memory derivative
+     - 0427ac60d642
+     - 07a2710a2068 (the low-power part's)
+     - 88944d311a48
+
+The run's copy-reuse-check compared the memory derivative's copy builder
+DEF, SPEF and views with those of the low-power part's build in the same
+clone.
 
 Own checks of the memory derivative
 -----------------------------------
@@ -68,6 +97,8 @@ script's integer length sums.
 
 Excerpts of the memory derivative's reports
 -------------------------------------------
+
+Items of the two reports, shortened to the check, figure and worst place:
 
 .. code-block:: text
 
@@ -186,17 +217,19 @@ run's log:
    8      bfe_top 85                                                                               85 ... PASS
    bfe_top: 3919 of 3919 scan flops in chains, 8 lockup latches, 35 flops without scan, 4 spare scan flops outside the chains
 
-Chains 0 to 7 hold 3,812 to 3,817 flops, 30,514 in all.
+Chains 0 to 7 hold 3,812 to 3,817 flops, 30,514 in all, and chain 8 holds
+85.
 
 Cell counts
 -----------
 
 After the run we counted the cells of every released layout in a clone of
-0bdbc46 on the run's build folder, with no layout rebuilt. Synthesized
-counts are the cell totals of each level's synthesis report
-(synth/cells.rpt). Placed counts are those of the placement stage's DEF
-(pnr/place.def), before the clock tree and hold repair, and routed counts
-those of the final netlist, which ``make hold-cells`` (``make
+0bdbc46 on the run's build folder. No place or route stage ran again (the
+make of release 1.2's count merged the GDS again). Synthesized counts are
+the cell totals of each level's synthesis report (synth/cells.rpt). Counts
+after placement are those of the placement stage's DEF (pnr/place.def),
+before the clock tree and hold repair, and routed counts those of the final
+netlist, which ``make hold-cells`` (``make
 metal-hold-cells`` for release 1.2, ``make GRADE=PART hold-cells`` for the
 parts) reads and calls placed cells. Both leave out taps, fillers, decaps,
 SRAM macros and partition instances. The placement stage's DEF was counted
@@ -207,8 +240,10 @@ with::
          END{print n}' LEVEL/pnr/place.def
 
 and the same command on pnr/final.def gives each routed count of the
-hold-cell tables below. Release 1.2's top was placed once, as the 1.0 top
-(13,464 cells). The ECO of 1.1 added 117 cells to its routed layout, and
+hold-cell tables below. Release 1.2's top was synthesized and placed once,
+as the 1.0 top (10,756 and 13,464 cells). Release 1.2's RTL synthesized
+alone gives the top 10,786 cells (build/bfe_top_metal/synth), which the
+metal-only ECO uses only to find its netlist edits. The ECO of 1.1 added 117 cells to its routed layout, and
 the metal-only ECO of 1.2 none, so its routed count is 15,333 against the
 1.0 top's 15,216. The memory derivative's copy builder is the low-power
 part's layout. By instance name, release 1.2's slice takes 1,336 input
@@ -220,7 +255,7 @@ placement stage's DEF.
 
    * - Part, level
      - Synthesized
-     - Placed
+     - After placement
      - Routed
      - Hold cells
    * - Release 1.2, bfe_slice (each)
@@ -337,13 +372,14 @@ memory derivative's log:
    bfe_top           15605         956      6.1         767         133          0  ...
    FAIL: bfe_top: 6.1% of placed cells are hold cells, over the limit of 5%
 
-Hand-off checks of the parts
-----------------------------
+Hand-off checks
+---------------
 
-In the same clone we ran ``make GRADE=PART handoff-bad`` for the four parts.
-The low-power, compact and memory derivative parts passed ("both bad
-inputs failed as expected", 1 of 52 slice figures differing). The 1.2 GHz
-grade's run failed:
+In the same clone we ran ``make handoff-bad`` and ``make GRADE=PART
+handoff-bad`` for the four parts. Release 1.2's package and the low-power,
+compact and memory derivative parts passed ("both bad inputs failed as
+expected", 1 of 52 slice figures differing). The 1.2 GHz grade's run
+failed:
 
 .. code-block:: text
 
@@ -360,10 +396,31 @@ section 1.2 GHz grade of Partition port budgets, so the edit does not reach
 it. The grade's budget comparison has not been seen to fail on a bad input.
 The make target is a flow input of release 1.6 and was left as it is.
 
+The memory derivative's top merges the part's own build of the copy
+builder, and its sign-off reads the low-power part's build. The two
+final.gds files have the same size and differ in 484 bytes (sha256
+21bff6b357dc against 573ce76731e4). We compared them with KLayout's layout
+diff, which matches cells by content and compares every layer's shapes,
+instances and properties:
+
+.. code-block:: python
+
+   import sys, klayout.db as db
+   def load(path):
+       layout = db.Layout(); layout.read(path); return layout
+   same = db.LayoutDiff().compare(load(sys.argv[1]), load(sys.argv[2]),
+                                  db.LayoutDiff.SmartCellMapping)
+   print("EQUAL" if same else "DIFFERENT")
+
+It printed EQUAL for the two copy builder streams (121 cells each, top cell
+bfe_copy), and DIFFERENT for the low-power stream against a copy of it with
+one M2 shape of bfe_copy moved 9 nm east, and against the compact part's
+copy builder. The bytes that differ are the streams' write times.
+
 Not run here
 ------------
 
-The CI command (.ci/run, with an empty HOME) passed locally in a fresh
-clone of commit 0bdbc46 in 22 minutes, beside this run. The top's hold
-cells (``make GRADE=m256 hold-cells``, 6.1% against 5%) are not part of the
-sign-off target and stay open (signoff/pending).
+The hold-cell counts are not part of the sign-off target. The release
+run's own checks ran ``make handoff-bad`` for none of the packages, so the
+runs of section Hand-off checks of the parts were made after it. No
+separate rebuild of the parts' views from a clean checkout was made.
