@@ -654,43 +654,49 @@ every part's top in the release 1.6 run.
 Sizes
 -----
 
-We count cells at three points of each layout: the synthesized netlist, the
-placement stage's layout, which adds the port buffers and the placement's
-repair buffers, and the routed layout, which adds the clock trees and the
-hold cells. Counts leave out taps, fillers, decaps and SRAM macros, and the
-whole design counts the slice four times. The routed count is the one that
-the README, the target check and the hold-cell count call placed cells.
+We count cells at three points of each layout: the synthesized netlist,
+the layout after the placement stage, which adds the port buffers and the
+placement's repair buffers, and the routed layout, which adds the clock
+trees and the hold cells. Counts leave out taps, fillers, decaps and SRAM
+macros, and the whole design counts the slice four times. The routed count
+is the one that the README, the target check ("cells as placed") and the
+hold-cell count call placed cells.
 
 The released design at 1.125 GHz is release 1.2, with 13 SRAM macros:
 
-==========================  =======  ===========  ======  ======  ==========
-Level                       Plan     Synthesized  Placed  Routed  Hold cells
-==========================  =======  ===========  ======  ======  ==========
-bfe_top, own logic          13,000   10,756       13,464  15,333  801
-bfe_slice, each             20,000   12,876       17,188  17,990  641
-bfe_copy                    18,000   9,640        11,975  12,574  350
-whole design, four slices   111,000  71,900       94,191  99,867  3,715
-==========================  =======  ===========  ======  ======  ==========
+==========================  =======  ===========  =========  ======  ==========
+Level                       Plan     Synthesized  After      Routed  Hold cells
+                                                  placement
+==========================  =======  ===========  =========  ======  ==========
+bfe_top, own logic          13,000   10,756       13,464     15,333  801
+bfe_slice, each             20,000   12,876       17,188     17,990  641
+bfe_copy                    18,000   9,640        11,975     12,574  350
+whole design, four slices   111,000  71,900       94,191     99,867  3,715
+==========================  =======  ===========  =========  ======  ==========
 
 The counts come from the layouts of the release 1.6 run at commit 0bdbc46,
 which rebuilt release 1.2's layouts byte for byte (Release 1.6 sign-off
-runs, section Cell counts). The top's placed count is that of the 1.0 top.
-Release 1.1's ECO added 117 cells to the routed top (92 of them spare
-cells), and release 1.2's metal-only ECO added none. The top's synthesized
-count holds ten tie cells from the RTL freeze, which tied u_slice0's scan
-inputs low.
+runs, section Cell counts). The top's synthesized and placed counts are
+those of the 1.0 top, whose routed layout the ECOs edit. Release 1.1's ECO
+added 117 cells to it (92 of them spare cells), and release 1.2's
+metal-only ECO added none. Synthesized alone, release 1.2's RTL gives the
+top 10,786 cells, which the ECO uses only to find its netlist edits. The
+top's count holds ten tie cells from the RTL freeze, which tied u_slice0's
+scan inputs low.
 
-The parts of releases 1.3 to 1.6 come from the same RTL and count as
+The parts of releases 1.3 to 1.6 come from the same RTL, with the patches
+of their releases, and count as
 follows for the whole design (the same section gives each level):
 
-=====================================  ===========  ======  =======  ==========
-Part                                   Synthesized  Placed  Routed   Hold cells
-=====================================  ===========  ======  =======  ==========
-1.2 GHz grade (release 1.3)            71,841       94,984  101,905  3,821
-low-power part (release 1.4)           72,531       95,112  101,568  3,309
-compact part (release 1.5)             72,531       94,267  104,138  3,108
-memory derivative (release 1.6)        71,839       93,685  101,434  3,757
-=====================================  ===========  ======  =======  ==========
+=====================================  ===========  =========  =======  ==========
+Part                                   Synthesized  After      Routed   Hold cells
+                                                    placement
+=====================================  ===========  =========  =======  ==========
+1.2 GHz grade (release 1.3)            71,841       94,984     101,905  3,821
+low-power part (release 1.4)           72,531       95,112     101,568  3,309
+compact part (release 1.5)             72,531       94,267     104,138  3,108
+memory derivative (release 1.6)        71,839       93,685     101,434  3,757
+=====================================  ===========  =========  =======  ==========
 
 Synthesized, release 1.2 is 35% under the plan of 111,000 cells, and routed
 it is 10% under (99,867 cells). The parts lie 6% to 9% under the plan when
@@ -1090,7 +1096,8 @@ the new table.
    * - Limit
      - bfe_slice
      - bfe_top
-   * - Planned cells (synthesized at most 1.5 times)
+   * - Cells of the size check (synthesized at most 1.5 times), twice the
+       plan of section Levels and instances
      - 40,000
      - 26,000
    * - Static IR drop on each rail
