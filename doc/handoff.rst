@@ -30,7 +30,7 @@ The parts differ in clock, outlines, SRAM macros and RAM clock gating.
      - SRAM macros
      - Top outline, die
      - Core clock
-   * - Release part
+   * - Release 1.2 part
      - 1.2, 3658558
      - build/handoff
      - none
@@ -52,7 +52,7 @@ The parts differ in clock, outlines, SRAM macros and RAM clock gating.
      - 424.656 x 154.980 um, 65,813 um2
      - 889 ps
    * - Compact part
-     - 1.5, b5bc604 (signed off as 1.5.1, 8cd5c06)
+     - 1.5, b5bc604 (limits 1.5.1, 8cd5c06)
      - build/grade_compact/handoff
      - ``make compact-handoff``
      - 13
@@ -68,22 +68,27 @@ The parts differ in clock, outlines, SRAM macros and RAM clock gating.
 
 Each part's target is the same as ``make GRADE=PART handoff`` (``make
 grade-handoff`` is ``make 1200-handoff``). No target writes the release
-part's package alone, because ``make handoff`` without GRADE writes the four
-parts' packages as well. The fabric clock is 600 MHz (1,667 ps) in every
-package, and the shift mode runs both clocks at 100 MHz (10 ns). Each
-package holds 29 files and the MANIFEST, and each MANIFEST of the release 1.6 fresh-clone run
-names commit 0bdbc46 with no local changes.
+1.2 part's package alone, because ``make handoff`` without GRADE writes the
+four parts' packages as well. The fabric clock is 600 MHz (1,667 ps) in
+every package, and the shift mode runs both clocks at 100 MHz (10 ns).
+
+Each package holds 29 files and the MANIFEST. A MANIFEST names the commit
+that wrote the package, which is 0bdbc46 with no local changes for all five
+in the release 1.6 fresh-clone run. The release and commit in the table
+above are those whose layouts the package holds. The release 1.6 run
+rebuilt every one of them byte for byte (Release 1.6 sign-off runs, section
+Layouts).
 
 Which package to use
 --------------------
 
 Power and die area below come from the tops' sign-off runs in the release
 1.6 fresh-clone run, commit 0bdbc46 (power for the whole design at TT on the
-bench workload). The hold-cell shares come from ``make hold-cells`` on the same run's
-layouts (Release 1.6 sign-off runs, section Cell counts).
+bench workload). The hold-cell shares come from ``make hold-cells`` on the
+same run's layouts (Release 1.6 sign-off runs, section Cell counts).
 
-- The 13-macro part at 1.125 GHz as released is the release part's package.
-  Its RAM clocks run free and the design draws 84.70 mW. It is the only
+- The 13-macro part at 1.125 GHz as released is the release 1.2 part's
+  package. Its RAM clocks run free and the design draws 84.70 mW. It is the only
   package whose top is an ECO layout, and a further metal-only fix would be
   made on it through the spare cells that release 1.2 left. Its top keeps
   5.2% hold cells against 5%.
@@ -91,26 +96,27 @@ layouts (Release 1.6 sign-off runs, section Cell counts).
   88.38 mW). Its top keeps 5.5% hold cells against 5%, and its IR margin at
   1.2 GHz is an estimate (see its section).
 - The power-recovered part is the low-power part's package. It is release
-  1.2 with each SRAM macro's clock gated by its accesses, in the release's
+  1.2 with each SRAM macro's clock gated by its accesses, in release 1.0's
   outlines with its 13 macros, and draws 53.18 mW against the part's goal
   of 62 mW. It has no open row in signoff/pending, nor has the compact
   part.
 - The smallest die is the compact part's package, the low-power part in
   smaller outlines (57,271 um2 against 65,813 um2, 52.14 mW). Its partition
-  outlines differ from every other package's, so its abstracts cannot stand
-  in for theirs.
+  outlines and pins differ from every other package's. Each package's
+  abstracts and views belong to its own layouts and cannot stand in for
+  another's.
 - The fewest macros and the lowest power are in the memory derivative's
-  package, 9 SRAM macros and 50.28 mW in the release's outlines, with one
+  package, 9 SRAM macros and 50.28 mW in release 1.0's outlines, with one
   fakeram7_256x256 per slice as the forwarding mask table. Its top keeps
   the largest hold-cell miss of the five, 6.1% against 5%.
 
-The release part, the 1.2 GHz grade, the low-power part and the memory
+The release 1.2 part, the 1.2 GHz grade, the low-power part and the memory
 derivative share the partition and top outlines of release 1.0. The release
 part, the low-power part, the compact part and the memory derivative keep
 release 1.2's port budgets at 889 ps.
 
-Release part (release 1.2)
---------------------------
+Release 1.2 part (1.125 GHz)
+----------------------------
 
 ``make handoff`` writes this package into build/handoff, with the parts'
 packages. It is release 1.2 (commit 3658558) at 1.125 GHz with 13 SRAM
@@ -124,7 +130,7 @@ equal 1.0's.
    :header-rows: 1
 
    * - Item
-     - Release part
+     - Release 1.2 part
    * - Layouts
      - DEF sha256 slice 247895b52a52, copy builder 7c1c4540f07d, top
        0d0e442700c7, byte for byte release 1.2's in the release 1.6
@@ -225,9 +231,9 @@ of its own and with constraints of its own at every level.
        b481e7599299, byte for byte release 1.3's in the release 1.6
        fresh-clone run
    * - SRAM macros
-     - 13, as the release part
+     - 13, as the release 1.2 part
    * - Outlines, die
-     - as the release part
+     - as the release 1.2 part
    * - Clocks
      - core_clk 833 ps and fabric_clk 1,667 ps in func, both 10 ns in shift
    * - Constraints in sdc/
@@ -293,7 +299,7 @@ gates the clock of each SRAM macro by its accesses. Every level is
 implemented again at 889 ps in release 1.0's outlines with 13 SRAM macros,
 and the top is built by the flow with spare clusters placed as in the
 grade. The constraints and port budgets are release 1.2's, so the sdc/ and
-budgets/ files equal the release part's.
+budgets/ files equal the release 1.2 part's.
 
 .. list-table::
    :header-rows: 1
@@ -305,13 +311,13 @@ budgets/ files equal the release part's.
        33af48126182, byte for byte release 1.4's in the release 1.6
        fresh-clone run
    * - SRAM macros
-     - 13, as the release part, each behind its clock gate
+     - 13, as the release 1.2 part, each behind its clock gate
    * - Outlines, die
-     - as the release part
+     - as the release 1.2 part
    * - Clocks
-     - as the release part
+     - as the release 1.2 part
    * - Constraints in sdc/
-     - as the release part (release 1.2's file names)
+     - as the release 1.2 part (release 1.2's file names)
    * - Port budgets
      - Partition port budgets, sections Port groups and Hold
    * - Bus plan
@@ -347,14 +353,16 @@ Hold cells (``make GRADE=lp hold-cells`` on the release 1.6 run's layouts,
 Release 1.6 sign-off runs, section Cell counts): slice 543
 (3.0%), copy builder 381 (3.0%), top 756 (4.9%).
 
-The memory derivative's top reads this package's copy builder, and
-bfe_copy-lp is the copy builder's sign-off for both parts.
+The memory derivative's top reads the low-power part's build of the copy
+builder in sign-off, and bfe_copy-lp is the copy builder's sign-off for
+both parts.
 
 Open in this package (README, section Status), with no row in
 signoff/pending:
 
 - The partitions' tree skew bound stays at 20 ps. The top's u_config keeps
-  673 registers on a free clock (0.92 mW).
+  673 registers on a free clock (0.92 mW, Quintet-BFE release 1.4, section
+  Other groups).
 - The slice keeps +24.6 ps of setup against +39.9 ps in 1.2, on a scan
   input whose last hold cell leaves +21.3 ps of hold slack at FF (runs note
   Compact part: closure).
@@ -373,7 +381,8 @@ same layouts against the specification's limits for the compact part. The
 partitions start at 66% utilization and stand 475 rows high. It is the only
 package whose outlines differ from release 1.0's, so its abstracts, pin
 places and top outline are its own. The constraints and port budgets are
-release 1.2's, and the sdc/ and budgets/ files equal the release part's.
+release 1.2's, and the sdc/ and budgets/ files equal the release 1.2
+part's.
 
 .. list-table::
    :header-rows: 1
@@ -391,9 +400,9 @@ release 1.2's, and the sdc/ and budgets/ files equal the release part's.
        128.250 um (4,875.6 um2), top 414.288 x 138.240 um (57,271.2 um2,
        3.0:1)
    * - Clocks
-     - as the release part
+     - as the release 1.2 part
    * - Constraints in sdc/
-     - as the release part (release 1.2's file names)
+     - as the release 1.2 part (release 1.2's file names)
    * - Port budgets
      - Partition port budgets, sections Port groups and Hold
    * - Bus plan
@@ -443,8 +452,8 @@ section Weaknesses), with no row in signoff/pending:
 - The slice's hold slack at sign-off is +4.6 ps, the lowest of the five
   packages, because the scan input trim leaves 5 ps at FF in the route
   stage.
-- Repair buffers and repeaters grew by 152.5 um2 over the design (7.9%),
-  and no attempt on them was made.
+- Repair buffers and repeaters grew by 152.5 um2 over the design (7.9%,
+  runs note Compact part: area by group), and no attempt on them was made.
 
 Memory derivative (release 1.6)
 -------------------------------
@@ -453,7 +462,8 @@ Memory derivative (release 1.6)
 ``make m256-handoff`` writes it alone. It is release 1.6 (commit 0bdbc46),
 the low-power part with each slice's forwarding mask table in one
 fakeram7_256x256 (33.25 x 84 um, 523 signal pins on one edge) in place of
-the two fakeram_256x128 halves, at 889 ps, in release 1.4's outlines. The
+the two fakeram_256x128 halves, at 889 ps, in release 1.0's outlines (which
+release 1.4 keeps). The
 design places 9 SRAM macros. The table change is a fourth patch after the
 low-power part's.
 
@@ -464,9 +474,11 @@ Three things set this package apart:
   equal the low-power part's (``make GRADE=m256 copy-reuse-check``). In the
   release 1.6 fresh-clone run the package's bfe_copy netlist, SPEF, views
   and budget file have the same sha256 as those of the low-power package.
-  The copy builder's stream in gds/bfe_top.gds is the part's own, which
-  carries the time it was written and is not compared with the low-power
-  part's.
+  The copy builder's stream in gds/bfe_top.gds is the part's own, while
+  the top's sign-off reads the low-power part's. A layout diff after the
+  release 1.6 run found the two equal in cells, shapes and instances, with
+  only their write times apart (Release 1.6 sign-off runs, section Hand-off
+  checks). No make target compares them.
 - The slice has constraints of its own, release 1.2's with the table's
   typical-only view derated as the other macros. They are
   sdc/bfe_slice_m256.func.sdc, sdc/bfe_slice_m256.shift.sdc and
@@ -490,9 +502,9 @@ Three things set this package apart:
      - 9. Each slice has one fakeram_256x64 and one fakeram7_256x256, and
        the copy builder one fakeram7_256x32.
    * - Outlines, die
-     - as the release part
+     - as the release 1.2 part
    * - Clocks
-     - as the release part
+     - as the release 1.2 part
    * - Constraints in sdc/
      - bfe_slice_m256 for the slice, release 1.2's file names for bfe_top
        and bfe_copy
@@ -538,21 +550,23 @@ Open in this package:
 - The top keeps 956 hold cells, 6.1% of its 15,605 placed cells, against 5%
   (signoff/pending, row hold-cells-bfe_top_m256). ``make GRADE=m256
   hold-cells`` fails there. 767 sit behind the input ports, about one on
-  each bit into the header buffer's two entries. The routability-driven
-  placement that cleared the top's overflow raised them from the low-power
-  top's 756 (runs note Memory derivative: top, section Hold cells).
+  each of the 1,018 input bits of the header buffer's two entries. The
+  routability-driven placement that cleared the top's overflow raised the
+  top's count from the low-power top's 756, of which 645 were behind the
+  input ports (runs note Memory derivative: top, section Hold cells).
 - The slice's floorplan was judged at global route on one netlist and one
   seed (runs note Memory derivative: slice floorplan).
-- The copy builder's GDS is not compared with the low-power part's, as
-  above.
+- No make target compares the copy builder's GDS with the low-power
+  part's. The one layout diff, after the release 1.6 run, found them
+  equal.
 - The copy builder keeps the low-power part's tree skew bound of 20 ps.
 
 Contents
 --------
 
 Every package has the same layout. Where a file name depends on the part,
-the table gives the release part's name, and the package sections give the
-others.
+the table gives the release 1.2 part's name, and the package sections give
+the others.
 
 .. list-table::
    :header-rows: 1
@@ -564,7 +578,7 @@ others.
      - The top with every partition's layout merged in. One top cell, and a
        partition's own cells carry the partition's name as a prefix, so that
        no cell name repeats.
-     - ``make metal-layout`` for the release part, ``make GRADE=PART
+     - ``make metal-layout`` for the release 1.2 part, ``make GRADE=PART
        layout`` for a part, then read back by ``make handoff``
    * - views/bfe_slice.lef, views/bfe_copy.lef
      - Partition abstracts: outline, pins, supply straps on M6, and M1 to M6
@@ -577,13 +591,13 @@ others.
      - the same targets, one session a corner
    * - netlists/LEVEL.v
      - Final gate netlist of each level, without tap and filler cells. The
-       release part's top holds both ECOs' cells and the spare cells, three
+       release 1.2 part's top holds both ECOs' cells and the spare cells, three
        of them in use. A part's partitions and top hold the spare clusters
        that its flow placed.
      - written from the final database, as for the own checks
    * - spef/LEVEL.spef
      - Parasitics extracted from each level's final layout.
-     - the final layout stage, for the release part's top the metal-only
+     - the final layout stage, for the release 1.2 part's top the metal-only
        ECO's finish stage
    * - sdc/LEVEL.func.sdc, sdc/LEVEL.shift.sdc
      - Each level's constraints by mode. The files that they source
@@ -637,7 +651,7 @@ Checks while packaging
      - GDS read-back
      - Budget figures equal to the note, slice / copy builder
      - Files
-   * - Release part
+   * - Release 1.2 part
      - pass: 222 cells, 5 partition instances and 13 SRAM macros resolved
      - 52 / 28
      - 29
@@ -666,35 +680,29 @@ check compares scan_in and the slice's scan_out and leaves out scan_en and
 the copy builder's scan_out.
 
 ``make handoff-bad`` runs both checks on a bad input each, and passes only
-when both fail with the expected message. After the release 1.6 run we ran
-it with GRADE=PART for each part on that run's layouts, in a clone of
-0bdbc46 (Release 1.6 sign-off runs, section Hand-off checks of the parts).
-It passed for the low-power, compact and memory derivative parts. For the
-1.2 GHz grade it fails: the GDS without bfe_copy fails the read-back as it
-should, but the budget edit lies in release 1.2's Port groups table, which
-the grade's check does not read, so the bad note passes (55 and 30 figures,
-none differ) and ``make GRADE=1200 handoff-bad`` stops with "a changed
-budget passed". The grade's budget comparison has therefore not been seen
-to fail on a bad input. The fix is a grade edit in the make target, which
-is a flow input and waits for the next change to the flow.
+when both fail with the expected message. The release 1.6 run does not run
+it, so we ran it afterwards on that run's layouts in a clone of 0bdbc46,
+without GRADE and with GRADE=PART for each part (Release 1.6 sign-off runs,
+section Hand-off checks). It passed for the release 1.2 part and the
+low-power, compact and memory derivative parts. For the 1.2 GHz grade it
+fails. The GDS without bfe_copy fails the read-back as it should, but the
+budget edit lies in release 1.2's Port groups table, which the grade's
+check does not read. The bad note therefore passes (55 and 30 figures, none
+differ), and ``make GRADE=1200 handoff-bad`` stops with "a changed budget
+passed". The grade's budget comparison has not been seen to fail on a bad
+input. The fix is a grade edit in the make target, which is a flow input
+and waits for the next change to the flow.
 
-.. list-table::
+.. list-table:: ``make handoff-bad`` on the release 1.2 part, layouts of the release 1.6 run, commit 0bdbc46
    :header-rows: 1
 
-   * - Run
-     - Input
+   * - Bad input
      - Result
-   * - ``make handoff``
-     - release layouts of commit 3ec15ed
-     - pass. 5 partition instances and 13 SRAM macros were resolved, with
-       empty RAM cells only, 52 slice and 28 copy builder budget figures
-       equal to the note, and 29 files.
-   * - ``make handoff-bad``
-     - the GDS without the bfe_copy cell
+   * - the GDS without the bfe_copy cell
      - fails: 19 top cells, u_copy not found, no cell bfe_copy
-   * - ``make handoff-bad``
-     - the budget note with the slice's minimum lane_in budget at 47 ps
-     - fails: lane_in is 48 ps in the constraints and 47 ps in the note
+   * - the budget note with the slice's minimum lane_in budget at 47 ps
+     - fails: lane_in is 48 ps in the constraints and 47 ps in the note (1
+       of 52 slice figures differs)
 
 How the top reads the partitions
 --------------------------------
@@ -704,7 +712,7 @@ partition's LEF abstract for its outline, pins and obstructions, so it
 routes over the partitions only on M7, and the Liberty view of the corner
 for its port timing. The memory derivative's top reads its own build of the
 copy builder's views in layout, which equal the low-power part's, and the
-low-power part's build of them in sign-off.
+low-power part's build of them and of its GDS in sign-off.
 
 Each corner's view is written in a session of its own, because a view
 written with several corners loaded takes the slow clock to output at every
@@ -731,7 +739,7 @@ from that mean arrival (Partition port budgets, Hold).
      - bfe_copy SS
      - TT
      - FF
-   * - Release part
+   * - Release 1.2 part
      - 211.25
      - 162.30
      - 136.20
@@ -777,7 +785,7 @@ Committed views
 ---------------
 
 The repository holds the same eight files as each package's views/, in
-views/ for the release part and views/grade_PART/ for a part. ``make
+views/ for the release 1.2 part and views/grade_PART/ for a part. ``make
 committed-views`` (``make GRADE=PART committed-views`` for a part) refreshes
 them from the last layout. The partitions' sign-off configurations list them
 as rebuilt views, so every run of the sign-off command on a partition
@@ -834,10 +842,10 @@ These hold for every package unless a package is named.
   them or a fifth of the die, whichever is more), not on the whole GDS.
 - The read-back checks the GDS's cells and placements, not its shapes. The
   sign-off command holds the GDS to the database.
-- One mutant survives at every top (the HEADERS counter's bit 31 held at
-  0, survivor 15 in each top's run of the release 1.6 fresh-clone run). The
-  counter's own unit bench (``make counter-test``) kills it outside the
-  sign-off command.
+- Mutant 15 (the HEADERS counter's bit 31 held at 0) survives at every top
+  in the release 1.6 fresh-clone run. The counter's own unit bench (``make
+  counter-test``) kills it outside the sign-off command. Control mutant 94
+  survives beside it at the release 1.2 part's and the grade's tops.
 - The budget files name core_clk without a reference pin. In the
   constraints the same figures count from the mean register arrival that
   sdc.tcl measures once the tree is built. Before the tree, or in a tool
