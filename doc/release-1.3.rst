@@ -6,8 +6,8 @@ implemented again from the RTL of release 1.2 and closed at an 833 ps core
 period, in the outlines of release 1.0, with the function and every cycle
 count unchanged. The 1.125 GHz part stays as released: ``make`` still
 rebuilds its layouts byte for byte, and its sign-off configurations run
-beside the grade's. The release commit and the verdicts of its sign-off runs
-are in the README, section Release 1.3.
+beside the grade's. The README gives the release commit in section Release 1.3 (1.2 GHz grade) and the
+sign-off verdicts in section Sign-off.
 
 What stays
 ----------
@@ -15,8 +15,8 @@ What stays
 - The RTL of release 1.2: rtl/ with both patches of eco/, applied to a copy
   in build/grade_1200/source. No third patch was needed, since no report
   called for an RTL change: every path class closed by physical means.
-- The bench of release 1.2, with every run of its sign-off (16, +test=order
-  among them), unchanged.
+- The bench of release 1.2, with every run of its sign-off (12, +test=order
+  among them, and 16 bench items), unchanged.
 - The cycle counts: a 4-cycle loop, 16 cycles from a header to its first
   copy with a spread of 0 over the slices, and 1000 copies and 665 headers
   per 1000 cycles in the bench, which at 1.2 GHz is 1.2 G copies/s. The
@@ -119,7 +119,8 @@ Figures
 
 Release 1.2 at 889 ps against the grade at 833 ps. Sign-off figures come
 from the runs named under Sign-off below; the baseline's from the flow's
-own timing at global route (runs note Grade 1200 baseline).
+own timing at global route (runs note Grade 1200 baseline: release 1.2 at
+833 ps).
 
 .. list-table:: Worst setup path, func mode at SS
    :header-rows: 1
@@ -248,7 +249,7 @@ From a fresh clone of commit e99dbd8 with an empty build folder, ``make
 release bars on bfe_slice, bfe_copy and bfe_top-metal of release 1.2, with
 their layouts byte for byte 1.2's, and on bfe_slice-1200, bfe_copy-1200 and
 bfe_top-1200 (31 checks each), in 69 minutes. Each grade run ran the locked
-bench of 1.2 with its 16 runs, planted its level's own-check faults and held
+bench of 1.2 with its 12 runs, planted its level's own-check faults and held
 its figures to runs/signoff.csv. The flat timing of the grade passed at SS
 and FF in both modes (func setup +33.7 ps, hold +10.1 ps; shift +425.7 ps
 and +10.1 ps), as did the scan shift check, the target check, the latency

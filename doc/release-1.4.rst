@@ -7,8 +7,8 @@ its accesses, closed at 889 ps in the outlines of release 1.0, with the
 function and every cycle count unchanged. The whole design's power at TT on
 the bench workload falls from 84.70 mW (release 1.2) to 53.18 mW, against
 the part's goal of 62 mW. Releases 1.0 to 1.3 stay as released: ``make``
-still rebuilds their layouts byte for byte. The release commit and the
-verdicts of its sign-off runs are in the README, section Release 1.4.
+still rebuilds their layouts byte for byte. The README gives the release commit in section Release 1.4 (low-power part) and the
+sign-off verdicts in section Sign-off.
 
 What stays
 ----------

@@ -7,8 +7,8 @@ cycle count and the power goal kept. The top's die falls from 424.656 x
 154.980 um (65,813 um2) to 414.288 x 138.240 um (57,271 um2, 13.0% less),
 against the part's goal of 58,500 um2, at 3.0:1 with its long side
 east-west. Releases 1.0 to 1.4 stay as released: ``make`` still rebuilds
-their layouts byte for byte. The release commit and the verdicts of its
-sign-off runs are in the README, section Release 1.5.
+their layouts byte for byte. The README gives the release commit in section Release 1.5 (compact part) and the
+sign-off verdicts in section Sign-off.
 
 What stays
 ----------
@@ -97,7 +97,8 @@ the runs behind each line.
        +8.2 ps
      - 1.4 measured 0.93 mW over the four slices
    * - Top hold margin 5 to 3 ps
-     - top hold cells 824 (5.2%) to 670 (4.3%) with the trim
+     - top hold cells 824 (5.2%) to 670 (4.3%) with the trim in the trial
+       layout (672 in the released one)
      - flat hold at FF +8.1 ps
      - not measured alone
    * - Partition clock margin 7 to 12 ps
@@ -127,9 +128,9 @@ Timing, area and checks
      - 4,303.3 (5,054.6)
      - 57,047.5 (65,583.9)
    * - Starting / placed utilization
-     - 65.8% / 71.2% (55.8% / 60.4%)
+     - 65.8% / 71.2% (56.0% / 60.4%)
      - 65.4% / 71.7% (55.8% / 62.2%)
-     - 82.4% / 83.1% (- / 84.1%)
+     - 82.4% / 83.1% (83.6% / 84.1%)
    * - Setup at SS / hold at FF, ps
      - +48.9 / +4.6 (+24.6 / +5.9)
      - +33.5 / +6.1 (+32.2 / +8.9)
@@ -170,8 +171,9 @@ away; the worst nodes are port buffers at the west edge (VDD 1.33 mV at
 input58, VSS 1.39 mV at input150). The top's VSS rail reads 1.00% against
 the 1.2% bar, at a clock leaf in the front-end region (4.914, 12.69 um).
 The bump model is 1.0's (40 um grid a rail, 12 um landings) on a die
-16.7 um shorter, with the front end's cells at the same area; the rise from
-0.89% was not traced further.
+16.7 um shorter, with the front end's cells at the same area. Release 1.5
+did not trace the rise from 0.89% further, and release 1.5.1 traced it
+(section Weaknesses).
 
 Flat timing passes at SS and FF in func and shift (func setup +55.4 ps,
 hold +7.0 ps; shift setup +526.0 ps, hold +7.3 ps). Every bus segment of the

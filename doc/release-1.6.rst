@@ -7,8 +7,8 @@ in place of the two fakeram_256x128 halves, at 889 ps. The design then
 places 9 SRAM macros instead of 13. The function, every cycle count, the
 outlines, the pin slots and the bus plan are the low-power part's, and the
 copy builder is that part's layout. Releases 1.0 to 1.5 stay as released:
-``make`` still rebuilds their layouts byte for byte. The release commit and
-the verdicts of its sign-off runs are in the README, section Release 1.6.
+``make`` still rebuilds their layouts byte for byte. The README gives the release commit in section Release 1.6 (memory derivative) and the
+sign-off verdicts in section Sign-off.
 
 What stays
 ----------
@@ -35,7 +35,8 @@ How the part is built
 ``make GRADE=m256 TARGET`` runs any level target in build/grade_m256 from
 the low-power part's sources with the mask table patch. Synthesis, the
 layout sessions and the checks load the fakeram7_256x256 beside the
-three macros of release 1.2. Each level reads flow/grade_lp/LEVEL.tcl, then
+fakeram_256x128, fakeram_256x64 and fakeram7_256x32 of release 1.2. Each
+level reads flow/grade_lp/LEVEL.tcl, then
 flow/grade_m256/LEVEL.tcl, after its own settings, and the slice takes the
 part's floorplan (flow/grade_m256/slice_floorplan.tcl). The slice has
 constraints of its own, release 1.2's with the new macro's typical-only
@@ -43,7 +44,7 @@ view derated by 10% as the others. ``make signoff`` builds the part after
 the compact part (``make m256``: layouts, scan checks, own checks, bump
 sources, bus plan) and runs bfe_slice-m256 and bfe_top-m256. Each includes
 its level's locked limits and adds its die-area goal (11,713 and
-65,814 um2); the top keeps the power goal of 62 mW and reads the
+65,814 um2). The top keeps the power goal of 62 mW and reads the
 low-power part's copy builder, its views and its sign-off report. ``make
 handoff`` writes the part's package in build/grade_m256/handoff.
 
@@ -80,8 +81,8 @@ the trials at global route.
   and 3.1% of the die above 100%, against one M2 track and 1.1% this way.
 - The loop's registers find their own places there. Placement regions for
   the loop's 544 mask registers and the 256 write-data registers were
-  honoured but cost 34 ps of setup and 449 tracks of overflow, so the part
-  has none.
+  honoured but left -34.2 ps of setup at global route (+37.1 ps without
+  them) and 449 tracks of overflow, so the part has none.
 - The rows where the table's nets turn into the logic below the macro band
   (5.5 um east of the pin edge, 20 um down from the table) take cells to at
   most 40% of their area. The last overflowing edge stood there, and the
@@ -130,10 +131,10 @@ typical-only SRAM views are estimates.
    hold at FF, slice / top         +5.9 / +7.9 ps              +5.9 / +6.0 ps
    flat timing, func setup / hold  +65.8 / +7.7 ps             +41.1 / +5.3 ps
    static IR, slice VDD / VSS      0.39% (worst rail)          0.39% / 0.38%
-   static IR, top VDD / VSS        0.58% / 0.89%               0.62% / 0.64%
+   static IR, top VDD / VSS        0.62% / 0.89%               0.62% / 0.64%
    SLVT share                      19.4%                       19.8%
    hold cells, slice / top         3.0% / 4.9%                 3.3% / 6.1% (open)
-   power at TT, bench workload     53.177 mW                   50.28 mW (goal 62)
+   power at TT, bench workload     53.177 mW                   50.282 mW (goal 62)
    cells as placed                 101,568                     101,434
    ==============================  ==========================  ==========================
 
@@ -141,19 +142,19 @@ Sign-off status
 ---------------
 
 From a fresh clone of commit 0bdbc46 with an empty build folder, ``make
--j3 THREADS=4 signoff SIGNOFF_FLAGS=--release`` (172 minutes) gave SIGNOFF
+-j3 THREADS=4 signoff SIGNOFF_FLAGS=--release`` (170 minutes) gave SIGNOFF
 PASS on all fourteen configurations, bfe_slice-m256 and bfe_top-m256 with
 31 checks each, every earlier DEF byte for byte its release's and the
 part's equal to its record runs. The top's levels check read the part's
 slice report and the low-power part's copy builder report, both PASS. In
 the same clone ``signoff lock`` gave LOCK PASS and ``make handoff`` wrote
 every package, the part's with its assembled GDS, partition abstracts,
-budgets and bus plan, each MANIFEST naming 0bdbc46; git status stayed
+budgets and bus plan, each MANIFEST naming 0bdbc46, and git status stayed
 clean. The CI command passed locally in a fresh clone of 0bdbc46. The runs
 note Release 1.6 sign-off runs has the verdicts.
 
-What was not rerun: the other parts' layouts changed only by the release
-run's own rebuild, which gave their DEFs byte for byte. The top's hold-cell
+What was not rerun: the other parts' layouts were rebuilt only by the
+release run, which gave their DEFs byte for byte. The top's hold-cell
 count is not part of the sign-off target and stays open.
 
 Weaknesses
@@ -170,4 +171,7 @@ Weaknesses
   values.
 - The copy builder is built again by the part rather than read from the
   low-power part's build, and its equality is checked on the DEF, SPEF and
-  views. The GDS carries the time it was written and is not compared.
+  views. The GDS carries the time it was written and is not compared by
+  any make target. A layout diff after the release run found the two
+  streams equal (runs note Release 1.6 sign-off runs, section Hand-off
+  checks).
