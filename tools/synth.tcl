@@ -10,7 +10,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty [glob $cell_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
-# A part that places macros beyond the release's three names them in PART_MACROS.
+# A part that places macros beyond release 1.2's three names them in PART_MACROS.
 set macros {fakeram_256x64 fakeram_256x128 fakeram7_256x32}
 if {[info exists ::env(PART_MACROS)]} {
   lappend macros {*}$::env(PART_MACROS)
