@@ -5,9 +5,9 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_BAD_DIR = $(CHECKS_DIR)/handoff-bad
 SIGNOFF_SDC = /opt/signoff/sdc.tcl
 PARTITION_VIEW_FILES = $(foreach level,$(PARTITIONS),$(foreach view,$(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib,$(BUILD)/$(level)/views/$(view)))
-# The top of the package is the current release's, the metal-only ECO's layout of release 1.2.
-# The partitions are those of release 1.0, which neither ECO touches. A speed grade's package
-# holds its own levels.
+# The top of release 1.2's package is the metal-only ECO's layout. Its partitions are those of
+# release 1.0, which neither ECO touches. The package of a part (the 1.2 GHz grade, the
+# low-power part, the compact part or the memory derivative) holds the part's own levels.
 HANDOFF_TOP_PNR = $(if $(GRADE),$(BUILD)/bfe_top/pnr,$(BUILD)/bfe_top_metal/pnr)
 HANDOFF_TOP_NETLIST = $(if $(GRADE),$(CHECK_NETLIST_DIR)/bfe_top.v,$(BUILD)/checks-metal/netlists/bfe_top.v)
 handoff_pnr = $(if $(filter bfe_top,$(1)),$(HANDOFF_TOP_PNR),$(BUILD)/$(1)/pnr)
@@ -90,7 +90,9 @@ committed-views:
 	@git status --short $(COMMITTED_VIEWS)
 
 # Two bad inputs, each of which must fail: the assembled GDS without the copy builder's cell,
-# and the budget note with the slice's minimum lane_in budget changed from 48 to 47 ps.
+# and the budget note with the slice's minimum lane_in budget changed from 48 to 47 ps. The edit
+# is made in the section that the package's budget check reads, the grade's for the 1.2 GHz grade.
+BUDGET_SECTION = $(if $(GRADE_SDC),$(GRADE_BUDGETS))
 handoff-bad: $(CHECK_NETLISTS) $(HANDOFF_TOP_NETLIST)
 	$(call need_files,$(HANDOFF_TOP_PNR)/final.gds $(PARTITION_VIEW_FILES))
 	@mkdir -p $(HANDOFF_BAD_DIR)
@@ -99,7 +101,8 @@ handoff-bad: $(CHECK_NETLISTS) $(HANDOFF_TOP_NETLIST)
 	  > $(HANDOFF_BAD_DIR)/gds.log 2>&1 || { cat $(HANDOFF_BAD_DIR)/gds.log; echo "handoff-bad: a GDS without bfe_copy passed"; exit 1; }
 	@cat $(HANDOFF_BAD_DIR)/gds.log
 	@grep -q "^FAIL: no cell bfe_copy" $(HANDOFF_BAD_DIR)/gds.log || { echo "handoff-bad: the missing cell was not reported"; exit 1; }
-	@sed '0,/, 48 (lane_in)/s//, 47 (lane_in)/' doc/budgets.rst > $(HANDOFF_BAD_DIR)/budgets.rst
+	@awk -v section="$(BUDGET_SECTION)" 'section == "" || $$0 == section {inside = 1} \
+	  inside && !done && sub(/, 48 \(lane_in\)/, ", 47 (lane_in)") {done = 1} {print}' doc/budgets.rst > $(HANDOFF_BAD_DIR)/budgets.rst
 	@! cmp -s doc/budgets.rst $(HANDOFF_BAD_DIR)/budgets.rst || { echo "handoff-bad: the edit changed nothing"; exit 1; }
 	$(call handoff_sdc,$(HANDOFF_BAD_DIR)/sdc)
 	@! $(call port_budgets,$(HANDOFF_BAD_DIR)/sdc,$(HANDOFF_BAD_DIR)/budgets.rst,) > $(HANDOFF_BAD_DIR)/budgets.log 2>&1 \
