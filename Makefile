@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 # PARTS
-# GRADE names a further part of the current release, which builds in a folder of its own, with
+# GRADE names one of the parts built from release 1.2's RTL, each in a folder of its own, with
 # flow settings of its own (scripts/grade.mk): the 1.2 GHz speed grade (1200), with constraints
 # of its own, the low-power part (lp), which keeps release 1.2's, the compact part (compact),
 # the low-power part in smaller outlines, or the memory derivative (m256), the low-power part with
@@ -275,7 +275,8 @@ ci: unit-tests counter-test counter-test-bad latency latency-bad bench bench-bfe
 # SIGN-OFF
 # Every level is built and checked by the own checks: the top of release 1.0 as the first ECO's
 # base, the top of release 1.1 as the metal-only ECO's base, the top of release 1.2, and every
-# level of the 1.2 GHz grade and of the low-power part (scripts/grade.mk). The
+# level of the 1.2 GHz grade, the low-power part, the compact part and the memory derivative
+# (scripts/grade.mk). The
 # sign-off command then runs on one level at a time, the partitions first, since the top's run
 # reads their verdicts. Each level runs even when one before it fails, and the target fails if
 # any of them does. The tops of releases 1.0 and 1.1 keep their own configurations, which make
@@ -317,7 +318,7 @@ include scripts/eco.mk
 # RELEASE 1.2 METAL-ONLY ECO
 include scripts/metal.mk
 
-# SPEED GRADE AND LOW-POWER PART
+# SPEED GRADE, LOW-POWER PART, COMPACT PART AND MEMORY DERIVATIVE
 include scripts/grade.mk
 
 # IDLE POWER

@@ -308,8 +308,8 @@ latency-bad:
 	  fi
 
 # POWER BREAKDOWN
-# The sign-off power of each level of the current release by group of cells, read from the power
-# run's own reports, and the top with each partition instance opened. POWER_BASE names a folder with an earlier run's
+# The sign-off power of the partitions and of release 1.1's top (bfe_top-eco) by group of cells,
+# read from the power run's own reports, and the top with each partition instance opened. POWER_BASE names a folder with an earlier run's
 # sign-off folders, one per level, to print the change. POWER_BASE_CONFIG names the sign-off
 # configurations of that run where its power.macro_mw differs. The bad input is a copy of the copy
 # builder's folder whose instances.tsv lacks its first line with power above zero.

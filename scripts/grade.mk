@@ -6,8 +6,8 @@
 # table in one fakeram7_256x256 and the low-power part's copy builder. It builds in build/grade_GRADE from a copy of the
 # sources with the release patches, and the part's own after them, applied as for the ECOs. The
 # flow settings in flow/grade_GRADE/ follow each level's own, and the grade also has constraints
-# of its own (constraints/LEVEL_1200*.sdc). Every level target runs for a part as make GRADE=1200
-# TARGET or make GRADE=lp TARGET.
+# of its own (constraints/LEVEL_1200*.sdc). Every level target runs for a part as make GRADE=PART
+# TARGET, where PART is 1200, lp, compact or m256.
 RELEASE_PATCHES = eco/bad_version.patch eco/reason_order.patch
 GRADE_PATCHES_1200 = $(RELEASE_PATCHES)
 GRADE_PATCHES_lp = $(RELEASE_PATCHES) eco/macro_clock_gates.patch
@@ -22,7 +22,7 @@ GRADE_PERIOD_NS = $(GRADE_PERIOD_NS_$(GRADE))
 # The section of the budget note that gives the grade's port budgets.
 GRADE_BUDGETS = 1.2 GHz grade
 
-# Macros of a part beyond the release's three, which synthesis, the layout sessions and the
+# Macros of a part beyond release 1.2's three, which synthesis, the layout sessions and the
 # checks load beside them.
 PART_MACROS_m256 = fakeram7_256x256
 export PART_MACROS := $(PART_MACROS_$(GRADE))
@@ -37,7 +37,7 @@ export GRADE_SETTINGS := $(CURDIR)/flow/grade_$(GRADE)
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/synth/inputs.sha256: $(GRADE_SRC)/.applied))
 
 # DESIGN DESCRIPTIONS
-# Each level's description for the sign-off command, with its sources in the copy, the release's
+# Each level's description for the sign-off command, with its sources in the copy, release 1.2's
 # bench with every run of the top's, and the part's core period.
 .PHONY: designs
 designs: $(foreach level,$(LEVELS),$(BUILD)/designs/$(level).json)
@@ -118,7 +118,7 @@ picture-gates: $(BUILD)/bfe_slice/pnr/final.odb
 	  -o $(BUILD)/bfe_slice/pnr/gates.png
 
 # RAM CLOCK GATES
-# The release's bench runs that write every table and that run the workload, on the part's RTL
+# Release 1.2's bench runs that write every table and that run the workload, on the part's RTL
 # with the bench's time unit,
 # where each RAM wrapper asserts that its macro never sees ce_in while its clock gate is shut. It
 # passes with exit status 0 and BENCH PASS in each run. The bad input is the slice with a neighbor
@@ -195,7 +195,7 @@ $(1):
 	@$$(MAKE) --no-print-directory GRADE=$(1) grade-own-checks
 	@$$(MAKE) --no-print-directory GRADE=$(1) bus-plan bus-plan-bad
 
-# The part's package beside the release's, in build/grade_PART/handoff.
+# The part's package beside release 1.2's, in build/grade_PART/handoff.
 handoff: $(1)-handoff
 $(1)-handoff:
 	@$$(MAKE) --no-print-directory GRADE=$(1) handoff

@@ -11,7 +11,7 @@ set setup_margin 25
 
 # POWER GRID
 # The channel between the mask RAMs holds its rows' rails up to the first M5 strap, since the
-# straps in the RAMs' halos stop there. With the release's offset one strap pair stood 3.7 um in
+# straps in the RAMs' halos stop there. With release 1.2's offset one strap pair stood 3.7 um in
 # from the west end, and a clock buffer at that end read 0.90% of static drop against the 0.8%
 # bar. This offset sets the channel's two pairs about 1.9 um in from either end.
 set m5_strap_offset 0.95

@@ -13,7 +13,7 @@ set setup_margin 25
 # CLOCK TREE
 # As in the 1.2 GHz grade: the header entries capture from the input ports, whose minimum delay
 # counts from the mean clock arrival, so their gates move up the tree by one buffer, and the
-# skew limit keeps the gated branches close. With the release's tree the top took 1,699 hold
+# skew limit keeps the gated branches close. With release 1.2's tree the top took 1,699 hold
 # cells on its input ports.
 set early_clock_gates {{u_frontend.u_buffer.g_entry*.u_gate.u_icg} 1}
 set clock_max_skew 10

@@ -4,7 +4,7 @@ source [file dirname [file normalize [info script]]]/../grade_lp/bfe_top.tcl
 
 # SUPPLY BUMPS
 # Both rails' bumps stand in the same columns, 40 um apart, VDD at y = 20 + 40j and VSS at
-# y = 40 + 40j. The release's model set the VSS columns 20 um east of the VDD ones, so the
+# y = 40 + 40j. The model of releases 1.0 to 1.5 set the VSS columns 20 um east of the VDD ones, so the
 # front-end strip, which draws most of the top's own current, had no VSS landing, and the
 # compact top's worst VSS node stood 43 um from one (runs note Compact part: top supply drop
 # and global-route overflow).

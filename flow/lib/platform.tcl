@@ -11,7 +11,7 @@ set platform_corner [lindex $platform_corners 0]
 set platform_vts {R L SL}
 
 # TECHNOLOGY AND CELLS
-# A part that places macros beyond the release's three names them in PART_MACROS.
+# A part that places macros beyond release 1.2's three names them in PART_MACROS.
 set platform_macros {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
 if {[info exists ::env(PART_MACROS)]} {
   lappend platform_macros {*}$::env(PART_MACROS)
