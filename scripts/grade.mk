@@ -55,7 +55,7 @@ $(BUILD)/designs/%.json: $(GRADE_SRC)/.applied scripts/grade_design.py
 grade-own-checks: flat-timing flat-timing-bad check-targets check-targets-bad hold-cells-bad latency latency-bad \
   $(if $(filter lp compact m256,$(GRADE)),macro-gates macro-gates-bad) \
   $(if $(filter compact m256,$(GRADE)),part-power-sources-check part-power-sources-check-bad) \
-  $(if $(filter m256,$(GRADE)),copy-reuse-check copy-reuse-check-bad macro-gates-mask-bad)
+  $(if $(filter m256,$(GRADE)),copy-reuse-check copy-reuse-check-bad copy-stream-check copy-stream-check-bad macro-gates-mask-bad)
 
 # SUPPLY SOURCES OF A PART
 # A part in outlines of its own has its top's bump sources committed beside its sign-off file,
@@ -107,6 +107,46 @@ copy-reuse-check-bad:
 	@! $(MAKE) --no-print-directory COPY_REUSE_BUILT=$(COPY_REUSE_BAD_DIR) copy-reuse-check > $(COPY_REUSE_BAD_DIR)/check.log 2>&1 \
 	  || { cat $(COPY_REUSE_BAD_DIR)/check.log; echo "copy-reuse-check-bad: a moved component passed"; exit 1; }
 	@grep "pnr/final.def differs" $(COPY_REUSE_BAD_DIR)/check.log
+
+# The part's top merges the part's own copy builder stream, while its sign-off reads the low-power
+# part's stream and views. The copy builder's cell tree in both of the part's streams must equal
+# the low-power part's layout, and the part's committed views the views that the sign-off reads,
+# without their first line as committed. The bad inputs are the part's stream with one shape of
+# the copy builder moved by 54 nm, and the committed views with the copy builder's area changed.
+COPY_STREAM_REFERENCE = $(COPY_REUSE_BASE)/pnr/final.gds
+COPY_STREAM_LAYOUTS = $(BUILD)/bfe_copy/pnr/final.gds $(BUILD)/bfe_top/pnr/final.gds
+COPY_STREAM_VIEWS = $(COMMITTED_VIEWS)
+COPY_STREAM_VIEW_FILES = bfe_copy.lef bfe_copy_ss.lib bfe_copy_tt.lib bfe_copy_ff.lib
+COPY_STREAM_BAD_DIR = $(BUILD)/checks/copy-stream-bad
+.PHONY: copy-stream-check copy-stream-check-bad
+copy-stream-check:
+	@failed=""; \
+	$(PYTHON_EXE) scripts/copy_stream.py compare --reference $(COPY_STREAM_REFERENCE) --cell bfe_copy $(COPY_STREAM_LAYOUTS) \
+	  || failed=" layout"; \
+	for view in $(COPY_STREAM_VIEW_FILES); do \
+	  test -f $(COPY_REUSE_BASE)/views/$$view || { echo "copy-stream-check: no $(COPY_REUSE_BASE)/views/$$view"; failed="$$failed $$view"; continue; }; \
+	  test -f $(COPY_STREAM_VIEWS)/$$view || { echo "copy-stream-check: no $(COPY_STREAM_VIEWS)/$$view"; failed="$$failed $$view"; continue; }; \
+	  sed '1{/generated-by/d}' $(COPY_REUSE_BASE)/views/$$view | cmp -s - $(COPY_STREAM_VIEWS)/$$view \
+	    || { echo "copy-stream-check: $(COPY_STREAM_VIEWS)/$$view differs from the view that the sign-off reads"; failed="$$failed $$view"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "copy-stream-check: FAIL in$$failed"; exit 1; fi; \
+	echo "copy-stream-check: the copy builder's layout in the part's streams and its committed views equal the low-power part's"
+
+copy-stream-check-bad:
+	@rm -rf $(COPY_STREAM_BAD_DIR) && mkdir -p $(COPY_STREAM_BAD_DIR)/views
+	@$(PYTHON_EXE) scripts/copy_stream.py move --cell bfe_copy $(BUILD)/bfe_copy/pnr/final.gds $(COPY_STREAM_BAD_DIR)/bfe_copy.gds
+	@! $(MAKE) --no-print-directory COPY_STREAM_LAYOUTS=$(COPY_STREAM_BAD_DIR)/bfe_copy.gds copy-stream-check \
+	  > $(COPY_STREAM_BAD_DIR)/layout.log 2>&1 || { cat $(COPY_STREAM_BAD_DIR)/layout.log; echo "copy-stream-check-bad: a moved shape passed"; exit 1; }
+	@grep "FAIL: differs: bfe_copy in $(COPY_STREAM_BAD_DIR)/bfe_copy.gds" $(COPY_STREAM_BAD_DIR)/layout.log \
+	  || { cat $(COPY_STREAM_BAD_DIR)/layout.log; echo "copy-stream-check-bad: the moved shape was not reported"; exit 1; }
+	@for view in $(COPY_STREAM_VIEW_FILES); do cp $(COPY_STREAM_VIEWS)/$$view $(COPY_STREAM_BAD_DIR)/views/; done
+	@sed -i '0,/^    area : /s//    area : 1/' $(COPY_STREAM_BAD_DIR)/views/bfe_copy_tt.lib
+	@! cmp -s $(COPY_STREAM_VIEWS)/bfe_copy_tt.lib $(COPY_STREAM_BAD_DIR)/views/bfe_copy_tt.lib || { echo "copy-stream-check-bad: the edit changed nothing"; exit 1; }
+	@! $(MAKE) --no-print-directory COPY_STREAM_LAYOUTS=$(BUILD)/bfe_copy/pnr/final.gds COPY_STREAM_VIEWS=$(COPY_STREAM_BAD_DIR)/views \
+	  copy-stream-check > $(COPY_STREAM_BAD_DIR)/views.log 2>&1 || { cat $(COPY_STREAM_BAD_DIR)/views.log; echo "copy-stream-check-bad: a changed view passed"; exit 1; }
+	@grep "bfe_copy_tt.lib differs from the view that the sign-off reads" $(COPY_STREAM_BAD_DIR)/views.log \
+	  || { cat $(COPY_STREAM_BAD_DIR)/views.log; echo "copy-stream-check-bad: the changed view was not reported"; exit 1; }
+	@echo "copy-stream-check-bad: both bad inputs failed as expected"
 
 # PICTURE OF THE RAM CLOCK GATES
 # The routed slice's RAMs with the clock gate that drives each one, over the RAM row's top, where
