@@ -268,9 +268,9 @@ unit-tests:
 
 # The landing checks: benches with mutants, the main partition through global placement with its
 # floorplan, scan and equivalence checks, each level's constraints, and the low-power part's RAM
-# clock gate test with its planted fault, which take seconds.
+# clock gate tests with their planted faults, which take seconds.
 ci: unit-tests counter-test counter-test-bad latency latency-bad bench bench-bfe_top_eco bench-bfe_top_metal synth place-bfe_slice floorplan-check-bfe_slice scan-check-bfe_slice scan-check-cut eq-slice early
-	@$(MAKE) --no-print-directory GRADE=lp macro-gates macro-gates-bad
+	@$(MAKE) --no-print-directory GRADE=lp macro-gates macro-gates-bad macro-gates-label-bad gate-activity gate-activity-bad
 
 # SIGN-OFF
 # Every level is built and checked by the own checks: the top of release 1.0 as the first ECO's

@@ -53,7 +53,7 @@ $(BUILD)/designs/%.json: $(GRADE_SRC)/.applied scripts/grade_design.py
 # timing tables as they stand, so the part's make runs it and its bad input after these.
 .PHONY: grade-own-checks
 grade-own-checks: flat-timing flat-timing-bad check-targets check-targets-bad hold-cells-bad latency latency-bad \
-  $(if $(filter lp compact m256,$(GRADE)),macro-gates macro-gates-bad) \
+  $(if $(filter lp compact m256,$(GRADE)),macro-gates macro-gates-bad macro-gates-label-bad gate-activity gate-activity-bad) \
   $(if $(filter compact m256,$(GRADE)),part-power-sources-check part-power-sources-check-bad) \
   $(if $(filter m256,$(GRADE)),copy-reuse-check copy-reuse-check-bad copy-stream-check copy-stream-check-bad macro-gates-mask-bad)
 
@@ -168,16 +168,18 @@ picture-gates: $(BUILD)/bfe_slice/pnr/final.odb
 MACRO_GATES_DIR = $(BUILD)/checks/macro-gates
 MACRO_GATES_BAD_DIR = $(BUILD)/checks/macro-gates-bad
 MACRO_GATES_MASK_BAD_DIR = $(BUILD)/checks/macro-gates-mask-bad
+MACRO_GATES_LABEL_BAD_DIR = $(BUILD)/checks/macro-gates-label-bad
 MACRO_GATES_MODELS = $(foreach model,fakeram_256x64 fakeram_256x128 fakeram7_256x32 $(PART_MACROS) ICGx1_ASAP7_75t_R,tb/models/$(model).v)
 MACRO_GATES_FAULT = s/assign neighbor_clock_enable = neighbor_read || neighbor_pending;/assign neighbor_clock_enable = neighbor_read;/
 MACRO_GATES_MASK_FAULT = s/assign mask_clock_enable = mask_busy || mask_pending;/assign mask_clock_enable = mask_busy;/
+MACRO_GATES_LABEL_FAULT = s/assign ram_clock_enable = write_valid | |(pending \& head_copy);/assign ram_clock_enable = write_valid;/
 
-# $(1) folder, $(2) RTL, $(3) run
+# $(1) folder, $(2) RTL, $(3) run, $(4) further bench files or nothing
 define macro_gates_run
 	@mkdir -p $(1)/$(3)
 	@ln -sfn $(abspath $(GRADE_SRC)/tests) $(1)/$(3)/tests
 	@echo '`timescale 1ns/1ps' > $(1)/$(3)/timescale.sv
-	@printf '%s\n' $(abspath $(1)/$(3)/timescale.sv $(GRADE_SRC)/tb/bfe_tb.sv $(MACRO_GATES_MODELS)) $(abspath $(2)) +test=$(3) > $(1)/$(3)/sources.f
+	@printf '%s\n' $(abspath $(1)/$(3)/timescale.sv $(GRADE_SRC)/tb/bfe_tb.sv $(MACRO_GATES_MODELS)) $(abspath $(2) $(4)) +test=$(3) > $(1)/$(3)/sources.f
 	$(call four_state_simulation,$(1)/$(3),bfe_tb,bench.log)
 endef
 
@@ -193,12 +195,12 @@ macro-gates: $(GRADE_SRC)/.applied
 	if [ -n "$$failed" ]; then echo "macro-gates: FAIL in$$failed"; exit 1; fi; \
 	echo "macro-gates: PASS in the tables and workload runs"
 
-# $(1) folder, $(2) edit of the slice, $(3) the assertion that must fail
+# $(1) folder, $(2) edit, $(3) the assertion that must fail, $(4) the edited file, the slice if nothing
 define macro_gates_fault
 	@mkdir -p $(1)
-	@sed '$(2)' $(GRADE_SRC)/rtl/bfe_slice.sv > $(1)/bfe_slice.sv
-	@! cmp -s $(GRADE_SRC)/rtl/bfe_slice.sv $(1)/bfe_slice.sv || { echo "$@: the edit changed nothing"; exit 1; }
-	$(call macro_gates_run,$(1),$(filter-out %/bfe_slice.sv,$(RTL)) $(1)/bfe_slice.sv,tables)
+	@sed '$(2)' $(GRADE_SRC)/rtl/$(or $(4),bfe_slice.sv) > $(1)/$(or $(4),bfe_slice.sv)
+	@! cmp -s $(GRADE_SRC)/rtl/$(or $(4),bfe_slice.sv) $(1)/$(or $(4),bfe_slice.sv) || { echo "$@: the edit changed nothing"; exit 1; }
+	$(call macro_gates_run,$(1),$(filter-out %/$(or $(4),bfe_slice.sv),$(RTL)) $(1)/$(or $(4),bfe_slice.sv),tables)
 	@log=$(1)/tables/bench.log; grep -h "^BENCH\|ce_in_clock_open" $$log | head -3; \
 	  if [ "$$(cat $$log.status)" != 0 ] && grep -q "$(3)" $$log && grep -q "^BENCH FAIL" $$log \
 	    && ! grep -q "^BENCH PASS" $$log; then \
@@ -210,6 +212,39 @@ endef
 
 macro-gates-bad: $(GRADE_SRC)/.applied
 	$(call macro_gates_fault,$(MACRO_GATES_BAD_DIR),$(MACRO_GATES_FAULT),ce_in_clock_open)
+
+# The copy builder's label RAM gate, opened for table writes alone, so that each lookup meets a
+# shut gate.
+.PHONY: macro-gates-label-bad
+macro-gates-label-bad: $(GRADE_SRC)/.applied
+	$(call macro_gates_fault,$(MACRO_GATES_LABEL_BAD_DIR),$(MACRO_GATES_LABEL_FAULT),u_label_ram.ce_in_clock_open,bfe_copy.sv)
+
+# GATE ACTIVITY
+# A gate that stays open costs the macro's clock power without failing any assertion. In the
+# workload run each gate must be open in at most 5% more cycles than its RAM is accessed, and
+# every gate must report. GATE_ACTIVITY_RUN names another run of the bench to measure. The bad
+# input holds each slice's neighbor RAM gate open.
+GATE_ACTIVITY_RUN = workload
+GATE_ACTIVITY_DIR = $(BUILD)/checks/gate-activity
+GATE_ACTIVITY_BAD_DIR = $(BUILD)/checks/gate-activity-bad
+GATE_ACTIVITY_GATES = $(if $(filter m256,$(GRADE)),9,13)
+GATE_ACTIVITY_FAULT = s/assign neighbor_clock_enable = neighbor_read || neighbor_pending;/assign neighbor_clock_enable = 1;/
+
+.PHONY: gate-activity gate-activity-bad
+gate-activity: $(GRADE_SRC)/.applied
+	$(call macro_gates_run,$(GATE_ACTIVITY_DIR),$(RTL),$(GATE_ACTIVITY_RUN),tb/bfe_gate_activity.sv)
+	@python3 scripts/gate_activity.py $(GATE_ACTIVITY_DIR)/$(GATE_ACTIVITY_RUN)/bench.log --gates $(GATE_ACTIVITY_GATES)
+
+gate-activity-bad: $(GRADE_SRC)/.applied
+	@mkdir -p $(GATE_ACTIVITY_BAD_DIR)
+	@sed '$(GATE_ACTIVITY_FAULT)' $(GRADE_SRC)/rtl/bfe_slice.sv > $(GATE_ACTIVITY_BAD_DIR)/bfe_slice.sv
+	@! cmp -s $(GRADE_SRC)/rtl/bfe_slice.sv $(GATE_ACTIVITY_BAD_DIR)/bfe_slice.sv || { echo "$@: the edit changed nothing"; exit 1; }
+	$(call macro_gates_run,$(GATE_ACTIVITY_BAD_DIR),$(filter-out %/bfe_slice.sv,$(RTL)) $(GATE_ACTIVITY_BAD_DIR)/bfe_slice.sv,workload,tb/bfe_gate_activity.sv)
+	@! python3 scripts/gate_activity.py $(GATE_ACTIVITY_BAD_DIR)/workload/bench.log --gates $(GATE_ACTIVITY_GATES) \
+	  > $(GATE_ACTIVITY_BAD_DIR)/check.log 2>&1 || { cat $(GATE_ACTIVITY_BAD_DIR)/check.log; echo "$@: a gate held open passed"; exit 1; }
+	@grep "^FAIL: u_slice0.u_neighbor_ram: open in" $(GATE_ACTIVITY_BAD_DIR)/check.log \
+	  || { cat $(GATE_ACTIVITY_BAD_DIR)/check.log; echo "$@: the open gate was not reported"; exit 1; }
+	@echo "$@: failed as expected"
 
 ifeq ($(GRADE),m256)
 .PHONY: macro-gates-mask-bad
