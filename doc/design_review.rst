@@ -10,7 +10,8 @@ Each finding was shown with a failing case, and the plan was fixed before the
 RTL was written. No requirement was eased.
 
 Rows DR-1 to DR-11 come from the first review and R2-1 to R2-3 from the
-second. The runs named are the testbench runs of Quintet-BFE specification,
+second. Rows RV-1 to RV-12 come from the later review of the RAM clock gates
+and the mask table, in the section of that name. The runs named are the testbench runs of Quintet-BFE specification,
 section Verification.
 
 .. list-table::
@@ -152,6 +153,32 @@ section Verification.
        handshake's round trip, so the core reads the true request level when
        its reset ends.
      - +test=core_reset, short pulses with an access pending
+   * - RV-1 to RV-7
+     - no fault
+     - Gate enable timing, a table write meeting a lookup, reset, scan,
+       the label RAM under back-pressure, the 256-bit row and the
+       single macro's timing
+     - Each holds as built (section RAM clock gates and mask table)
+     - macro-gates, macro-gates-bad, macro-gates-mask-bad, +test=core_reset
+       and +test=backpressure, static timing of the release 1.6 run
+   * - RV-8, RV-9
+     - minor
+     - The label RAM gate stays open while the egress buffer is full, and
+       the mask table gate opens for lookups of invalid neighbor entries
+     - Power only, within the goal. Left as released
+     - gate-activity with GATE_ACTIVITY_RUN=backpressure or random
+   * - RV-10, RV-11
+     - minor
+     - No planted fault on the label RAM gate, and nothing failed on a gate
+       that never closes
+     - macro-gates-label-bad and gate-activity added
+     - The new targets, in CI on the low-power part
+   * - RV-12
+     - note
+     - The kit's RAM models OR the write data into the row, the bench's
+       models write it plainly
+     - The bench's models are the project's reference for the macros
+     - By reading
 
 The first review also worked through the following and found them sound: the
 label stack depth with BSL 256, the drop of TTL 0 and 1, the QUEUE_DEPTH + 1
@@ -166,10 +193,9 @@ findings are added to this table.
 
 The parts of releases 1.3 to 1.6 change no function at the ports. Two of
 them change the RTL around the SRAM macros: the RAM clock gates of release
-1.4, which gate every macro's clock, and the mask table of release 1.6. This note holds no review of either. They
-are checked by the locked bench and by the planted faults of the RAM gate
-tests (Quintet-BFE release 1.4, and Quintet-BFE specification, section
-Memory derivative (m256 part)).
+1.4, which gate every macro's clock, and the mask table of release 1.6.
+Section RAM clock gates and mask table below reviews both, and rows RV-1 to
+RV-12 of the table above sum up its findings.
 
 Change request for release 1.1
 ------------------------------
@@ -613,3 +639,193 @@ The partitions need no change for the same reason as in release 1.1 (see
 the paragraph under the table above): they carry the reason as data and
 decode no code of it. Their layouts and views are those of release 1.0, and
 their sign-off runs for release 1.2 use the bench of 1.0.
+
+RAM clock gates and mask table
+------------------------------
+
+Release 1.4 puts a clock gate ahead of every SRAM macro of the low-power
+part, and the compact part and the memory derivative carry the same gates.
+The neighbor RAM's gate opens for a lookup read or a waiting neighbor write,
+the mask RAMs' gate for every L1 cycle of a lookup (mask_busy) or a waiting
+mask write, and the label RAM's gate for a table write or a copy waiting at
+a lane head. Each enable comes from registers through one or two gates, and
+scan_en opens every gate. Each RAM wrapper asserts that its macro never sees
+ce_in in a cycle whose edge the gate holds back (ce_in_clock_open). Release
+1.6, the memory derivative, puts each slice's mask table into one
+fakeram7_256x256 in place of the two 256x128 halves, with the same
+{table, neighbor} address and the same gate.
+
+Both changes were reviewed by a reader who had no part in them. The review
+read the specification, the interface, this note, the release notes of 1.4
+and 1.6, the budget note, both patches and the patched RTL of the
+low-power part and the memory derivative, the bench's RAM and clock gate
+models, the bench and the RAM gate tests. It worked the cases of the rows
+below through the RTL, starting with ordinary traffic, and then ran the
+doubtful ones:
+
+- the top bench on the memory derivative's RTL, which carries both
+  changes, with +test=core_reset, +test=backpressure and +test=random
+  (seed 1). All three passed with no assertion failure.
+- a throwaway differential bench of the slice outside the repository:
+  release 1.2's slice, the low-power slice and the memory derivative's
+  slice side by side on one random stream, with table writes aimed at the
+  rows being read, credits held back for 5,000 cycles, a core reset one
+  cycle after a mask write and 40 cycles of scan shift. Over four seeds of
+  about 10,000 descriptors each the outputs never differed. In one scan
+  shift cycle release 1.2 showed X on lane 0 where both gated slices
+  showed 0.
+- a throwaway differential bench of the copy builder, release 1.2's against
+  the low-power part's, over 22,300 cycles with 2,018 label writes,
+  copy_ready at 0% to 100% and a reset. The outputs never differed.
+
+Nothing from the differential benches is kept. The review ran no synthesis,
+layout, static timing or power analysis: its timing and power figures come
+from the reports of the release 1.6 sign-off run (commit 0bdbc46). It did
+not run the design on the kit's own RAM models, and it did not cover the
+front-end patches of releases 1.1 and 1.2, which the sections above review.
+
+No serious fault was found. Two findings cost power in traffic that the
+workload does not have (RV-8, RV-9), and two were gaps in the tests
+(RV-10, RV-11), which are now closed. A finding that needs the RTL of a
+released part to change is left as released, because such a change is a
+release of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case looked for
+     - How it is settled
+     - Covered by
+   * - RV-1
+     - no fault
+     - A gate enabled in the last cycle before a read. neighbor_read rises
+       at the edge that starts cycle N. The gate's latch is open in the low
+       half of N and holds the enable through the edge that ends N, which
+       is the edge that samples ce_in, the address and we_in set in N.
+     - The enable is needed in the access cycle itself, as with any clock
+       gate, not a cycle earlier. At SS in the release 1.6 run the label
+       gate's enable has +172.36 ps (low-power copy builder), and no slice
+       gate enable is among the 500 worst endpoints, which end at
+       +133.00 ps (low-power slice) and +168.83 ps (memory derivative). The
+       gate's setup is 71 ps (Partition port budgets, Flop figures).
+     - ce_in_clock_open in macro-gates (tables and workload runs), with the
+       planted faults of macro-gates-bad, macro-gates-mask-bad and
+       macro-gates-label-bad
+   * - RV-2
+     - no fault
+     - A table write meets a lookup, and one row is read and written in
+       consecutive cycles. A neighbor word is captured in N, the loop reads
+       in N+1 while the write waits (neighbor_pending), and the write takes
+       the edge that ends N+2. A read of the row in N+3 sees the new row. A
+       write in the cycle after a read changes rd_out only at its end, after
+       the row was used.
+     - The gate's enable holds ce_in in each such cycle. The write registers
+       hold until the write, and table words come at least 8 cycles apart,
+       so the registers that the neighbor and mask tables share are not
+       overwritten first. The differential bench met 12 to 17 reads after a
+       write and 20 to 36 writes after a read of one neighbor row a seed.
+     - +test=tables in macro-gates, with the assertion
+   * - RV-3
+     - no fault
+     - Reset and the gate's latch through it. Until reset reaches the
+       slice's stage registers the enable is X, and the macro sees an edge
+       with ce_in X. In mid-traffic a pending write meets the reset.
+     - The bench's model writes nothing with ce_in X. One cycle after reset
+       every enable term is 0, and the next low phase loads 0 into each
+       latch. A pending write is dropped as in release 1.2, whose tables are
+       undefined after a core reset (DR-3).
+     - +test=core_reset, run in the review on the memory derivative's RTL
+   * - RV-4
+     - no fault
+     - Scan shift and capture. scan_en opens every gate, and ce_in and
+       we_in come from shifting registers, so the macros read and write
+       random rows during shift.
+     - Release 1.2's free-running RAM clocks disturb the tables in the same
+       way, and software writes the tables after test in either case. In
+       capture scan_en is low and the enables come from the loaded
+       registers.
+     - The scan_en pulses of +test=backpressure
+   * - RV-5
+     - no fault
+     - A copy waits at a lane head while the egress buffer is full. The
+       label gate opens in every such cycle with no ce_in, and the pop comes
+       in the cycle that egress_full falls.
+     - A grant needs a waiting copy, so ce_in always finds the gate open.
+       The label stage uses the read word in its read cycle alone and keeps
+       it in its hold register after that.
+     - +test=backpressure with u_label_ram.ce_in_clock_open, and
+       macro-gates-label-bad
+   * - RV-6
+     - no fault
+     - The 256-bit row. A mask word for row {table, neighbor} must write
+       all 256 bits, and a read must return bit k for position k+1 as the
+       two halves did in [127:0] and [255:128].
+     - The macro has no write mask (its pins are addr_in[7:0],
+       wd_in[255:0], rd_out[255:0], we_in, ce_in and clk), so every write is
+       a whole row and there is no read-modify-write. The address is the
+       same 8 bits.
+     - macro-gates on the memory derivative (tables and workload runs), and
+       +test=vectors in its sign-off bench
+   * - RV-7
+     - no fault
+     - L1 and L2 on the single macro: the neighbor row and the byte select
+       drive mask_read and the address into one macro, whose 256 read bits
+       feed L2.
+     - At SS in the release 1.6 run u_mask.u_macro/ce_in has +145.87 ps,
+       and the slice met timing. The part's power on the workload is
+       50.282 mW against its goal of 62 mW.
+     - Sign-off runs bfe_slice-m256 and bfe_top-m256
+   * - RV-8
+     - minor
+     - The label RAM gate stays open while the egress buffer is full, with
+       no access. In ``make GRADE=lp gate-activity
+       GATE_ACTIVITY_RUN=backpressure`` (commit c8e9757) it is open in
+       16,019 of 21,285 cycles for 3,592 accesses.
+     - Power only. Release 1.4 measured the label macro at 2.09 mW with its
+       gate against 3.16 mW without, so a long stall costs at most about
+       1 mW, and on the workload the gate opens for accesses alone. Adding
+       the registered egress_full to the enable would close it, and is left
+       as released.
+     - gate-activity with GATE_ACTIVITY_RUN=backpressure, which fails on
+       this gate
+   * - RV-9
+     - minor
+     - The mask table gate opens in every L1 of a lookup, also where the
+       neighbor entry is invalid and no mask row is read. In
+       ``make GRADE=lp gate-activity GATE_ACTIVITY_RUN=random`` slice 0's
+       mask gates open in 1,470 cycles for 831 accesses.
+     - Power only, and on the workload the gate opens for accesses alone.
+       Gating on the read itself would put the neighbor RAM's clock to
+       output and the byte select on the gate's enable, which needs a timing
+       run first. Left as released.
+     - gate-activity with GATE_ACTIVITY_RUN=random, which fails on these
+       gates
+   * - RV-10
+     - minor
+     - No planted fault covered the label RAM's gate, so
+       u_label_ram.ce_in_clock_open had never been seen to fail.
+     - macro-gates-label-bad opens the gate for table writes alone. The
+       tables run then fails with the assertion and BENCH FAIL.
+     - macro-gates-label-bad, in CI and in the parts' own checks
+   * - RV-11
+     - minor
+     - A gate that never closes fails nothing but the power goal, and a
+       label gate held open stays well inside it.
+     - gate-activity counts each gate's open and access cycles in the
+       workload run and fails where a gate opens in over 5% more cycles
+       than its RAM is accessed. With the neighbor gates held open it fails
+       at 10,010 open cycles for 1,642 accesses.
+     - gate-activity and gate-activity-bad, in CI and in the parts' own
+       checks
+   * - RV-12
+     - note
+     - The kit's behavioural RAM models OR the write data into the row. The
+       bench's models, which the locked bench and the sign-off runs use,
+       write it plainly. Both drive rd_out to X after an edge without ce_in.
+     - The bench's models are the project's reference for the macros, with
+       the plain write of a real SRAM. The mask table change treats both
+       kinds alike.
+     - By reading
