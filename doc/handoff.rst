@@ -12,8 +12,13 @@ budgets and bus plan that the top was built and timed with.
 
 ``make handoff`` writes the packages from the layouts as they stand. It
 rebuilds no layout, so ``make signoff`` (or the layout targets of each part)
-comes first, and it stops if a layout output is missing. Release 1.6 has
-five packages. All five carry the function of release 1.2 (its RTL with both
+comes first, and it stops if a layout output is missing. Releases 1.6 and
+1.6.1 have the same five packages. The release 1.6.1 run wrote every file
+of them equal to release 1.6's but the assembled GDS, whose layout is equal
+and whose write times differ (runs note Release 1.6.1 sign-off runs,
+section Hand-off checks), so the figures below, which come from the release
+1.6 run, stand for both. Each MANIFEST names the commit of the run that
+wrote it. All five carry the function of release 1.2 (its RTL with both
 release patches) and its cycle counts. In the release 1.6 fresh-clone run
 (commit 0bdbc46) the bench of every one of the fourteen sign-off
 configurations measured a 4-cycle loop, 16 cycles from a header to its first
@@ -74,10 +79,10 @@ every package, and the shift mode runs both clocks at 100 MHz (10 ns).
 
 Each package holds 29 files and the MANIFEST. A MANIFEST names the commit
 that wrote the package, which is 0bdbc46 with no local changes for all five
-in the release 1.6 fresh-clone run. The release and commit in the table
-above are those whose layouts the package holds. The release 1.6 run
-rebuilt every one of them byte for byte (Release 1.6 sign-off runs, section
-Layouts).
+in the release 1.6 fresh-clone run and 2b2af0d in the release 1.6.1 run.
+The release and commit in the table above are those whose layouts the
+package holds. Both runs rebuilt every one of them byte for byte (Release
+1.6 sign-off runs and Release 1.6.1 sign-off runs, sections Layouts).
 
 Which package to use
 --------------------
@@ -192,7 +197,7 @@ Open in this package:
   input delay of 0 is the specification's. The runs note Sign-off 2: hold
   cells, clock balance and the surviving mutants lists the classes. The
   README lists the item as open (section Status), and signoff/pending has
-  no row for it.
+  its row, hold-cells-bfe_top_metal, from release 1.6.1 on.
 - In the top's sign-off run control mutant 94 (u_config.executing held at 1
   as the commit registers' enable) survives, and the control score is 95%
   (release 1.6 fresh-clone run). A sequential proof (tests/proofs/mutant94)
@@ -369,6 +374,10 @@ signoff/pending:
 - The top's 756 hold cells (4.9%) lie just within the 5% target.
 - The idle power figures of Quintet-BFE release 1.4, section Idle power,
   are the project's own estimate.
+- The label RAM gate stays open while the egress buffer is full, and the
+  mask RAM gate opens for lookups of invalid neighbor entries (Design
+  review, rows RV-8 and RV-9). Power only, and on the workload every gate
+  opens for its accesses alone.
 
 Compact part (release 1.5)
 --------------------------
@@ -454,6 +463,8 @@ section Weaknesses), with no row in signoff/pending:
   stage.
 - Repair buffers and repeaters grew by 152.5 um2 over the design (7.9%,
   runs note Compact part: area by group), and no attempt on them was made.
+- The RAM clock gates are the low-power part's, with its rows RV-8 and RV-9
+  of Design review (power only).
 
 Memory derivative (release 1.6)
 -------------------------------
@@ -478,7 +489,11 @@ Three things set this package apart:
   the top's sign-off reads the low-power part's. A layout diff after the
   release 1.6 run found the two equal in cells, shapes and instances, with
   only their write times apart (Release 1.6 sign-off runs, section Hand-off
-  checks). No make target compares them.
+  checks). From release 1.6.1 on ``make GRADE=m256 copy-stream-check``,
+  in the part's own checks, compares the copy builder's cell tree in the
+  part's stream and in gds/bfe_top.gds with the low-power part's stream,
+  and the committed views/grade_m256/bfe_copy* with the views that the
+  sign-off reads.
 - The slice has constraints of its own, release 1.2's with the table's
   typical-only view derated as the other macros. They are
   sdc/bfe_slice_m256.func.sdc, sdc/bfe_slice_m256.shift.sdc and
@@ -556,9 +571,14 @@ Open in this package:
   input ports (runs note Memory derivative: top, section Hold cells).
 - The slice's floorplan was judged at global route on one netlist and one
   seed (runs note Memory derivative: slice floorplan).
-- No make target compares the copy builder's GDS with the low-power
-  part's. The one layout diff, after the release 1.6 run, found them
-  equal.
+- The top's GDS merges the part's own copy builder stream, not the one
+  that the sign-off reads. ``make GRADE=m256 copy-stream-check`` holds the
+  two equal in layout from release 1.6.1 on, and leaves out the instance
+  names that the block's stream keeps as properties.
+- The label RAM gate stays open while the egress buffer is full, and the
+  mask table gate opens for lookups of invalid neighbor entries (Design
+  review, rows RV-8 and RV-9). Power only, and on the workload every gate
+  opens for its accesses alone.
 - The copy builder keeps the low-power part's tree skew bound of 20 ps.
 
 Contents
@@ -680,29 +700,27 @@ check compares scan_in and the slice's scan_out and leaves out scan_en and
 the copy builder's scan_out.
 
 ``make handoff-bad`` runs both checks on a bad input each, and passes only
-when both fail with the expected message. The release 1.6 run does not run
-it, so we ran it afterwards on that run's layouts in a clone of 0bdbc46,
-without GRADE and with GRADE=PART for each part (Release 1.6 sign-off runs,
-section Hand-off checks). It passed for the release 1.2 part and the
-low-power, compact and memory derivative parts. For the 1.2 GHz grade it
-fails. The GDS without bfe_copy fails the read-back as it should, but the
-budget edit lies in release 1.2's Port groups table, which the grade's
-check does not read. The bad note therefore passes (55 and 30 figures, none
-differ), and ``make GRADE=1200 handoff-bad`` stops with "a changed budget
-passed". The grade's budget comparison has not been seen to fail on a bad
-input. The fix is a grade edit in the make target, which is a flow input
-and waits for the next change to the flow.
+when both fail with the expected message. The bad budget note changes the
+slice's minimum lane_in budget from 48 to 47 ps in the section that the
+package's check reads: release 1.2's Port groups table, or for the 1.2 GHz
+grade the grade's own (Partition port budgets, section 1.2 GHz grade). Up to
+release 1.6 the edit always went into release 1.2's table, so the grade's
+bad note passed and ``make GRADE=1200 handoff-bad`` stopped with "a changed
+budget passed". ``make signoff`` does not run the target, so after the
+release 1.6.1 run we ran it on that run's layouts without GRADE and with
+GRADE=PART for each part. All five passed (runs note Release 1.6.1 sign-off
+runs, section Hand-off checks).
 
-.. list-table:: ``make handoff-bad`` on the release 1.2 part, layouts of the release 1.6 run, commit 0bdbc46
+.. list-table:: ``make handoff-bad`` on each package, layouts of the release 1.6.1 run
    :header-rows: 1
 
    * - Bad input
      - Result
    * - the GDS without the bfe_copy cell
-     - fails: 19 top cells, u_copy not found, no cell bfe_copy
+     - fails in every package: no cell bfe_copy, u_copy not found
    * - the budget note with the slice's minimum lane_in budget at 47 ps
-     - fails: lane_in is 48 ps in the constraints and 47 ps in the note (1
-       of 52 slice figures differs)
+     - fails in every package: "lane_in* input min is 48 ps in the
+       constraints and 47 ps in the budget note"
 
 How the top reads the partitions
 --------------------------------

@@ -1075,13 +1075,20 @@ cycle of a lookup, because ce_in waits on the neighbor row's valid bit, and
 for a waiting write. The wrapper's assertion ce_in_clock_open fails when
 ce_in is high in a cycle whose clock edge the gate holds back. ``make
 GRADE=m256 macro-gates`` runs the bench's tables and workload runs with it,
-and two planted faults must fail there:
+and three planted faults must fail there:
 
 - macro-gates-bad opens the neighbor RAM's gate for reads alone.
 - macro-gates-mask-bad opens the table's gate for lookups alone
   (mask_busy), so that every table write meets a shut gate. The assertion
   fails in u_mask, and the bench sees none of the written rows on
   copy_desc.
+- macro-gates-label-bad opens the copy builder's label RAM gate for table
+  writes alone, so that every lookup meets a shut gate.
+
+``make GRADE=m256 gate-activity`` counts each of the part's 9 gates' open
+and access cycles in the workload run, and fails where a gate opens in over
+5% more cycles than its RAM is accessed. gate-activity-bad holds the
+neighbor RAM gates open and must fail.
 
 Limits
 ~~~~~~
