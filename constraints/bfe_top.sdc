@@ -77,8 +77,9 @@ set_output_delay {*}$core -max $core_scan_out [get_ports {scan_out[0] scan_out[1
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # RESETS
-# core_rst_n and fabric_rst_n are asynchronous and reach only the clear pins of their 16-stage synchronizers.
-# Their wires are bounded to one core period.
+# core_rst_n and fabric_rst_n are asynchronous and reach only the set pins of their 16-stage synchronizers.
+# Each synchronizer's output asserts with its pin and gates the port handshakes and the core-in-reset flag.
+# The pin's wire and that path from it are bounded to one core period.
 set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # Hold does not apply to them, because the synchronizers retime the release.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
