@@ -35,8 +35,9 @@ Clocks and resets
 
 Each reset is synchronized to its own clock. The internal reset of a domain
 stays asserted for at least 16 cycles of that domain's clock after the pin is
-released, however short the pulse on the pin was. Both pins may be asserted
-and released in any order.
+released, however short the pulse on the pin was. At the ports, a domain is
+in reset from the fall of its pin until its internal reset ends. Both pins
+may be asserted and released in any order.
 
 Header ingress
 --------------
@@ -52,8 +53,9 @@ Header ingress
      - A header window is offered.
    * - hdr_ready
      - out
-     - Registered. The window is accepted on a rising core_clk edge with
-       hdr_valid and hdr_ready both high.
+     - From a register, held low by the reset from the pin's fall. The window
+       is accepted on a rising core_clk edge with hdr_valid and hdr_ready both
+       high.
    * - hdr_data[511:0]
      - in
      - Header window. hdr_data[511:504] is the first byte on the wire.
@@ -62,8 +64,9 @@ Header ingress
      - Packet handle, returned unchanged in every descriptor of the packet.
 
 hdr_ready is low while the core domain is in reset, and while the front end
-has no room. hdr_valid may be held high for any time. A header can be
-accepted in every cycle as long as a slice can take it.
+has no room. hdr_valid may be held high for any time. It may also fall, and
+hdr_data and hdr_handle may change, before the window is accepted. A header
+can be accepted in every cycle as long as a slice can take it.
 
 Window format
 ~~~~~~~~~~~~~
@@ -171,7 +174,8 @@ Copy egress
      - Description
    * - copy_valid
      - out
-     - Registered. A descriptor is on copy_desc.
+     - From a register, held low by the reset from the pin's fall. A
+       descriptor is on copy_desc.
    * - copy_ready
      - in
      - The receiver takes the descriptor on a rising core_clk edge with
@@ -181,14 +185,15 @@ Copy egress
      - Registered copy descriptor.
 
 copy_valid is low while the core domain is in reset. Once raised, copy_valid
-and copy_desc hold until the descriptor is taken. copy_ready may be low for
-any number of cycles. One descriptor can leave in every cycle.
+and copy_desc hold until the descriptor is taken or the core domain enters
+reset. copy_ready may be low for any number of cycles. One descriptor can
+leave in every cycle.
 
 copy_desc is not cleared. Outside reset it changes only at an edge after
-which copy_valid is high, so while copy_valid is low it holds the last
-descriptor sent. Its register has no reset, so copy_desc is unknown after
-power-up until the first descriptor, and a core reset leaves it as it was.
-The receiver must ignore copy_desc while copy_valid is low.
+which copy_valid is high. Its register has no reset, so copy_desc is unknown
+after power-up until the first descriptor, and it may change while the core
+domain is in reset. The receiver must ignore copy_desc while copy_valid is
+low.
 
 Descriptor format
 ~~~~~~~~~~~~~~~~~
@@ -314,7 +319,8 @@ AHB-Lite slave
      - Write when high.
    * - ahb_hsize[2:0]
      - in
-     - Only 2 (32 bits) is supported. Another size gets an ERROR response.
+     - Only 2 (32 bits) is supported. Another size gets an ERROR response and
+       has no effect.
    * - ahb_hburst[2:0], ahb_hprot[3:0]
      - in
      - Not used. Bursts are served as single transfers.
@@ -326,7 +332,8 @@ AHB-Lite slave
      - Bus ready; an address phase is taken when it is high.
    * - ahb_hreadyout
      - out
-     - Registered. Low inserts wait states.
+     - From a register, held low by the reset from the pin's fall. Low
+       inserts wait states.
    * - ahb_hrdata[31:0]
      - out
      - Registered read data, valid in the last cycle of the data phase.
@@ -337,7 +344,10 @@ AHB-Lite slave
 Addresses must be word aligned, and ahb_haddr[1:0] is ignored. ID, STATUS and
 unmapped addresses are answered on the fabric side with no wait state.
 ahb_hreadyout is low while the fabric domain is in reset, so no transfer
-completes then.
+completes and no address phase is taken then. An address phase that meets
+ahb_hready high from another slave in that time is not taken either, and its
+data phase later ends with OKAY and no effect. A fabric that can do this must
+give this slave ahb_hready low until ahb_hreadyout rises after a fabric reset.
 
 Wait states of core registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,6 +370,7 @@ three, though the request of a write comes one fabric cycle later. Either way
 the acknowledge rises more than three fabric cycles (5.0 ns) after the
 address phase, so the first fabric edge after it is the fourth at the
 earliest. Every core-register access therefore takes at least 6 wait states.
+At 833 ps (1.2 GHz grade) the least is 5.
 
 At the specified clock periods the count depends, within the bounds below, on
 the phase of the two clocks. The core cycles run from the first core edge
@@ -376,15 +387,16 @@ that samples the request to the edge that raises the acknowledge.
      - 4
      - 6
      - 8
-   * - Read of HEADERS or DROPS while a carry is on its way
+   * - Read while a counter carry is on its way
      - 5 to 7
      - 6 to 8
      - 8 to 10
-   * - Write of a staging register (or a write that has no effect)
+   * - Write of a staging register (or a write that has no effect, such as
+       TBL_CMD with target 3 or a write to a read-only register)
      - 3
      - 6 or 7
      - 7 or 8
-   * - TBL_CMD
+   * - TBL_CMD, target 0 to 2
      - 5
      - 7 or 8
      - 8 or 9
@@ -394,9 +406,10 @@ that samples the request to the edge that raises the acknowledge.
      - 12 or 13
 
 An access counts as alone when the acknowledge of the previous core access
-has already been seen low. When its address phase comes at the edge that ends
-the previous core access, the fabric side must first see that acknowledge
-fall, which delays the request by two cycles for a read and one for a write.
+has already been seen low. An access right after an ERROR response counts as
+alone. When its address phase comes at the edge that ends the previous core
+access, the fabric side must first see that acknowledge fall, which delays
+the request by two cycles for a read and one for a write.
 A refused commit adds one wait state, the first cycle of its two-cycle ERROR
 response. The figures take each synchronizer flop to capture a level at the
 first edge after it changes, as in simulation. A flop that resolves late can
@@ -427,7 +440,8 @@ Register map
      - RO
      - [0] core registers unavailable: the core domain is in reset, or its
        side of the handshake has not yet seen the request low since its
-       reset ended.
+       reset ended. [0] is 1 from one core and three fabric cycles after
+       core_rst_n falls. [31:1] read 0.
    * - 0x010
      - LB_STAGE_BASE
      - RW
@@ -444,11 +458,12 @@ Register map
    * - 0x040 + 8 b
      - LB_BASE_b
      - RO
-     - Base label of block b (0 to 7), as LB_STAGE_BASE.
+     - Base label of block b (0 to 7), as LB_STAGE_BASE. The other bits read
+       0.
    * - 0x044 + 8 b
      - LB_CFG_b
      - RO
-     - Configuration of block b, as LB_STAGE_CFG.
+     - Configuration of block b, as LB_STAGE_CFG. The other bits read 0.
    * - 0x080 + 4 w
      - TBL_DATA_w
      - RW
@@ -474,9 +489,10 @@ Register map
 
 A core reset clears the staging registers (LB_STAGE_BASE, LB_STAGE_CFG and
 TBL_DATA_w) to 0. After a core reset they read as 0 until they are written
-again, even when a write to one of them was pending as the reset asserted.
-Write-only registers read as 0. Unmapped addresses read as 0 and ignore
-writes, with an OKAY response. Read-write registers return what was written.
+again, even when a write to one of them met the reset, whatever its response.
+Write-only registers read as 0. Writes to read-only registers are ignored,
+with an OKAY response. Unmapped addresses read as 0 and ignore writes, with an
+OKAY response. Read-write registers return what was written.
 
 A commit with valid = 1 gets an ERROR response and changes nothing when the
 count is 0 or above 8, when base table plus count is above 8, when the BSL
@@ -508,10 +524,10 @@ Table rows
      - [31:0]
      - {valid[31], reserved[30:28], egress port[27:20], label[19:0]}
 
-Tables are write-only over AHB. The TBL_CMD write completes when the front
-end has accepted the command. The row is then written into every slice, or
-into the copy builder, within 30 core cycles. Table commands leave the front
-end at most one every 8 core cycles.
+Tables are write-only over AHB. A TBL_CMD write with target 0 to 2 completes
+when the front end has accepted the command. The row is then written into
+every slice, or into the copy builder, within 30 core cycles. Table commands
+leave the front end at most one every 8 core cycles.
 
 Scan
 ----
@@ -558,7 +574,8 @@ Where requests meet
    * - Label-table write and copies waiting for their label
      - The write takes the label RAM in the cycle after it arrives at the copy
        builder. Copies read before it see the old row, and later ones the new
-       row.
+       row. Up to four copies that read the label table before the write can
+       leave after it, while the egress is stalled.
    * - Label-block commit and headers
      - The commit takes effect between two headers. A header sees the whole
        old block or the whole new block.
@@ -585,27 +602,34 @@ Resets of one domain alone
    * - Reset
      - Effect
    * - core_rst_n alone
-     - Every core-domain register, in the top and in the partitions, enters
-       and leaves reset in the same cycle. hdr_ready and copy_valid are low
-       during reset. Packets in flight are lost. Label blocks become invalid,
-       and the staging registers, the counters and the INFLIGHT counts become
-       0. The table RAM contents are undefined, because a broadcast may have
-       reached only some partitions: software rewrites every table. An AHB
-       access to a core register while the core domain is in reset, or one
-       pending when the reset asserts, gets an ERROR response and has no
-       effect after the reset. Such a write can reach its register before the
-       reset does, and the reset then clears that register. The fabric side
-       keeps running.
+     - At the first core edge after core_rst_n falls, the registers of the
+       core's access sequence enter reset, so the core performs and
+       acknowledges no AHB access from then on. Every other core-domain
+       register, in the top and in the partitions, enters reset through the
+       reset tree a few edges later, and all leave reset in the same cycle.
+       Packets in flight are lost. Label blocks become invalid, and the staging
+       registers, the counters and the INFLIGHT counts become 0. The table RAM
+       contents are undefined, because a broadcast may have reached only some
+       partitions: software rewrites every table. An AHB access to a core
+       register while the core domain is in reset, or one that the core domain
+       has not performed when core_rst_n falls, gets an ERROR response and has
+       no effect after the reset. One that it performed before can still end
+       with OKAY within one core and three fabric cycles of the pin's fall, and
+       the reset then clears its effect. A write answered ERROR this way can
+       reach its register before the reset does, and the reset then clears that
+       register. The fabric side keeps running.
    * - fabric_rst_n alone
-     - The AHB slave returns to idle and ahb_hreadyout is low until the
-       internal fabric reset ends. The core domain keeps forwarding. An
-       access cut by the reset either takes its whole effect or none. The
-       held address, data and control of an access are not reset, so the
-       core domain never sees a changed access.
+     - At the first fabric edge after fabric_rst_n falls, the AHB slave
+       returns to idle, drops its request to the core and clears ahb_hresp.
+       The core domain keeps forwarding. An access cut by the reset either
+       takes its whole effect or none. The held address, data and control of
+       an access are not reset, so the core domain never sees a changed
+       access.
 
 After a core reset, a header is accepted in the first cycle in which
 hdr_ready is high, and core registers are served from the first access that
 starts after STATUS[0] has returned to 0. An access to a core register that
 starts while STATUS[0] is 1 gets an ERROR response and has no effect. After a
-fabric reset, the first access is served normally in the first cycle in which
-ahb_hreadyout is high.
+fabric reset, an address phase that the master has held through the reset is
+taken, like any other, in the first cycle in which ahb_hreadyout is high, and
+that access is served normally.

@@ -88,17 +88,32 @@ only flops with an asynchronous reset. Every other flop that needs a reset
 (control state, valid bits, counters) takes a synchronous one. Wide data
 registers, the held AHB registers and the two-flop synchronizers have none.
 
+Each synchronizer's output asserts with its pin, while the logic behind it
+takes the reset over the next edges. The top therefore gates the ports with it
+directly. hdr_ready, copy_valid and ahb_hreadyout are each a register ANDed
+with the inverted output, and hdr_valid and copy_ready are gated the same way
+as they enter the front end and the copy builder. From the fall of a pin until
+the internal reset of its domain ends, however short the pulse, no header is
+accepted, no descriptor is offered and no AHB transfer completes. The AHB slave
+takes no address phase while the fabric output is high, and at the first fabric
+edge after the pin falls its state machine returns to idle, its request to the
+core falls and ahb_hresp is cleared. On release the output falls before the
+registers that it gates leave reset, so release timing is unchanged by the
+gates.
+
 The staging registers (LB_STAGE_BASE, LB_STAGE_CFG and TBL_DATA) and the
 label blocks are the exception among data registers. They take the core reset
 and clear to 0, and the reset opens their clock gates. An access that a core
 reset cuts is answered ERROR but may already have written a staging register,
-and the reset must leave no trace of it.
+and one that ends with OKAY as the reset asserts has written it. The reset
+must leave no trace of either.
 
 Core reset tree
 ~~~~~~~~~~~~~~~
 
 The core domain has one pipelined reset tree, built so that all core flops
-enter and leave reset in the same cycle:
+leave reset in the same cycle and, with one exception, enter it in the same
+cycle:
 
 - A root register takes the synchronizer's output, so that its asynchronous
   edge settles in one flop before it fans out.
@@ -114,6 +129,12 @@ which has a whole cycle. Stage A reaches its partition pin within the budget
 of any other partition input (Partition port budgets, section
 core_rst_sync). The stage A registers are equal from reset on, and synthesis
 must keep them apart.
+
+The exception is the core-in-reset flag and the access sequence of the
+configuration registers. They also take the synchronizer's output, so they
+enter reset at the first core edge after core_rst_n falls (section
+Core-in-reset flag and the AHB handshake), and they leave reset with the
+tree.
 
 Core-in-reset flag and the AHB handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,13 +155,18 @@ and when idle.
   then drops the request. The core drops the acknowledge when it sees the
   request low.
 
-The core-in-reset flag is a core register that is set in reset and stays set
-until the core has seen the request low after its reset. It reaches the
-fabric side through a two-flop synchronizer and is read as STATUS[0]. An
-access while the flag is set, or one pending when it rises, gets ERROR, and
-the fabric side then drops its request. For software the core reset ends when
-STATUS[0] reads 0, which is a few fabric cycles after the core's stage B
-releases.
+The core-in-reset flag (offline in bfe_config) is a core register that is set
+at the first core edge after core_rst_n falls and stays set until the core has
+seen the request low after its reset. At the same edge the access sequence
+returns to idle with the acknowledge low, so the core performs and acknowledges
+no access from then on. The flag reaches the fabric side through a two-flop
+synchronizer and is read as STATUS[0]. An access while the flag is set, or one
+that the core domain has not performed when core_rst_n falls, gets ERROR, and
+the fabric side then drops its request. One that the core domain performed
+before can still end with OKAY within one core and three fabric cycles of the
+pin's fall, and the reset then clears its effect. For software the core reset
+ends when STATUS[0] reads 0, which is a few fabric cycles after the core's
+stage B releases.
 
 Every crossing (request, acknowledge, held data in both directions and the
 flag) is bounded by a maximum delay of one core period, with clock latency
@@ -154,18 +180,18 @@ Why 16 cycles
 Both stretches cover one round trip of the handshake, so that each side reads
 the other's true level when its reset ends:
 
-- Core reset. The flag reaches the fabric side within one core and three
-  fabric cycles (about 5.9 ns). The fabric side answers ERROR and drops the
-  request in one more fabric cycle (1.7 ns), and the low request crosses into
-  the core in three core cycles (2.7 ns). That is about 10.3 ns, within the
-  16 core cycles (14.2 ns) of the shortest core reset. The core therefore never
-  leaves reset with a stale low request that would arm it for an access
-  already answered with ERROR.
-- Fabric reset. The request falls at reset. It crosses into the core, the
-  core drops the acknowledge, and the low acknowledge crosses back, in about
-  8.6 ns, within the 16 fabric cycles (26.7 ns) of the shortest fabric reset.
-  A new access therefore never starts while the core still reads the held
-  registers of the old one.
+- Core reset. The flag reaches the fabric side within one core and three fabric
+  cycles of the fall of core_rst_n (about 5.9 ns). The fabric side answers
+  ERROR and drops the request in one more fabric cycle (1.7 ns), and the low
+  request crosses into the core in three core cycles (2.7 ns). That is about
+  10.3 ns, within the 16 core cycles (14.2 ns) of the shortest core reset. The
+  core therefore never leaves reset with a stale low request that would arm it
+  for an access already answered with ERROR.
+- Fabric reset. The request falls at the first fabric edge after fabric_rst_n
+  falls. It crosses into the core, the core drops the acknowledge, and the low
+  acknowledge crosses back, in about 8.6 ns, within the 16 fabric cycles
+  (26.7 ns) of the shortest fabric reset. A new access therefore never starts
+  while the core still reads the held registers of the old one.
 
 Front end
 ---------
@@ -179,7 +205,8 @@ Stage  Work
 F0     Searches label entries 0 to 5 of the incoming hdr_data for the first
        with its S bit set, giving a one-hot vector that is zero when no entry
        has it. Registers hdr_data, hdr_handle and the vector in a two-entry
-       skid buffer, so that hdr_ready comes from a register.
+       skid buffer, so that hdr_ready comes from a register, with only the
+       reset gate after it.
 F1     Selects the BIER label, its TTL, the version and BSL fields, the
        entropy and the 256-bit bitstring field with an AND-OR multiplexer on
        the one-hot vector, and registers them. The version is registered as
@@ -246,13 +273,13 @@ thus released one cycle later than the load alone would allow.
 Table commands
 ~~~~~~~~~~~~~~
 
-A TBL_CMD write becomes one DISP_TABLE word on the dispatch bus. D_HOP holds
-the target, D_TTL the row, and D_BITS the staging row, LSB aligned. The grant
-is a register. F3 grants a table request at the edge after it sees the
-request with a free slot, and a registered copy of the grant keeps the header
-out of that cycle's dispatch slot, so the table word goes first and the header
-waits one cycle. Table words leave F3 at least 8 cycles apart, as the
-interface requires (Quintet-BFE interface, section Table rows).
+A TBL_CMD write with target 0 to 2 becomes one DISP_TABLE word on the dispatch
+bus. D_HOP holds the target, D_TTL the row, and D_BITS the staging row, LSB
+aligned. The grant is a register. F3 grants a table request at the edge after
+it sees the request with a free slot, and a registered copy of the grant keeps
+the header out of that cycle's dispatch slot, so the table word goes first and
+the header waits one cycle. Table words leave F3 at least 8 cycles apart, as
+the interface requires (Quintet-BFE interface, section Table rows).
 
 Counters
 ~~~~~~~~
@@ -260,9 +287,9 @@ Counters
 HEADERS counts headers at F0 and DROPS counts front-end drops at F3, each
 event registered before it is counted. Each counter is four 8-bit segments
 joined by registered carries, so a carry reaches the next segment one cycle
-after its own segment wraps, and the count can lag by up to three cycles. A
-read of either counter waits while a carry is on its way, so that every
-segment comes from the same count.
+after its own segment wraps, and the count can lag by up to three cycles.
+Every read of a core register waits while a carry is on its way, so that
+every segment of a counter comes from the same count.
 
 Packets in flight and drain FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
