@@ -11,6 +11,11 @@ SIGNOFF_FLAGS ?=
 # each slice's mask table in one fakeram7_256x256. Without it, make builds the released parts.
 GRADE ?=
 BUILD := build$(if $(GRADE),/grade_$(GRADE))
+# Each part's top of release 1.7 is an ECO on its routed top, with the repaired sources in the
+# ECO's folder (scripts/entry.mk).
+ENTRY_DIR = $(BUILD)/bfe_top_entry
+ENTRY_SRC = $(ENTRY_DIR)/src
+ENTRY_PNR = $(ENTRY_DIR)/pnr
 GRADE_SDC = $(filter-out lp compact m256,$(GRADE))
 # The memory derivative's slice has constraints of its own, which derate its table's timing view.
 level_sdc_suffix = $(if $(GRADE_SDC),_$(GRADE_SDC),$(if $(and $(filter m256,$(GRADE)),$(filter bfe_slice,$(1))),_m256))
@@ -39,6 +44,8 @@ all: synth
 # SOURCES
 # The packages go first, because the other files import them.
 RTL := rtl/bfe_pkg.sv $(filter-out rtl/bfe_pkg.sv,$(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The same list for a patched copy, which a part's make keeps when RTL names its own copy.
+SOURCE_RTL := $(RTL)
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) $(PNR_HOOKS)
 
 # CONTENT STAMPS
@@ -269,19 +276,20 @@ unit-tests:
 # The landing checks: benches with mutants, the main partition through global placement with its
 # floorplan, scan and equivalence checks, each level's constraints, and the low-power part's RAM
 # clock gate tests with their planted faults, which take seconds.
-ci: unit-tests counter-test counter-test-bad latency latency-bad bench bench-bfe_top_eco bench-bfe_top_metal synth place-bfe_slice floorplan-check-bfe_slice scan-check-bfe_slice scan-check-cut eq-slice early
+ci: unit-tests counter-test counter-test-bad latency latency-bad bench bench-bfe_top_eco bench-bfe_top_metal bench-bfe_top_entry \
+  reset-entry reset-entry-bad synth place-bfe_slice floorplan-check-bfe_slice scan-check-bfe_slice scan-check-cut eq-slice early
 	@$(MAKE) --no-print-directory GRADE=lp macro-gates macro-gates-bad macro-gates-label-bad gate-activity gate-activity-bad
 
 # SIGN-OFF
 # Every level is built and checked by the own checks: the top of release 1.0 as the first ECO's
-# base, the top of release 1.1 as the metal-only ECO's base, the top of release 1.2, and every
-# level of the 1.2 GHz grade, the low-power part, the compact part and the memory derivative
-# (scripts/grade.mk). The
-# sign-off command then runs on one level at a time, the partitions first, since the top's run
-# reads their verdicts. Each level runs even when one before it fails, and the target fails if
+# base, the top of release 1.1 as the metal-only ECO's base, the top of release 1.2 as the
+# release 1.7 ECO's base, the release 1.2 part's top of release 1.7, and every level of the
+# 1.2 GHz grade, the low-power part, the compact part and the memory derivative
+# (scripts/grade.mk). The sign-off command then runs on one level at a time, the partitions
+# first, since the top's run reads their verdicts. Each level runs even when one before it fails, and the target fails if
 # any of them does. The tops of releases 1.0 and 1.1 keep their own configurations, which make
 # signoff-bfe_top and signoff-bfe_top_eco run.
-SIGNOFF_LEVELS ?= $(PARTITIONS) bfe_top_metal $(GRADE_CONFIGS) $(LP_CONFIGS) $(COMPACT_CONFIGS) $(M256_CONFIGS)
+SIGNOFF_LEVELS ?= $(PARTITIONS) bfe_top_entry $(GRADE_CONFIGS) $(LP_CONFIGS) $(COMPACT_CONFIGS) $(M256_CONFIGS)
 .PHONY: signoff power-sources-check signoff-bfe_top_eco signoff-bfe_top_metal
 
 # The ECO's steps run in makes of their own after the levels are built, one after the other,
@@ -293,6 +301,8 @@ signoff: layout scan-check own-checks power-sources-check
 	@$(MAKE) --no-print-directory metal-base-check metal-base-check-bad metal-layout metal-mask-check metal-mask-check-bad \
 	  scan-check-bfe_top_metal
 	@$(MAKE) --no-print-directory metal-own-checks
+	@$(MAKE) --no-print-directory entry-base-check entry-base-check-bad entry-layout scan-check-bfe_top_entry
+	@$(MAKE) --no-print-directory entry-own-checks
 	@$(MAKE) --no-print-directory grade
 	@$(MAKE) --no-print-directory lp
 	@$(MAKE) --no-print-directory compact
@@ -320,6 +330,9 @@ include scripts/metal.mk
 
 # SPEED GRADE, LOW-POWER PART, COMPACT PART AND MEMORY DERIVATIVE
 include scripts/grade.mk
+
+# RELEASE 1.7 ECO ON THE TOP OF EACH PART
+include scripts/entry.mk
 
 # IDLE POWER
 include scripts/power.mk

@@ -3,9 +3,10 @@
 # sign-off command does not measure. Each also runs once on a bad input and must fail there.
 CHECKS_DIR = $(BUILD)/checks
 CHECK_LEVELS = $(PARTITIONS) bfe_top
-# The top's layout and synthesis; the ECO's own checks point these at its layout.
-TOP_PNR = $(BUILD)/bfe_top/pnr
-TOP_SYNTH = $(BUILD)/bfe_top/synth/bfe_top.v
+# The top's layout and synthesis: a part's release 1.7 ECO, or without GRADE release 1.0's top.
+# The own checks of the release 1.2 part's ECOs point these at their layouts.
+TOP_PNR = $(if $(GRADE),$(ENTRY_PNR),$(BUILD)/bfe_top/pnr)
+TOP_SYNTH = $(if $(GRADE),$(ENTRY_DIR)/synth/bfe_top.v,$(BUILD)/bfe_top/synth/bfe_top.v)
 XCHECK_REPLACE =
 
 .PHONY: own-checks flat-timing flat-timing-bad xcheck xcheck-bad check-targets check-targets-bad

@@ -24,7 +24,7 @@ BASE_PNR = $(BUILD)/bfe_top/pnr
 # SOURCE COPY AND SYNTHESIS
 # Only the copy is patched, with the patches in the order given. A patch that does not apply
 # cleanly stops the build.
-# $(1) ECO folder, $(2) patches
+# $(1) ECO folder, $(2) patches, $(3) the top's constraints if not release 1.2's
 define eco_source
 $(1)/source.sha256: FORCE
 	$$(call stamp,$(2) $$(shell find $$(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort),echo eco source)
@@ -42,10 +42,10 @@ $(1)/src/.applied: $(1)/source.sha256
 	@touch $$@
 
 $(1)/synth/inputs.sha256: $(1)/src/.applied FORCE
-	$$(call stamp,$$(addprefix $(1)/src/,$$(RTL)) tools/synth.tcl constraints/bfe_top.sdc constraints/margins.sdc,$$(synth_version))
+	$$(call stamp,$$(addprefix $(1)/src/,$$(SOURCE_RTL)) tools/synth.tcl $(or $(3),constraints/bfe_top.sdc) constraints/margins.sdc,$$(synth_version))
 
 $(1)/synth/bfe_top.v: $(1)/synth/inputs.sha256
-	$$(call synthesize,bfe_top,constraints/bfe_top.sdc,$(1)/synth,$$(addprefix $(1)/src/,$$(RTL)))
+	$$(call synthesize,bfe_top,$(or $(3),constraints/bfe_top.sdc),$(1)/synth,$$(addprefix $(1)/src/,$$(SOURCE_RTL)))
 endef
 
 $(eval $(call eco_source,$(ECO_DIR),$(ECO_PATCHES)))

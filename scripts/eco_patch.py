@@ -27,6 +27,8 @@ from collections import defaultdict
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
+# Ones (or zeros) below which a net's value counts as rare
+RARE = 16
 
 
 # LIBERTY
@@ -381,9 +383,12 @@ class Model:
             seen += 1
         return bit
 
+    # Another set of patterns for each salt; salt 0 gives the first set.
+    salt = 0
+
     @staticmethod
     def random_value(key):
-        return random.Random(key).getrandbits(WIDTH)
+        return random.Random(f"{Model.salt}:{key}" if Model.salt else key).getrandbits(WIDTH)
 
     def leaf_value(self, key):
         if isinstance(key, tuple):
@@ -430,6 +435,7 @@ class Model:
 
 
 def main():
+    global WIDTH, MASK
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--base", required=True, help="netlist of the routed database")
     parser.add_argument("--new", required=True, help="netlist synthesized from the new RTL")
@@ -451,9 +457,17 @@ def main():
                         "after every place with as much, however many endpoints it mends")
     parser.add_argument("--slack-cap", type=float, default=250.0,
                         help="slack in ps beyond which a place counts as good as any other")
+    parser.add_argument("--narrow", action="store_true",
+                        help="when no single net mends every differing endpoint, try them one at a time, and "
+                        "never build a new function on a net that the replaced net drives")
+    parser.add_argument("--width", type=int, default=WIDTH, help="random patterns in a set")
+    parser.add_argument("--pattern-sets", type=int, default=16,
+                        help="with --narrow, the further sets of random patterns that the patch must hold on")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
+    WIDTH = arguments.width
+    MASK = (1 << WIDTH) - 1
 
     cells = {}
     for path in arguments.lib:
@@ -504,6 +518,7 @@ class Patch:
         self.count = 0
         self.added_cells = []
         self.alternatives = {}
+        self.downstream = set()
 
     def name(self, kind):
         self.count += 1
@@ -560,18 +575,37 @@ class Patch:
         for key in mismatches[:40]:
             self.report.append(f"  {key}")
         rounds = 0
-        while mismatches and rounds < 20:
-            rounds += 1
-            if self.arguments.spares and (self.rectify_pin(mismatches) or self.rectify_gate(mismatches)
-                                          or self.rectify_gate_pin(mismatches)):
-                pass
-            elif not self.rectify_one(mismatches):
+        while True:
+            # With --narrow each differing endpoint takes a copy of its logic in the new netlist,
+            # which keeps the synthesized structure and its depth.
+            while mismatches and rounds < 20 and not self.arguments.narrow:
+                rounds += 1
+                if self.arguments.spares and (self.rectify_pin(mismatches) or self.rectify_gate(mismatches)
+                                              or self.rectify_gate_pin(mismatches)):
+                    pass
+                elif not self.rectify_one(mismatches) and not (
+                        self.arguments.narrow and any(self.rectify_one(mismatches, [key]) for key in mismatches)):
+                    break
+                mismatches = self.compare()
+                self.report.append(f"endpoints that differ after round {rounds}: {len(mismatches)}")
+            for key in mismatches:
+                self.report.append(f"cone copy for {key}")
+                self.connect_endpoint(key)
+            # A function that is rare on one set of patterns can pass for another. With --narrow
+            # the patch must also hold on fresh sets, and is mended again where one shows a miss.
+            if not self.arguments.narrow or Model.salt >= 64:
                 break
-            mismatches = self.compare()
-            self.report.append(f"endpoints that differ after round {rounds}: {len(mismatches)}")
-        for key in mismatches:
-            self.report.append(f"cone copy for {key}")
-            self.connect_endpoint(key)
+            for trial in range(self.arguments.pattern_sets):
+                Model.salt += 1
+                mismatches = self.compare()
+                if mismatches:
+                    self.report.append(f"pattern set {Model.salt}: {len(mismatches)} endpoints differ ({mismatches[0]}), "
+                                       f"mended again")
+                    break
+            if not mismatches:
+                self.report.append(f"the patch also holds on pattern sets {Model.salt - self.arguments.pattern_sets + 1} "
+                                   f"to {Model.salt}, {WIDTH} random patterns each")
+                break
         for name in added:
             net = self.realize(new.values[new.endpoints["reg:" + name]], new.endpoints["reg:" + name])
             self.edits.append(("connect", name, "D", net))
@@ -583,13 +617,17 @@ class Patch:
             self.fail(f"after the patch {len(mismatches)} endpoints still differ ({mismatches[:5]}), "
                       f"{len(missing)} are missing")
         self.report.append(f"after the patch every one of {len(new.endpoints)} endpoints agrees on {WIDTH} random patterns")
+        if self.arguments.narrow:
+            self.prune()
         self.report.append(f"cells added: {len(self.added_cells)}")
         for name, master in self.added_cells:
             self.report.append(f"  {name} {master}")
         new_instances = self.new_instances()
         with open(self.arguments.patch, "w") as handle:
             for edit in self.edits:
-                if edit[0] == "connect" and edit[1] in new_instances and edit[3] in self.alternatives:
+                # Copies matched by their patterns alone can close a loop, so --narrow lists none.
+                if (edit[0] == "connect" and edit[1] in new_instances and edit[3] in self.alternatives
+                        and not self.arguments.narrow):
                     edit = edit[:3] + ("|".join(self.alternatives[edit[3]]),)
                 handle.write("\t".join(edit) + "\n")
         with open(self.arguments.report, "w") as handle:
@@ -1014,6 +1052,25 @@ class Patch:
                 stack.extend(model.gates[driver[0]][1])
         return seen
 
+    def support(self, model, net):
+        """Registers, ports and box pins that a net's function reads, by name."""
+        leaves = set()
+        for other in self.fan_in(model, net, limit=100000):
+            key = model.leaves.get(other)
+            if key is not None:
+                leaves.add(key[1] if isinstance(key, tuple) else key)
+        return leaves
+
+    def within(self, base_net, new_net):
+        """With --narrow, whether a base net reads nothing that the new net does not, so that a
+        net of another clock domain, which the patterns could match, never joins the patch."""
+        if not self.arguments.narrow:
+            return True
+        cache = self.__dict__.setdefault("_new_support", {})
+        if new_net not in cache:
+            cache[new_net] = self.support(self.new, new_net)
+        return self.support(self.base, base_net) <= cache[new_net]
+
     def depths(self, model, nets, limit=4000):
         """Gate levels from the given nets back through their fan-in, nearest first."""
         depth = {net: 0 for net in nets}
@@ -1050,8 +1107,9 @@ class Patch:
                 users[input_net].append(name)
         return users
 
-    def rectify_one(self, mismatches):
+    def rectify_one(self, mismatches, focus=None):
         base, new = self.base, self.new
+        focus = focus or mismatches
         self.base_order = base.order()
         base_values = base.values
         new_values = new.values
@@ -1059,11 +1117,11 @@ class Patch:
 
         # Candidate nets of the base: in the fan-in of most differing endpoints.
         coverage = defaultdict(int)
-        for key in mismatches:
+        for key in focus:
             for net in self.fan_in(base, base.endpoints[key]):
                 coverage[net] += 1
         if self.arguments.spares:
-            depth = self.depths(base, [base.endpoints[key] for key in mismatches])
+            depth = self.depths(base, [base.endpoints[key] for key in focus])
             candidates = sorted(coverage, key=lambda net: (-coverage[net], depth.get(net, 99), net))[:200]
         else:
             candidates = sorted(coverage, key=lambda net: (-coverage[net], net))[:40]
@@ -1073,7 +1131,7 @@ class Patch:
         # Target functions: nets of the new netlist that the base lacks.
         known = set(base_values.values())
         new_coverage = defaultdict(int)
-        for key in mismatches:
+        for key in focus:
             for net in self.fan_in(new, new.endpoints[key]):
                 new_coverage[net] += 1
         targets = []
@@ -1126,7 +1184,12 @@ class Patch:
         fixed, candidate, net, polarity, target = best[0][0], *best[1:]
         self.report.append(f"net {candidate} takes a new function ({polarity}{net} of the new netlist), "
                            f"which mends {fixed} endpoints")
+        # The new function must not read a net that the candidate drives, or moving the
+        # candidate's loads would close a loop.
+        if self.arguments.narrow:
+            self.downstream = {output for name in self.fan_out_gates(candidate, users) for output in base.gates[name][0]}
         realized = self.realize_on(candidate, target, net, polarity)
+        self.downstream = set()
         moved = self.apply_move(candidate, realized)
         self.edits.append(("move_pins", candidate, realized, *moved))
         self.report.append(f"  {len(moved)} loads moved: {' '.join(moved)}")
@@ -1347,7 +1410,11 @@ class Patch:
         for register, net in self.register_nets.items():
             pool[net] = base.values[net]
         for other, other_value in sorted(pool.items()):
-            if other == candidate:
+            if other == candidate or other in self.downstream:
+                continue
+            if self.arguments.narrow and min(bin(other_value).count("1"), bin(MASK ^ other_value).count("1")) < RARE:
+                continue
+            if not self.within(other, new_net):
                 continue
             for inverted_other in (False, True):
                 operand = MASK ^ other_value if inverted_other else other_value
@@ -1376,12 +1443,14 @@ class Patch:
         return self.realize(target, new_net, polarity=polarity)
 
     def base_nets_with(self, value):
-        if not hasattr(self, "_by_value") or self._by_value_size != len(self.base.values):
+        if (not hasattr(self, "_by_value") or self._by_value_size != len(self.base.values)
+                or self._by_value_salt != Model.salt):
             self._by_value = defaultdict(list)
             for net, net_value in self.base.values.items():
                 self._by_value[net_value].append(net)
             self._by_value_size = len(self.base.values)
-        return self._by_value.get(value, [])
+            self._by_value_salt = Model.salt
+        return [net for net in self._by_value.get(value, []) if net not in self.downstream]
 
     def add_cell(self, master, inputs, output_pin, function):
         """A new cell; function takes the list of its input values."""
@@ -1399,16 +1468,24 @@ class Patch:
         self.base.driver[output] = (name, output_pin)
         return output
 
-    def realize(self, value, new_net, polarity=""):
+    def realize(self, value, new_net, polarity="", copy=False):
         """A base net with a value, reusing nets that have it, else copying the new netlist's
-        driver of new_net (complemented by an inverter if polarity is '~')."""
-        existing = self.base_nets_with(value)
+        driver of new_net (complemented by an inverter if polarity is '~'). With copy, the driver
+        is copied whatever nets have its value."""
+        # With --narrow a net that is rare on these patterns is copied, never matched, since it
+        # could pass for another rare function or a constant.
+        if new_net in ("1'b0", "1'b1"):
+            return new_net
+        if copy and self.new.driver.get(new_net, (None,))[0] not in self.new.gates:
+            copy = False
+        rare = copy or (self.arguments.narrow and min(bin(value).count("1"), bin(MASK ^ value).count("1")) < RARE)
+        existing = [] if rare else [net for net in self.base_nets_with(value) if self.within(net, new_net)]
         if existing:
             return self.pick(existing)
         if polarity == "~":
             inner = self.realize(MASK ^ value, new_net)
             return self.add_cell("INVx1_ASAP7_75t_R", {"A": inner}, "Y", lambda v: MASK ^ v[0])
-        complement = self.base_nets_with(MASK ^ value)
+        complement = [] if rare else [net for net in self.base_nets_with(MASK ^ value) if self.within(net, new_net)]
         if complement:
             inner = self.pick(complement)
             return self.add_cell("INVx1_ASAP7_75t_R", {"A": inner}, "Y", lambda v: MASK ^ v[0])
@@ -1433,18 +1510,119 @@ class Patch:
         constants = [net for net in nets if net.startswith("1'b")]
         if constants:
             return constants[0]
-        ordered = sorted(nets, key=lambda net: (len(self.base.loads.get(net, [])), net))
+        # With --narrow an input port's buffered copy comes before the port, whose wire is long.
+        ports = self.base.netlist.ports if self.arguments.narrow else ()
+        ordered = sorted(nets, key=lambda net: (net in ports, len(self.base.loads.get(net, [])), net))
         self.alternatives[ordered[0]] = ordered
         return ordered[0]
 
+    def prune(self):
+        """Drops the new cells that a later edit left without loads, and replays the load moves so
+        that each starts from the net that its pins are on."""
+        output_of = {}
+        previous = None
+        for edit in self.edits:
+            if edit[0] == "net" and previous is not None and previous[0] == "cell":
+                output_of[previous[1]] = edit[1]
+            previous = edit
+        pin_net = {}
+        for edit in self.edits:
+            if edit[0] == "connect":
+                pin_net[f"{edit[1]}/{edit[2]}"] = edit[3]
+            elif edit[0] == "move_pins":
+                for pin in edit[3:]:
+                    pin_net[pin] = edit[2]
+        removed = set()
+        while True:
+            loaded = set()
+            for pin, net in pin_net.items():
+                instance = pin.rsplit("/", 1)[0]
+                if instance in removed or output_of.get(instance) == net:
+                    continue
+                loaded.add(net)
+            unused = {cell for cell, net in output_of.items() if cell not in removed and net not in loaded}
+            if not unused:
+                break
+            removed |= unused
+        if not removed:
+            return
+        dead_nets = {output_of[cell] for cell in removed}
+        kept = []
+        current = {}
+
+        def net_of(pin, default):
+            # the net that a pin is on when the kept edits are replayed
+            if pin in current:
+                return current[pin]
+            instance, name = pin.rsplit("/", 1)
+            if instance in self.base.netlist.instances:
+                bits = self.base.netlist.instances[instance][1].get(name)
+                if bits:
+                    return self.base.resolve(bits[0])
+            return default
+
+        for edit in self.edits:
+            if edit[0] == "cell" and edit[1] in removed:
+                continue
+            if edit[0] == "net" and edit[1] in dead_nets:
+                continue
+            if edit[0] == "connect":
+                if edit[1] in removed or edit[3] in dead_nets:
+                    continue
+                current[f"{edit[1]}/{edit[2]}"] = edit[3]
+                kept.append(edit)
+                continue
+            if edit[0] == "move_pins":
+                if edit[2] in dead_nets:
+                    for pin in edit[3:]:
+                        current[pin] = net_of(pin, edit[1])
+                    continue
+                groups = defaultdict(list)
+                for pin in edit[3:]:
+                    groups[net_of(pin, edit[1])].append(pin)
+                    current[pin] = edit[2]
+                for source, pins in groups.items():
+                    if source != edit[2]:
+                        kept.append(("move_pins", source, edit[2], *pins))
+                continue
+            kept.append(edit)
+        self.edits = kept
+        self.alternatives = {net: [other for other in others if other not in dead_nets]
+                             for net, others in self.alternatives.items() if net not in dead_nets}
+        self.added_cells = [(name, master) for name, master in self.added_cells if name not in removed]
+        self.report.append(f"cells that later edits left without loads, dropped: {len(removed)}")
+
+    def port_buffer(self, key):
+        """The buffer that drives an output port, if one does."""
+        driver = self.base.driver.get(self.base.endpoints[key])
+        if driver is None or driver[0] not in self.base.gates:
+            return None
+        instance = driver[0]
+        if len(self.base.gate_pins[instance]) != 1 or not self.base.netlist.instances[instance][0].startswith("BUF"):
+            return None
+        return instance
+
     def connect_endpoint(self, key):
         new_net = self.new.endpoints[key]
-        net = self.realize(self.new.values[new_net], new_net)
+        # With --narrow the endpoint's own driver is copied, since the net that the patterns
+        # matched to it may differ from it where they did not reach.
+        if key.startswith("port:") and self.arguments.narrow:
+            self.downstream = {self.base.endpoints[key]}
+        net = self.realize(self.new.values[new_net], new_net, copy=self.arguments.narrow)
+        self.downstream = set()
         if key.startswith("reg:"):
             instance, pin = key[4:], "D"
         elif key.startswith("box:"):
             instance, pin = re.match(r"box:(.*)/(.*)", key).groups()
             pin = re.sub(r"\[0\]$", "", pin)
+        elif self.arguments.narrow and self.port_buffer(key):
+            # The port's output buffer takes the new function at its input.
+            instance = self.port_buffer(key)
+            pin = self.base.gate_pins[instance][0]
+            functions = self.base.gates[instance][0]
+            self.base.gates[instance] = (functions, [net])
+            self.edits.append(("connect", instance, pin, net))
+            return
         else:
             self.fail(f"output port {key} would need a new driver")
         self.edits.append(("connect", instance, pin, net))

@@ -3,9 +3,11 @@
 # grade at a shorter core period and the low-power part at release 1.2's period with its RAM
 # clocks gated, both in the outlines of release 1.0, the compact part, the low-power part in
 # smaller outlines, and the memory derivative (m256), the low-power part with each slice's mask
-# table in one fakeram7_256x256 and the low-power part's copy builder. It builds in build/grade_GRADE from a copy of the
-# sources with the release patches, and the part's own after them, applied as for the ECOs. The
-# flow settings in flow/grade_GRADE/ follow each level's own, and the grade also has constraints
+# table in one fakeram7_256x256 and the low-power part's copy builder. It builds in
+# build/grade_GRADE from a copy of the sources with the release patches, and the part's own after
+# them, applied as for the ECOs. Release 1.7's top of the part is an ECO on that routed top, with
+# the reset-entry patch after the others (scripts/entry.mk), and the part's design descriptions,
+# benches and RTL checks read the ECO's copy of the sources. The flow settings in flow/grade_GRADE/ follow each level's own, and the grade also has constraints
 # of its own (constraints/LEVEL_1200*.sdc). Every level target runs for a part as make GRADE=PART
 # TARGET, where PART is 1200, lp, compact or m256.
 RELEASE_PATCHES = eco/bad_version.patch eco/reason_order.patch
@@ -33,18 +35,19 @@ GRADE_SRC = $(GRADE_DIR)/src
 $(eval $(call eco_source,$(GRADE_DIR),$(GRADE_PATCHES)))
 
 RTL := $(addprefix $(GRADE_SRC)/,$(RTL))
+PART_RTL := $(addprefix $(ENTRY_SRC)/,$(SOURCE_RTL))
 export GRADE_SETTINGS := $(CURDIR)/flow/grade_$(GRADE)
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/synth/inputs.sha256: $(GRADE_SRC)/.applied))
 
 # DESIGN DESCRIPTIONS
-# Each level's description for the sign-off command, with its sources in the copy, release 1.2's
-# bench with every run of the top's, and the part's core period.
+# Each level's description for the sign-off command, with its sources in the ECO's copy, the
+# release's bench with every run of the top's, and the part's core period.
 .PHONY: designs
 designs: $(foreach level,$(LEVELS),$(BUILD)/designs/$(level).json)
 
-$(BUILD)/designs/%.json: $(GRADE_SRC)/.applied scripts/grade_design.py
+$(BUILD)/designs/%.json: $(ENTRY_SRC)/.applied scripts/grade_design.py
 	@mkdir -p $(@D)
-	@python3 scripts/grade_design.py --source $(GRADE_SRC) --level $* --period $(GRADE_PERIOD_NS) \
+	@python3 scripts/grade_design.py --source $(ENTRY_SRC) --level $* --period $(GRADE_PERIOD_NS) \
 	  --sdc $(call sdc,$*,func) -o $@
 
 # OWN CHECKS OF A PART
@@ -114,7 +117,7 @@ copy-reuse-check-bad:
 # without their first line as committed. The bad inputs are the part's stream with one shape of
 # the copy builder moved by 54 nm, and the committed views with the copy builder's area changed.
 COPY_STREAM_REFERENCE = $(COPY_REUSE_BASE)/pnr/final.gds
-COPY_STREAM_LAYOUTS = $(BUILD)/bfe_copy/pnr/final.gds $(BUILD)/bfe_top/pnr/final.gds
+COPY_STREAM_LAYOUTS = $(BUILD)/bfe_copy/pnr/final.gds $(ENTRY_PNR)/final.gds
 COPY_STREAM_VIEWS = $(COMMITTED_VIEWS)
 COPY_STREAM_VIEW_FILES = bfe_copy.lef bfe_copy_ss.lib bfe_copy_tt.lib bfe_copy_ff.lib
 COPY_STREAM_BAD_DIR = $(BUILD)/checks/copy-stream-bad
@@ -177,16 +180,16 @@ MACRO_GATES_LABEL_FAULT = s/assign ram_clock_enable = write_valid | |(pending \&
 # $(1) folder, $(2) RTL, $(3) run, $(4) further bench files or nothing
 define macro_gates_run
 	@mkdir -p $(1)/$(3)
-	@ln -sfn $(abspath $(GRADE_SRC)/tests) $(1)/$(3)/tests
+	@ln -sfn $(abspath $(ENTRY_SRC)/tests) $(1)/$(3)/tests
 	@echo '`timescale 1ns/1ps' > $(1)/$(3)/timescale.sv
-	@printf '%s\n' $(abspath $(1)/$(3)/timescale.sv $(GRADE_SRC)/tb/bfe_tb.sv $(MACRO_GATES_MODELS)) $(abspath $(2) $(4)) +test=$(3) > $(1)/$(3)/sources.f
+	@printf '%s\n' $(abspath $(1)/$(3)/timescale.sv $(ENTRY_SRC)/tb/bfe_tb.sv $(MACRO_GATES_MODELS)) $(abspath $(2) $(4)) +test=$(3) > $(1)/$(3)/sources.f
 	$(call four_state_simulation,$(1)/$(3),bfe_tb,bench.log)
 endef
 
 .PHONY: macro-gates macro-gates-bad
-macro-gates: $(GRADE_SRC)/.applied
-	$(call macro_gates_run,$(MACRO_GATES_DIR),$(RTL),tables)
-	$(call macro_gates_run,$(MACRO_GATES_DIR),$(RTL),workload)
+macro-gates: $(ENTRY_SRC)/.applied
+	$(call macro_gates_run,$(MACRO_GATES_DIR),$(PART_RTL),tables)
+	$(call macro_gates_run,$(MACRO_GATES_DIR),$(PART_RTL),workload)
 	@failed=""; for run in tables workload; do \
 	  log=$(MACRO_GATES_DIR)/$$run/bench.log; grep -h "^BENCH\|ce_in_clock_open" $$log | head -5; \
 	  if [ "$$(cat $$log.status)" != 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL\|ce_in_clock_open" $$log; then \
@@ -198,9 +201,9 @@ macro-gates: $(GRADE_SRC)/.applied
 # $(1) folder, $(2) edit, $(3) the assertion that must fail, $(4) the edited file, the slice if nothing
 define macro_gates_fault
 	@mkdir -p $(1)
-	@sed '$(2)' $(GRADE_SRC)/rtl/$(or $(4),bfe_slice.sv) > $(1)/$(or $(4),bfe_slice.sv)
-	@! cmp -s $(GRADE_SRC)/rtl/$(or $(4),bfe_slice.sv) $(1)/$(or $(4),bfe_slice.sv) || { echo "$@: the edit changed nothing"; exit 1; }
-	$(call macro_gates_run,$(1),$(filter-out %/$(or $(4),bfe_slice.sv),$(RTL)) $(1)/$(or $(4),bfe_slice.sv),tables)
+	@sed '$(2)' $(ENTRY_SRC)/rtl/$(or $(4),bfe_slice.sv) > $(1)/$(or $(4),bfe_slice.sv)
+	@! cmp -s $(ENTRY_SRC)/rtl/$(or $(4),bfe_slice.sv) $(1)/$(or $(4),bfe_slice.sv) || { echo "$@: the edit changed nothing"; exit 1; }
+	$(call macro_gates_run,$(1),$(filter-out %/$(or $(4),bfe_slice.sv),$(PART_RTL)) $(1)/$(or $(4),bfe_slice.sv),tables)
 	@log=$(1)/tables/bench.log; grep -h "^BENCH\|ce_in_clock_open" $$log | head -3; \
 	  if [ "$$(cat $$log.status)" != 0 ] && grep -q "$(3)" $$log && grep -q "^BENCH FAIL" $$log \
 	    && ! grep -q "^BENCH PASS" $$log; then \
@@ -210,13 +213,13 @@ define macro_gates_fault
 	  fi
 endef
 
-macro-gates-bad: $(GRADE_SRC)/.applied
+macro-gates-bad: $(ENTRY_SRC)/.applied
 	$(call macro_gates_fault,$(MACRO_GATES_BAD_DIR),$(MACRO_GATES_FAULT),ce_in_clock_open)
 
 # The copy builder's label RAM gate, opened for table writes alone, so that each lookup meets a
 # shut gate.
 .PHONY: macro-gates-label-bad
-macro-gates-label-bad: $(GRADE_SRC)/.applied
+macro-gates-label-bad: $(ENTRY_SRC)/.applied
 	$(call macro_gates_fault,$(MACRO_GATES_LABEL_BAD_DIR),$(MACRO_GATES_LABEL_FAULT),u_label_ram.ce_in_clock_open,bfe_copy.sv)
 
 # GATE ACTIVITY
@@ -231,15 +234,15 @@ GATE_ACTIVITY_GATES = $(if $(filter m256,$(GRADE)),9,13)
 GATE_ACTIVITY_FAULT = s/assign neighbor_clock_enable = neighbor_read || neighbor_pending;/assign neighbor_clock_enable = 1;/
 
 .PHONY: gate-activity gate-activity-bad
-gate-activity: $(GRADE_SRC)/.applied
-	$(call macro_gates_run,$(GATE_ACTIVITY_DIR),$(RTL),$(GATE_ACTIVITY_RUN),tb/bfe_gate_activity.sv)
+gate-activity: $(ENTRY_SRC)/.applied
+	$(call macro_gates_run,$(GATE_ACTIVITY_DIR),$(PART_RTL),$(GATE_ACTIVITY_RUN),tb/bfe_gate_activity.sv)
 	@python3 scripts/gate_activity.py $(GATE_ACTIVITY_DIR)/$(GATE_ACTIVITY_RUN)/bench.log --gates $(GATE_ACTIVITY_GATES)
 
-gate-activity-bad: $(GRADE_SRC)/.applied
+gate-activity-bad: $(ENTRY_SRC)/.applied
 	@mkdir -p $(GATE_ACTIVITY_BAD_DIR)
-	@sed '$(GATE_ACTIVITY_FAULT)' $(GRADE_SRC)/rtl/bfe_slice.sv > $(GATE_ACTIVITY_BAD_DIR)/bfe_slice.sv
-	@! cmp -s $(GRADE_SRC)/rtl/bfe_slice.sv $(GATE_ACTIVITY_BAD_DIR)/bfe_slice.sv || { echo "$@: the edit changed nothing"; exit 1; }
-	$(call macro_gates_run,$(GATE_ACTIVITY_BAD_DIR),$(filter-out %/bfe_slice.sv,$(RTL)) $(GATE_ACTIVITY_BAD_DIR)/bfe_slice.sv,workload,tb/bfe_gate_activity.sv)
+	@sed '$(GATE_ACTIVITY_FAULT)' $(ENTRY_SRC)/rtl/bfe_slice.sv > $(GATE_ACTIVITY_BAD_DIR)/bfe_slice.sv
+	@! cmp -s $(ENTRY_SRC)/rtl/bfe_slice.sv $(GATE_ACTIVITY_BAD_DIR)/bfe_slice.sv || { echo "$@: the edit changed nothing"; exit 1; }
+	$(call macro_gates_run,$(GATE_ACTIVITY_BAD_DIR),$(filter-out %/bfe_slice.sv,$(PART_RTL)) $(GATE_ACTIVITY_BAD_DIR)/bfe_slice.sv,workload,tb/bfe_gate_activity.sv)
 	@! python3 scripts/gate_activity.py $(GATE_ACTIVITY_BAD_DIR)/workload/bench.log --gates $(GATE_ACTIVITY_GATES) \
 	  > $(GATE_ACTIVITY_BAD_DIR)/check.log 2>&1 || { cat $(GATE_ACTIVITY_BAD_DIR)/check.log; echo "$@: a gate held open passed"; exit 1; }
 	@grep "^FAIL: u_slice0.u_neighbor_ram: open in" $(GATE_ACTIVITY_BAD_DIR)/check.log \
@@ -248,7 +251,7 @@ gate-activity-bad: $(GRADE_SRC)/.applied
 
 ifeq ($(GRADE),m256)
 .PHONY: macro-gates-mask-bad
-macro-gates-mask-bad: $(GRADE_SRC)/.applied
+macro-gates-mask-bad: $(ENTRY_SRC)/.applied
 	$(call macro_gates_fault,$(MACRO_GATES_MASK_BAD_DIR),$(MACRO_GATES_MASK_FAULT),u_mask.ce_in_clock_open)
 endif
 
@@ -256,10 +259,10 @@ else
 # SIGN-OFF OF A PART
 # A part's layouts, scan checks and own checks are built in a make of their own, and each
 # configuration then runs on them.
-GRADE_CONFIGS = bfe_slice_1200 bfe_copy_1200 bfe_top_1200
-LP_CONFIGS = bfe_slice_lp bfe_copy_lp bfe_top_lp
-COMPACT_CONFIGS = bfe_slice_compact bfe_copy_compact bfe_top_compact
-M256_CONFIGS = bfe_slice_m256 bfe_top_m256
+GRADE_CONFIGS = bfe_slice_1200 bfe_copy_1200 bfe_top_1200_entry
+LP_CONFIGS = bfe_slice_lp bfe_copy_lp bfe_top_lp_entry
+COMPACT_CONFIGS = bfe_slice_compact bfe_copy_compact bfe_top_compact_entry
+M256_CONFIGS = bfe_slice_m256 bfe_top_m256_entry
 .PHONY: grade lp compact m256
 
 # $(1) part, $(2) its configurations
@@ -267,6 +270,7 @@ define part_signoff
 .PHONY: $(addprefix signoff-,$(2)) $(1)-handoff
 $(1):
 	@$$(MAKE) --no-print-directory GRADE=$(1) designs layout scan-check
+	@$$(MAKE) --no-print-directory GRADE=$(1) entry-base-check entry-base-check-bad entry-layout scan-check-bfe_top_entry
 	@$$(MAKE) --no-print-directory GRADE=$(1) grade-own-checks
 	@$$(MAKE) --no-print-directory GRADE=$(1) bus-plan bus-plan-bad
 

@@ -5,11 +5,11 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_BAD_DIR = $(CHECKS_DIR)/handoff-bad
 SIGNOFF_SDC = /opt/signoff/sdc.tcl
 PARTITION_VIEW_FILES = $(foreach level,$(PARTITIONS),$(foreach view,$(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib,$(BUILD)/$(level)/views/$(view)))
-# The top of release 1.2's package is the metal-only ECO's layout. Its partitions are those of
-# release 1.0, which neither ECO touches. The package of a part (the 1.2 GHz grade, the
-# low-power part, the compact part or the memory derivative) holds the part's own levels.
-HANDOFF_TOP_PNR = $(if $(GRADE),$(BUILD)/bfe_top/pnr,$(BUILD)/bfe_top_metal/pnr)
-HANDOFF_TOP_NETLIST = $(if $(GRADE),$(CHECK_NETLIST_DIR)/bfe_top.v,$(BUILD)/checks-metal/netlists/bfe_top.v)
+# The top of each package is the part's release 1.7 ECO. The release 1.2 part's partitions are
+# those of release 1.0, which no ECO touches. The package of another part (the 1.2 GHz grade,
+# the low-power part, the compact part or the memory derivative) holds the part's own levels.
+HANDOFF_TOP_PNR = $(ENTRY_PNR)
+HANDOFF_TOP_NETLIST = $(if $(GRADE),$(CHECK_NETLIST_DIR)/bfe_top.v,$(BUILD)/checks-entry/netlists/bfe_top.v)
 handoff_pnr = $(if $(filter bfe_top,$(1)),$(HANDOFF_TOP_PNR),$(BUILD)/$(1)/pnr)
 handoff_netlist = $(if $(filter bfe_top,$(1)),$(HANDOFF_TOP_NETLIST),$(CHECK_NETLIST_DIR)/$(1).v)
 HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(call handoff_pnr,$(level))/final.def $(call handoff_pnr,$(level))/final.spef) \

@@ -4,16 +4,16 @@
 # records IDLE_CYCLES core cycles once every reset has ended. Each level instance is then powered
 # on its sign-off database and typical SPEF with its part of the VCD, in openroad, as the sign-off
 # power run is, and summed by the groups of the power breakdown. Without GRADE the inputs are
-# those of release 1.2. With GRADE (make GRADE=lp idle-power) they are the part's own sign-off
-# folders and netlists, and each of them can also be named on the command line.
+# those of the release 1.2 part. With GRADE (make GRADE=lp idle-power) they are the part's own
+# sign-off folders and netlists, and each of them can also be named on the command line.
 IDLE_DIR = $(BUILD)/idle
 IDLE_CYCLES ?= 2000
 IDLE_SIGNOFF ?= build/signoff
 IDLE_PART = $(if $(GRADE),-$(GRADE))
-IDLE_TOP_FOLDER ?= $(IDLE_SIGNOFF)/bfe_top$(if $(GRADE),-$(GRADE),-metal)
+IDLE_TOP_FOLDER ?= $(IDLE_SIGNOFF)/bfe_top$(if $(GRADE),-$(GRADE))-entry
 IDLE_SLICE_FOLDER ?= $(IDLE_SIGNOFF)/bfe_slice$(IDLE_PART)
 IDLE_COPY_FOLDER ?= $(IDLE_SIGNOFF)/bfe_copy$(IDLE_PART)
-IDLE_NETLISTS ?= $(if $(GRADE),$(BUILD)/checks/netlists,$(BUILD)/checks-metal/netlists)
+IDLE_NETLISTS ?= $(if $(GRADE),$(BUILD)/checks/netlists,$(BUILD)/checks-entry/netlists)
 IDLE_PIN_LIMIT ?= 1.0
 
 IDLE_BENCH = $(IDLE_DIR)/bench

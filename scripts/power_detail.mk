@@ -3,7 +3,7 @@
 # gating and the leakage by threshold voltage of release 1.2, from the sign-off folders that the
 # power breakdown reads. The bad input is a copy of the slice's folder whose DEF leaves the clock
 # pin of one register off its net.
-POWER_DETAIL_LEVELS = $(PARTITIONS) bfe_top-metal
+POWER_DETAIL_LEVELS = $(PARTITIONS) bfe_top-entry
 POWER_DETAIL_BAD_DIR = $(CHECKS_DIR)/power-detail-bad
 POWER_DETAIL_BAD_SOURCE = $(BUILD)/signoff/bfe_slice
 POWER_DETAIL_BAD_FOLDER = $(POWER_DETAIL_BAD_DIR)/bfe_slice

@@ -1,5 +1,8 @@
 include = "signoff/bfe_copy.limits.toml"
-design = "designs/bfe_copy.json"
+design = "build/bfe_top_entry/designs/bfe_copy.json"
+
+# Release 1.0's copy builder layout, the release 1.2 part's, with that part's RTL and bench as
+# release 1.7 patches them (make entry-designs).
 
 [files]
 synth = "build/bfe_copy/synth/bfe_copy.v"

@@ -1,5 +1,8 @@
 include = "signoff/bfe_slice.limits.toml"
-design = "designs/bfe_slice.json"
+design = "build/bfe_top_entry/designs/bfe_slice.json"
+
+# Release 1.0's slice layout, the release 1.2 part's, with that part's RTL and bench as release 1.7
+# patches them (make entry-designs).
 
 [files]
 synth = "build/bfe_slice/synth/bfe_slice.v"

@@ -22,6 +22,22 @@ proc plain {name} {
   return [string map {\\[ [ \\] ]} $name]
 }
 
+# With narrow placement (NARROW_PLACE=1) a block's pin counts where it lies, and a net that joins
+# more than two new cells counts only for a cell that has nothing else to go by. A reset or
+# enable that fans out to many new gates then leaves each gate beside the logic that it joins. A
+# cell that joins a partition pin or a fixed port buffer goes by those alone, so that a gate on
+# a port's path stands at the port's end of it.
+set ::eco_narrow_place [expr {[info exists ::env(NARROW_PLACE)] && $::env(NARROW_PLACE)}]
+
+proc pin_point {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [center_of $inst]
+}
+
 proc center_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -307,12 +323,21 @@ proc place_new_cells {cells spares} {
   for {set round 0} {$round < 3} {incr round} {
     foreach inst $cells {
       set points {}
+      set narrow {}
+      set anchors {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} {
           continue
         }
         set others [$net getITerms]
+        set joins 0
+        foreach other $others {
+          if {[dict exists $new [[$other getInst] getName]]} {
+            incr joins
+          }
+        }
+        set wide_net [expr {$joins > 2}]
         foreach other $others {
           set other_inst [$other getInst]
           if {$other_inst eq $inst} {
@@ -321,12 +346,28 @@ proc place_new_cells {cells spares} {
           set name [$other_inst getName]
           if {[dict exists $new $name]} {
             if {[dict exists $targets $name]} {
-              lappend points [dict get $targets $name]
+              set point [dict get $targets $name]
+            } else {
+              continue
             }
           } elseif {[llength $others] <= 10 || [$other isOutputSignal]} {
-            lappend points [center_of $other_inst]
+            set point [expr {$::eco_narrow_place ? [pin_point $other] : [center_of $other_inst]}]
+          } else {
+            continue
+          }
+          lappend points $point
+          if {!$wide_net} {
+            lappend narrow $point
+          }
+          if {![dict exists $new $name] && ([[$other_inst getMaster] isBlock] || [$other_inst getPlacementStatus] eq "FIXED")} {
+            lappend anchors $point
           }
         }
+      }
+      if {$::eco_narrow_place && [llength $anchors] > 0} {
+        set points $anchors
+      } elseif {$::eco_narrow_place && [llength $narrow] > 0} {
+        set points $narrow
       }
       if {[llength $points] > 0} {
         set x 0

@@ -38,8 +38,12 @@ puts "eco: [llength $new_cells] cells and [llength $new_registers] registers fro
 
 # SPARE CELLS
 # Spread over the front end, each cluster with its own tie cell. The flops take the free-running
-# clock, so that they stay timed, and stay out of the chains.
-set spare_cells [add_spares $spare_region_pattern $spare_columns $spare_rows $spare_cluster $spare_flop_every]
+# clock, so that they stay timed, and stay out of the chains. A base that has its spares already
+# gets no more (SPARES=0).
+set spare_cells {}
+if {![info exists ::env(SPARES)] || $::env(SPARES)} {
+  set spare_cells [add_spares $spare_region_pattern $spare_columns $spare_rows $spare_cluster $spare_flop_every]
+}
 puts "eco: [llength $spare_cells] spare cells"
 
 # PLACEMENT
@@ -70,6 +74,9 @@ foreach net $touched {
   }
 }
 puts "eco: [llength $touched] nets to route"
+# A base that was read back from DEF, as the metal-only ECO's is, holds no connection rules.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 lassign [split $signal_layers -] bottom_layer top_layer

@@ -26,6 +26,19 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
+# FILLERS
+# With REPAIR_DESIGN=1 the fillers are lifted, so that buffers find sites. The finish stage fills
+# the rows again.
+set block [ord::get_db_block]
+set repair_design [expr {[info exists ::env(REPAIR_DESIGN)] && $::env(REPAIR_DESIGN)}]
+if {$repair_design} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $platform_fill_cells} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 # SCOPE
 # Only the ECO's own cells may be sized, and buffers may go only on the nets that they touch.
 # Every start cell is held as it is, and the spares stay whole.
@@ -56,6 +69,15 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+
+# SLEW AND CAPACITANCE
+# With REPAIR_DESIGN=1 the touched nets are buffered for slew and capacitance first, in the
+# sites of the fillers lifted above. A start cell that gains loads across the die, as a reset
+# synchronizer does, gets its tree here.
+if {$repair_design} {
+  repair_design
+}
+
 set eco_setup_margin 30
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $hold_margin
