@@ -80,7 +80,7 @@ $(ENTRY_PNR)/$(1).odb: $(ENTRY_PNR)/$(1).sha256
 endef
 
 $(eval $(call entry_stage,eco,eco,$(ENTRY_BASE)/final.odb $(ENTRY_DIR)/patch/patch.tsv $(ENTRY_BASE_CHAINS),\
-  BASE_DB=$(ENTRY_BASE)/final.odb PATCH=$(ENTRY_DIR)/patch/patch.tsv BASE_CHAINS=$(ENTRY_BASE_CHAINS) SPARES=0 NARROW_PLACE=1))
+  BASE_DB=$(ENTRY_BASE)/final.odb PATCH=$(ENTRY_DIR)/patch/patch.tsv BASE_CHAINS=$(ENTRY_BASE_CHAINS) SPARES=0 NARROW_PLACE=1 PRUNE_DEAD=1))
 $(eval $(call entry_stage,route,eco_repair,$(ENTRY_PNR)/eco.odb,REPAIR_DESIGN=1))
 $(eval $(call entry_stage,final,finish,$(ENTRY_PNR)/route.odb))
 $(ENTRY_PNR)/final.spef $(ENTRY_PNR)/final.def: $(ENTRY_PNR)/final.odb ;

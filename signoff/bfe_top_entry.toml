@@ -17,11 +17,12 @@ gds = "build/bfe_top_entry/pnr/final.gds"
 # FROZEN BASE
 # The ECO adds gates in free sites and reroutes only the nets that it touches. The netlist, the
 # logic and the base layers change by design: the new gates take sites that fillers held. The
-# repair adds no register, so the clock tree keeps its cells, places and sinks.
+# repair adds no register, so the clock tree keeps its cells, places and sinks. The start cells
+# that the new logic leaves without a load are removed, so placement is not held.
 [frozen]
 start = "build/bfe_top_metal/pnr/final.def"
-keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "release 1.7's top of the release 1.2 part is an ECO on the routed top of release 1.2, which adds no register"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+reason = "release 1.7's top of the release 1.2 part is an ECO on the routed top of release 1.2, which adds no register and removes the start cells that it leaves without a load"
 
 # MEMORIES
 # The SRAMs sit inside the partitions, and a memory inside a hardened block is named at both levels.

@@ -19,11 +19,12 @@ gds = "build/grade_lp/bfe_top_entry/pnr/final.gds"
 # FROZEN BASE
 # Release 1.7's top is an ECO on the part's routed top of release 1.6.1, which adds gates in free
 # sites and reroutes only the nets that they touch. The netlist, the logic and the base layers
-# change by design. The repair adds no register, so the clock tree keeps its cells and sinks.
+# change by design. The repair adds no register, so the clock tree keeps its cells and sinks. The
+# start cells that the new logic leaves without a load are removed, so placement is not held.
 [frozen]
 start = "build/grade_lp/bfe_top/pnr/final.def"
-keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "release 1.7's top is an ECO on the part's routed top of release 1.6.1, which adds no register"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+reason = "release 1.7's top is an ECO on the part's routed top of release 1.6.1, which adds no register and removes the start cells that it leaves without a load"
 
 # MEMORIES
 # The SRAMs sit inside the partitions, and a memory inside a hardened block is named at both levels.

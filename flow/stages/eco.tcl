@@ -36,6 +36,57 @@ set patch [read_patch $::env(PATCH)]
 lassign [apply_patch $patch] new_cells new_registers
 puts "eco: [llength $new_cells] cells and [llength $new_registers] registers from the patch"
 
+# DEAD LOGIC
+# With PRUNE_DEAD=1 the start cells that the patch leaves without a load are removed, again until
+# none is left, since a new cone now drives what they drove. Spare cells, which have no load by
+# design, stay.
+if {[info exists ::env(PRUNE_DEAD)] && $::env(PRUNE_DEAD)} {
+  set pruned 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      set outputs 0
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+          incr loads
+        }
+      }
+      if {$outputs > 0 && $loads == 0} {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+          }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+          if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            dict unset ::eco_touched [$net getName]
+            odb::dbNet_destroy $net
+          } else {
+            touch $net
+          }
+        }
+        incr pruned
+        set found 1
+      }
+    }
+  }
+  puts "eco: $pruned start cells without a load removed"
+}
+
 # SPARE CELLS
 # Spread over the front end, each cluster with its own tie cell. The flops take the free-running
 # clock, so that they stay timed, and stay out of the chains. A base that has its spares already
