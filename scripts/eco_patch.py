@@ -518,7 +518,7 @@ class Patch:
         self.count = 0
         self.added_cells = []
         self.alternatives = {}
-        self.downstream = set()
+        self.excluded = set()
 
     def name(self, kind):
         self.count += 1
@@ -1187,9 +1187,9 @@ class Patch:
         # The new function must not read a net that the candidate drives, or moving the
         # candidate's loads would close a loop.
         if self.arguments.narrow:
-            self.downstream = {output for name in self.fan_out_gates(candidate, users) for output in base.gates[name][0]}
+            self.excluded = {output for name in self.fan_out_gates(candidate, users) for output in base.gates[name][0]}
         realized = self.realize_on(candidate, target, net, polarity)
-        self.downstream = set()
+        self.excluded = set()
         moved = self.apply_move(candidate, realized)
         self.edits.append(("move_pins", candidate, realized, *moved))
         self.report.append(f"  {len(moved)} loads moved: {' '.join(moved)}")
@@ -1410,7 +1410,7 @@ class Patch:
         for register, net in self.register_nets.items():
             pool[net] = base.values[net]
         for other, other_value in sorted(pool.items()):
-            if other == candidate or other in self.downstream:
+            if other == candidate or other in self.excluded:
                 continue
             if self.arguments.narrow and min(bin(other_value).count("1"), bin(MASK ^ other_value).count("1")) < RARE:
                 continue
@@ -1450,7 +1450,7 @@ class Patch:
                 self._by_value[net_value].append(net)
             self._by_value_size = len(self.base.values)
             self._by_value_salt = Model.salt
-        return [net for net in self._by_value.get(value, []) if net not in self.downstream]
+        return [net for net in self._by_value.get(value, []) if net not in self.excluded]
 
     def add_cell(self, master, inputs, output_pin, function):
         """A new cell; function takes the list of its input values."""
@@ -1607,9 +1607,9 @@ class Patch:
         # With --narrow the endpoint's own driver is copied, since the net that the patterns
         # matched to it may differ from it where they did not reach.
         if key.startswith("port:") and self.arguments.narrow:
-            self.downstream = {self.base.endpoints[key]}
+            self.excluded = {self.base.endpoints[key]}
         net = self.realize(self.new.values[new_net], new_net, copy=self.arguments.narrow)
-        self.downstream = set()
+        self.excluded = set()
         if key.startswith("reg:"):
             instance, pin = key[4:], "D"
         elif key.startswith("box:"):
