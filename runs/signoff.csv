@@ -210,6 +210,26 @@ bfe_top-1200,setup_slack_ns,0.048263
 bfe_top-1200,synth_cells,10751
 bfe_top-1200,timed_endpoints,28167
 bfe_top-1200,wire_length_um,169394
+bfe_top-1200-entry,bench_copies_per_kcycle,1000
+bfe_top-1200-entry,bench_first_copy_cycles,16
+bfe_top-1200-entry,bench_first_copy_spread_cycles,0
+bfe_top-1200-entry,bench_headers_per_kcycle,665
+bfe_top-1200-entry,bench_loop_cycles,4
+bfe_top-1200-entry,bench_workload_from_ns,2995
+bfe_top-1200-entry,bench_workload_to_ns,7993
+bfe_top-1200-entry,cell_area_um2,2557.64
+bfe_top-1200-entry,core_area_um2,65583.9
+bfe_top-1200-entry,die_area_um2,65813.2
+bfe_top-1200-entry,excepted_endpoints,468
+bfe_top-1200-entry,exceptions,7
+bfe_top-1200-entry,hold_slack_ns,0.005342
+bfe_top-1200-entry,max_delays_ns,0.833
+bfe_top-1200-entry,period_ns,0.833
+bfe_top-1200-entry,power_mw,88.3877
+bfe_top-1200-entry,setup_slack_ns,0.034493
+bfe_top-1200-entry,synth_cells,10765
+bfe_top-1200-entry,timed_endpoints,28167
+bfe_top-1200-entry,wire_length_um,171251
 bfe_top-compact,bench_copies_per_kcycle,1000
 bfe_top-compact,bench_first_copy_cycles,16
 bfe_top-compact,bench_first_copy_spread_cycles,0
@@ -230,6 +250,26 @@ bfe_top-compact,setup_slack_ns,0.031045
 bfe_top-compact,synth_cells,10781
 bfe_top-compact,timed_endpoints,28167
 bfe_top-compact,wire_length_um,160754
+bfe_top-compact-entry,bench_copies_per_kcycle,1000
+bfe_top-compact-entry,bench_first_copy_cycles,16
+bfe_top-compact-entry,bench_first_copy_spread_cycles,0
+bfe_top-compact-entry,bench_headers_per_kcycle,665
+bfe_top-compact-entry,bench_loop_cycles,4
+bfe_top-compact-entry,bench_workload_from_ns,3058
+bfe_top-compact-entry,bench_workload_to_ns,8392
+bfe_top-compact-entry,cell_area_um2,2602.09
+bfe_top-compact-entry,core_area_um2,57047.5
+bfe_top-compact-entry,die_area_um2,57271.2
+bfe_top-compact-entry,excepted_endpoints,468
+bfe_top-compact-entry,exceptions,7
+bfe_top-compact-entry,hold_slack_ns,0.006632
+bfe_top-compact-entry,max_delays_ns,0.889
+bfe_top-compact-entry,period_ns,0.889
+bfe_top-compact-entry,power_mw,52.1454
+bfe_top-compact-entry,setup_slack_ns,0.031024
+bfe_top-compact-entry,synth_cells,10790
+bfe_top-compact-entry,timed_endpoints,28167
+bfe_top-compact-entry,wire_length_um,162479
 bfe_top-eco,bench_copies_per_kcycle,1000
 bfe_top-eco,bench_first_copy_cycles,16
 bfe_top-eco,bench_first_copy_spread_cycles,0
@@ -250,6 +290,26 @@ bfe_top-eco,setup_slack_ns,0.049424
 bfe_top-eco,synth_cells,10751
 bfe_top-eco,timed_endpoints,28167
 bfe_top-eco,wire_length_um,167492
+bfe_top-entry,bench_copies_per_kcycle,1000
+bfe_top-entry,bench_first_copy_cycles,16
+bfe_top-entry,bench_first_copy_spread_cycles,0
+bfe_top-entry,bench_headers_per_kcycle,665
+bfe_top-entry,bench_loop_cycles,4
+bfe_top-entry,bench_workload_from_ns,3058
+bfe_top-entry,bench_workload_to_ns,8392
+bfe_top-entry,cell_area_um2,2561.41
+bfe_top-entry,core_area_um2,65583.9
+bfe_top-entry,die_area_um2,65813.2
+bfe_top-entry,excepted_endpoints,468
+bfe_top-entry,exceptions,7
+bfe_top-entry,hold_slack_ns,0.00672
+bfe_top-entry,max_delays_ns,0.889
+bfe_top-entry,period_ns,0.889
+bfe_top-entry,power_mw,84.7026
+bfe_top-entry,setup_slack_ns,0.038535
+bfe_top-entry,synth_cells,10790
+bfe_top-entry,timed_endpoints,28167
+bfe_top-entry,wire_length_um,169048
 bfe_top-lp,bench_copies_per_kcycle,1000
 bfe_top-lp,bench_first_copy_cycles,16
 bfe_top-lp,bench_first_copy_spread_cycles,0
@@ -270,6 +330,26 @@ bfe_top-lp,setup_slack_ns,0.046526
 bfe_top-lp,synth_cells,10781
 bfe_top-lp,timed_endpoints,28167
 bfe_top-lp,wire_length_um,167991
+bfe_top-lp-entry,bench_copies_per_kcycle,1000
+bfe_top-lp-entry,bench_first_copy_cycles,16
+bfe_top-lp-entry,bench_first_copy_spread_cycles,0
+bfe_top-lp-entry,bench_headers_per_kcycle,665
+bfe_top-lp-entry,bench_loop_cycles,4
+bfe_top-lp-entry,bench_workload_from_ns,3058
+bfe_top-lp-entry,bench_workload_to_ns,8392
+bfe_top-lp-entry,cell_area_um2,2568.02
+bfe_top-lp-entry,core_area_um2,65583.9
+bfe_top-lp-entry,die_area_um2,65813.2
+bfe_top-lp-entry,excepted_endpoints,468
+bfe_top-lp-entry,exceptions,7
+bfe_top-lp-entry,hold_slack_ns,0.006774
+bfe_top-lp-entry,max_delays_ns,0.889
+bfe_top-lp-entry,period_ns,0.889
+bfe_top-lp-entry,power_mw,53.1831
+bfe_top-lp-entry,setup_slack_ns,0.024417
+bfe_top-lp-entry,synth_cells,10790
+bfe_top-lp-entry,timed_endpoints,28167
+bfe_top-lp-entry,wire_length_um,169614
 bfe_top-m256,bench_copies_per_kcycle,1000
 bfe_top-m256,bench_first_copy_cycles,16
 bfe_top-m256,bench_first_copy_spread_cycles,0
@@ -290,6 +370,26 @@ bfe_top-m256,setup_slack_ns,0.04585
 bfe_top-m256,synth_cells,10781
 bfe_top-m256,timed_endpoints,28167
 bfe_top-m256,wire_length_um,163067
+bfe_top-m256-entry,bench_copies_per_kcycle,1000
+bfe_top-m256-entry,bench_first_copy_cycles,16
+bfe_top-m256-entry,bench_first_copy_spread_cycles,0
+bfe_top-m256-entry,bench_headers_per_kcycle,665
+bfe_top-m256-entry,bench_loop_cycles,4
+bfe_top-m256-entry,bench_workload_from_ns,3058
+bfe_top-m256-entry,bench_workload_to_ns,8392
+bfe_top-m256-entry,cell_area_um2,2583.11
+bfe_top-m256-entry,core_area_um2,65583.9
+bfe_top-m256-entry,die_area_um2,65813.2
+bfe_top-m256-entry,excepted_endpoints,468
+bfe_top-m256-entry,exceptions,7
+bfe_top-m256-entry,hold_slack_ns,0.002732
+bfe_top-m256-entry,max_delays_ns,0.889
+bfe_top-m256-entry,period_ns,0.889
+bfe_top-m256-entry,power_mw,50.2893
+bfe_top-m256-entry,setup_slack_ns,0.029458
+bfe_top-m256-entry,synth_cells,10790
+bfe_top-m256-entry,timed_endpoints,28167
+bfe_top-m256-entry,wire_length_um,164760
 bfe_top-metal,bench_copies_per_kcycle,1000
 bfe_top-metal,bench_first_copy_cycles,16
 bfe_top-metal,bench_first_copy_spread_cycles,0
