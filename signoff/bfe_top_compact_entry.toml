@@ -200,7 +200,7 @@ needs = ["build/grade_compact/scan/cells.v", "build/grade_compact/scan/bfe_top_e
 
 [[fault]]
 name = "copy_builder_off_row"
-build = '''awk '$2 == "u_copy" && $5 == "FIXED" {$8 += 2000} {print}' build/grade_compact/bfe_top_entry/pnr/final.def > build/grade_compact/bfe_top_entry/pnr/moved.def && mv build/grade_compact/bfe_top_entry/pnr/moved.def build/grade_compact/bfe_top_entry/pnr/final.def'''
+build = '''awk '$2 == "u_copy" && $5 == "PLACED" {$8 += 2000} {print}' build/grade_compact/bfe_top_entry/pnr/final.def > build/grade_compact/bfe_top_entry/pnr/moved.def && mv build/grade_compact/bfe_top_entry/pnr/moved.def build/grade_compact/bfe_top_entry/pnr/final.def'''
 command = "python3 scripts/check_targets.py --part compact --build build/grade_compact --flat build/grade_compact/checks/flat --top-def build/grade_compact/bfe_top_entry/pnr/final.def --netlist bfe_top=build/grade_compact/checks/netlists/bfe_top.v --netlist bfe_slice=build/grade_compact/checks/netlists/bfe_slice.v --netlist bfe_copy=build/grade_compact/checks/netlists/bfe_copy.v"
 says = "u_slice3 and u_copy are not in one row"
 needs = ["build/grade_compact/checks/netlists/bfe_top.v", "build/grade_compact/checks/netlists/bfe_slice.v", "build/grade_compact/checks/netlists/bfe_copy.v",

@@ -204,7 +204,7 @@ needs = ["build/grade_m256/scan/cells.v", "build/grade_m256/scan/bfe_top_entry/b
 
 [[fault]]
 name = "copy_builder_off_row"
-build = '''awk '$2 == "u_copy" && $5 == "FIXED" {$8 += 2000} {print}' build/grade_m256/bfe_top_entry/pnr/final.def > build/grade_m256/bfe_top_entry/pnr/moved.def && mv build/grade_m256/bfe_top_entry/pnr/moved.def build/grade_m256/bfe_top_entry/pnr/final.def'''
+build = '''awk '$2 == "u_copy" && $5 == "PLACED" {$8 += 2000} {print}' build/grade_m256/bfe_top_entry/pnr/final.def > build/grade_m256/bfe_top_entry/pnr/moved.def && mv build/grade_m256/bfe_top_entry/pnr/moved.def build/grade_m256/bfe_top_entry/pnr/final.def'''
 command = "python3 scripts/check_targets.py --part m256 --build build/grade_m256 --flat build/grade_m256/checks/flat --top-def build/grade_m256/bfe_top_entry/pnr/final.def --netlist bfe_top=build/grade_m256/checks/netlists/bfe_top.v --netlist bfe_slice=build/grade_m256/checks/netlists/bfe_slice.v --netlist bfe_copy=build/grade_m256/checks/netlists/bfe_copy.v"
 says = "u_slice3 and u_copy are not in one row"
 needs = ["build/grade_m256/checks/netlists/bfe_top.v", "build/grade_m256/checks/netlists/bfe_slice.v", "build/grade_m256/checks/netlists/bfe_copy.v",
