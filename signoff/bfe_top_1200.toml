@@ -2,6 +2,9 @@ include = ["signoff/bfe_top.limits.toml", "signoff/bfe_top.power.toml"]
 name = "bfe_top-1200"
 design = "build/grade_1200/designs/bfe_top.json"
 
+# The part's top of release 1.6.1, which its release 1.7 ECO starts from. The part's design
+# descriptions read the repaired sources now, so this configuration runs at commit 2b2af0d.
+
 [vars]
 slice_views = "build/grade_1200/bfe_slice/views"
 copy_views = "build/grade_1200/bfe_copy/views"
