@@ -20,10 +20,10 @@ their DEFs, SPEF, netlists, abstracts and timing views are unchanged.
 
 All five carry the function of release 1.2 (its RTL with both release
 patches) with the reset-entry repair. The ports behave as in release 1.6.1
-except at reset entry, where hdr_ready and copy_valid are held low from the
-fall of core_rst_n and ahb_hreadyout from the fall of fabric_rst_n
-(Quintet-BFE interface, sections Clocks and resets and Resets of one domain
-alone). Every cycle count is unchanged. In the release 1.7 run the bench of
+except at reset entry, where hdr_ready and copy_valid now follow the fall of
+core_rst_n and ahb_hreadyout the fall of fabric_rst_n (Quintet-BFE
+interface, sections Clocks and resets and Resets of one domain alone).
+Every cycle count is unchanged. In the release 1.7 run the bench of
 every one of the fourteen sign-off configurations measured a 4-cycle loop,
 16 cycles from a header to its first copy with a spread of 0, and 1000
 copies and 665 headers per 1000 cycles. The parts differ in clock,

@@ -36,8 +36,11 @@ Clocks and resets
 Each reset is synchronized to its own clock. The internal reset of a domain
 stays asserted for at least 16 cycles of that domain's clock after the pin is
 released, however short the pulse on the pin was. At the ports, a domain is
-in reset from the fall of its pin until its internal reset ends. Both pins
-may be asserted and released in any order.
+in reset from the fall of its pin until its internal reset ends. In silicon
+the ports follow the fall within one core period, so a transfer can still take
+place at an edge that comes sooner after it. The same holds for the first
+edge after a pin's fall in section Resets of one domain alone. Both pins may
+be asserted and released in any order.
 
 Header ingress
 --------------
@@ -53,9 +56,9 @@ Header ingress
      - A header window is offered.
    * - hdr_ready
      - out
-     - From a register, held low by the reset from the pin's fall. The window
-       is accepted on a rising core_clk edge with hdr_valid and hdr_ready both
-       high.
+     - From a register, held low while the core domain is in reset. The
+       window is accepted on a rising core_clk edge with hdr_valid and
+       hdr_ready both high.
    * - hdr_data[511:0]
      - in
      - Header window. hdr_data[511:504] is the first byte on the wire.
@@ -174,7 +177,7 @@ Copy egress
      - Description
    * - copy_valid
      - out
-     - From a register, held low by the reset from the pin's fall. A
+     - From a register, held low while the core domain is in reset. A
        descriptor is on copy_desc.
    * - copy_ready
      - in
@@ -332,7 +335,7 @@ AHB-Lite slave
      - Bus ready; an address phase is taken when it is high.
    * - ahb_hreadyout
      - out
-     - From a register, held low by the reset from the pin's fall. Low
+     - From a register, held low while the fabric domain is in reset. Low
        inserts wait states.
    * - ahb_hrdata[31:0]
      - out
@@ -407,7 +410,8 @@ that samples the request to the edge that raises the acknowledge.
 
 An access counts as alone when the acknowledge of the previous core access
 has already been seen low. An access right after an ERROR response counts as
-alone. When its address phase comes at the edge that ends the previous core
+alone, except that a read right after a refused commit takes one wait state
+more. When its address phase comes at the edge that ends the previous core
 access, the fabric side must first see that acknowledge fall, which delays
 the request by two cycles for a read and one for a write.
 A refused commit adds one wait state, the first cycle of its two-cycle ERROR

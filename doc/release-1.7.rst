@@ -258,8 +258,8 @@ egress, AHB-Lite slave and Resets of one domain alone, and the
 specification, sections Reset synchronizers, Core reset tree and
 Core-in-reset flag and the AHB handshake). Twelve other statements were
 made exact: every read of a core register waits for a counter carry, a
-TBL_CMD with target 3 is a write with no effect, an access right after an
-ERROR response counts as alone, at 833 ps the least wait is 5 states,
+TBL_CMD with target 3 is a write with no effect, the wait after an ERROR
+response, at 833 ps the least wait is 5 states,
 STATUS[0] is 1 from one core and three fabric cycles after core_rst_n
 falls and [31:1] read 0, LB_BASE_b and LB_CFG_b read 0 outside their
 fields, writes to read-only registers are ignored with OKAY, a bad hsize
@@ -294,9 +294,9 @@ What stays open
   address phase is lost and its data phase ends with OKAY after the reset.
   The interface now asks the fabric to hold this slave's ahb_hready low
   until ahb_hreadyout rises, as the bench's bus does.
-- In silicon a port follows its pin's fall within the pins' bound of one
-  core period, not at once, so a pin that falls just before an edge can
-  still meet a transfer at that edge. The simulation has no delay.
+- The simulation has no gate delays, so how late the ports follow a pin's
+  fall in silicon (Quintet-BFE interface, section Clocks and resets) rests
+  on the constraint on the gating paths alone.
 - The bench's reset_entry test does not kill six hand-made mutants of the
   repair, which no port shows: the hdr_valid gate (headers taken inside in
   the first edges are flushed before anything leaves), the address-phase
@@ -304,9 +304,10 @@ What stays open
   ahb_hreadyout is low), the request's reset (the core performs a cut
   access whole, which the interface allows), the start gate, and the
   sequence reset (the flag wins the race to the fabric side).
-- One statement of the interface was not checked by simulation: that an
-  access right after a refused commit counts as alone. Reading the RTL
-  suggests that a read there can take one more wait state (7).
+- The bench holds a core register's OKAY answer only to its least wait (6
+  states) and a time-out, so the extra wait state of a read right after a
+  refused commit (Quintet-BFE interface, section Wait states of core
+  registers) is not checked by any test.
 - The ECO patch is matched on random patterns and is proved only by the
   equivalence check after layout. The patch script's report counts the
   pattern sets that it held on.

@@ -92,14 +92,14 @@ Each synchronizer's output asserts with its pin, while the logic behind it
 takes the reset over the next edges. The top therefore gates the ports with it
 directly. hdr_ready, copy_valid and ahb_hreadyout are each a register ANDed
 with the inverted output, and hdr_valid and copy_ready are gated the same way
-as they enter the front end and the copy builder. From the fall of a pin until
-the internal reset of its domain ends, however short the pulse, no header is
-accepted, no descriptor is offered and no AHB transfer completes. The AHB slave
-takes no address phase while the fabric output is high, and at the first fabric
-edge after the pin falls its state machine returns to idle, its request to the
-core falls and ahb_hresp is cleared. On release the output falls before the
-registers that it gates leave reset, so release timing is unchanged by the
-gates.
+as they enter the front end and the copy builder. However short the pulse, no
+header is accepted, no descriptor is offered and no AHB transfer completes
+while the domain is in reset at the ports, as the Quintet-BFE interface states
+in section Clocks and resets. The AHB slave takes no address phase while the
+fabric output is high, and at the first fabric edge after the pin falls its
+state machine returns to idle, its request to the core falls and ahb_hresp is
+cleared. On release the output falls before the registers that it gates leave
+reset, so release timing is unchanged by the gates.
 
 The staging registers (LB_STAGE_BASE, LB_STAGE_CFG and TBL_DATA) and the
 label blocks are the exception among data registers. They take the core reset
