@@ -63,6 +63,7 @@ bench-bfe_top_eco: $(ECO_SRC)/.applied
 # of the top's final DEF from the release 1.0 run (commit b90c7ff, built from a clean checkout).
 # The bad input is a copy of that DEF with one component moved, which must fail the comparison.
 eco-base-check: $(BASE_PNR)/final.odb
+	@mkdir -p $(ECO_DIR)
 	@sha256sum -c eco/base.sha256 > $(ECO_DIR)/base-check.log 2>&1 \
 	  || { cat $(ECO_DIR)/base-check.log; echo "eco-base-check: the rebuilt top is not release 1.0's"; exit 1; }
 	@echo "eco-base-check: the rebuilt top equals release 1.0's ($$(cut -c1-12 eco/base.sha256))"
