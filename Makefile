@@ -253,7 +253,7 @@ scan-check-cut: $(SCAN_DIR)/cells.v $(SCAN_DIR)/bfe_slice/bfe_slice.v
 	@python3 scripts/scan_shift_check.py bench bfe_slice --cut $(SCAN_CUT) --out $(SCAN_DIR)/cut --models $(SCAN_DIR)/cells.v \
 	  --level-files bfe_slice=$(SCAN_DIR)/bfe_slice/bfe_slice.v,$(BUILD)/bfe_slice/pnr/reports/scan_chains.tsv
 	$(call shift_simulation,$(SCAN_DIR)/cut)
-	@python3 scripts/scan_shift_check.py judge $(SCAN_DIR)/cut --expect-fail
+	$(call bad_input,$(SCAN_DIR)/cut/verdict.log,python3 scripts/scan_shift_check.py judge $(SCAN_DIR)/cut --expect-fail)
 
 # GROUPS
 synth: $(foreach level,$(LEVELS),synth-$(level))

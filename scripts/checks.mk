@@ -9,6 +9,19 @@ TOP_PNR = $(if $(GRADE),$(ENTRY_PNR),$(BUILD)/bfe_top/pnr)
 TOP_SYNTH = $(if $(GRADE),$(ENTRY_DIR)/synth/bfe_top.v,$(BUILD)/bfe_top/synth/bfe_top.v)
 XCHECK_REPLACE =
 
+# BAD INPUTS
+# A run of a check's verdict on a bad input writes the report, with the failures that the bad
+# input must cause, to a log of its own, and the console gets one line that says the bad input
+# failed as it must and names the log, so that a build's output shows FAIL only where a check
+# failed. When the bad input does not fail as it must, the console gets the whole log and the
+# target fails. A check that reads its bad input's report itself keeps it in a log the same way.
+# $(1) log, $(2) command that exits with status 0 only when the bad input failed as it must
+define bad_input
+	@mkdir -p $(dir $(1))
+	@{ $(2); } > $(1) 2>&1 || { cat $(1); echo "$@: FAIL, the bad input did not fail as it must ($(1))"; exit 1; }
+	@echo "$@: the bad input fails, as it must ($(1))"
+endef
+
 .PHONY: own-checks flat-timing flat-timing-bad xcheck xcheck-bad check-targets check-targets-bad
 own-checks: flat-timing flat-timing-bad xcheck xcheck-bad check-targets check-targets-bad
 
@@ -64,11 +77,11 @@ flat-timing-bad: $(CHECK_NETLISTS)
 	@mkdir -p $(FLAT_BAD_DIR)/constraints
 	@awk '/^\*D_NET/ && ++nets > 5000 {exit} {print}' $(BUILD)/bfe_copy/pnr/final.spef > $(FLAT_BAD_SPEF)
 	$(call timing_session,scripts/flat_timing.tcl,$(FLAT_BAD_DIR)/cut_spef,$(call flat_variables,func,ss,$(FLAT_BAD_DIR)/cut_spef,$(call sdc,bfe_top,func),$(subst $(BUILD)/bfe_copy/pnr/final.spef,$(FLAT_BAD_SPEF),$(FLAT_SPEFS))))
-	@python3 scripts/flat_timing_tables.py $(FLAT_BAD_DIR) cut_spef --expect-fail "loaded nets have no parasitics"
+	$(call bad_input,$(FLAT_BAD_DIR)/cut_spef_verdict.log,python3 scripts/flat_timing_tables.py $(FLAT_BAD_DIR) cut_spef --expect-fail "loaded nets have no parasitics")
 	@cp $(call sdc,bfe_top,func) constraints/margins.sdc $(FLAT_BAD_DIR)/constraints/
 	@sed -f tests/cases/flat_tight_period.sed $(call sdc,bfe_top) > $(FLAT_BAD_DIR)/$(call sdc,bfe_top)
 	$(call timing_session,scripts/flat_timing.tcl,$(FLAT_BAD_DIR)/tight_period,$(call flat_variables,func,ss,$(FLAT_BAD_DIR)/tight_period,$(FLAT_BAD_DIR)/$(call sdc,bfe_top,func),$(FLAT_SPEFS)))
-	@python3 scripts/flat_timing_tables.py $(FLAT_BAD_DIR) tight_period --expect-fail "setup: WNS -"
+	$(call bad_input,$(FLAT_BAD_DIR)/tight_period_verdict.log,python3 scripts/flat_timing_tables.py $(FLAT_BAD_DIR) tight_period --expect-fail "setup: WNS -")
 
 # FOUR-STATE RESET CHECK
 # The RTL, the synthesized netlists and the final netlists, each with the partitions' own.
@@ -98,7 +111,7 @@ xcheck-bad:
 	@python3 scripts/xcheck/xcheck.py prepare --out $(XCHECK_BAD_DIR) \
 	  --replace rtl/bfe_frontend_buffer.sv=$(XCHECK_BAD_DIR)/bfe_frontend_buffer.sv
 	$(call four_state_simulation,$(XCHECK_BAD_DIR),bfe_xcheck_tb,xcheck.log)
-	@python3 scripts/xcheck/xcheck.py judge --expect-fail $(XCHECK_BAD_DIR)/xcheck.log
+	$(call bad_input,$(XCHECK_BAD_DIR)/verdict.log,python3 scripts/xcheck/xcheck.py judge --expect-fail $(XCHECK_BAD_DIR)/xcheck.log)
 
 # TARGETS
 # The clock arrivals come from the functional flat sessions, which run first.
@@ -110,8 +123,10 @@ check-targets: flat-timing-func-ss flat-timing-func-ff
 
 # Small layouts and netlists that miss every target once. The top's layout (420 x 210 um) also
 # exceeds the die area of a part that sets one.
+TARGETS_BAD_LOG = $(CHECKS_DIR)/targets-bad/verdict.log
+
 check-targets-bad:
-	@python3 scripts/check_targets.py --build $(BUILD) \
+	$(call bad_input,$(TARGETS_BAD_LOG),python3 scripts/check_targets.py --build $(BUILD) \
 	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(TARGETS_CASES)/targets_$(subst bfe_,,$(level)).v) \
 	  --floorplan bfe_slice=$(TARGETS_CASES)/targets_slice_floorplan.def \
 	  --floorplan bfe_copy=$(TARGETS_CASES)/targets_no_floorplan.def \
@@ -120,7 +135,7 @@ check-targets-bad:
 	  --expect-fail "SLVT is" --expect-fail "SRAM macros" --expect-fail "bfe_slice starts at" \
 	  --expect-fail "cannot read the floorplan of bfe_copy" --expect-fail "the top is 2.00:1" \
 	  --expect-fail "between u_slice3 and u_copy" --expect-fail "lists 1 instances" \
-	  --expect-fail "u_slice2 registers arrive"$(PART_OUTLINE)$(if $(PART_OUTLINE), --expect-fail "the top's die area is")
+	  --expect-fail "u_slice2 registers arrive"$(PART_OUTLINE)$(if $(PART_OUTLINE), --expect-fail "the top's die area is"))
 
 # A part in outlines of its own is held to its own outline targets, every other part to those of
 # release 1.0. The floorplan check of the slice takes the same option.
@@ -153,15 +168,17 @@ bus-plan-bad:
 	@awk '/^NETS /{exit} {print}' $(BUILD)/bfe_top/pnr/final.def > $(BUS_PLAN_BAD_DIR)/bfe_top.def
 	@! $(call bus_plan,$(BUS_PLAN_BAD_DIR)/bfe_top.def) > $(BUS_PLAN_BAD_DIR)/bus_plan.log 2>&1 \
 	  || { echo "bus-plan-bad: a DEF without nets passed"; exit 1; }
-	@grep "no NETS section" $(BUS_PLAN_BAD_DIR)/bus_plan.log
+	@grep -q "no NETS section" $(BUS_PLAN_BAD_DIR)/bus_plan.log \
+	  || { cat $(BUS_PLAN_BAD_DIR)/bus_plan.log; echo "bus-plan-bad: the missing NETS section was not reported"; exit 1; }
 	@sed 's/^\(   ingress  *\)1  /\12  /' $(BUS_PLAN_PART_DOC) > $(BUS_PLAN_BAD_DOC)
 	@! cmp -s $(BUS_PLAN_PART_DOC) $(BUS_PLAN_BAD_DOC) || { echo "bus-plan-bad: the edit changed nothing"; exit 1; }
 	@! $(call bus_plan,$(TOP_PNR)/final.def) --compare $(BUS_PLAN_BAD_DOC) \
 	  > $(BUS_PLAN_BAD_DIR)/compare.log 2>&1 \
 	  || { echo "bus-plan-bad: a changed figure passed"; exit 1; }
-	@grep "differ from the build's" $(BUS_PLAN_BAD_DIR)/compare.log \
-	  && grep -E "^-   ingress +2  " $(BUS_PLAN_BAD_DIR)/compare.log \
+	@grep -q "differ from the build's" $(BUS_PLAN_BAD_DIR)/compare.log \
+	  && grep -qE "^-   ingress +2  " $(BUS_PLAN_BAD_DIR)/compare.log \
 	  || { cat $(BUS_PLAN_BAD_DIR)/compare.log; echo "bus-plan-bad: the changed figure was not reported"; exit 1; }
+	@echo "bus-plan-bad: both bad inputs fail, as they must ($(BUS_PLAN_BAD_DIR)/bus_plan.log, $(BUS_PLAN_BAD_DIR)/compare.log)"
 
 # HOLD CELLS
 # Hold cells of each level by the pins that they serve, against their share of the placed cells.
@@ -186,8 +203,9 @@ hold-cells-bad: $(CHECK_NETLIST_DIR)/bfe_slice.v
 	@! python3 scripts/hold_cells.py --netlist bfe_slice=$(HOLD_CELLS_BAD_NETLIST) \
 	  > $(HOLD_CELLS_BAD_DIR)/hold_cells.log 2>&1 \
 	  || { echo "hold-cells-bad: a delay cell without loads passed"; exit 1; }
-	@grep -E "^FAIL: bfe_slice: hold cell hold[0-9]+ drives nothing" $(HOLD_CELLS_BAD_DIR)/hold_cells.log \
+	@grep -qE "^FAIL: bfe_slice: hold cell hold[0-9]+ drives nothing" $(HOLD_CELLS_BAD_DIR)/hold_cells.log \
 	  || { cat $(HOLD_CELLS_BAD_DIR)/hold_cells.log; echo "hold-cells-bad: the cut net was not reported"; exit 1; }
+	@echo "hold-cells-bad: the bad input fails, as it must ($(HOLD_CELLS_BAD_DIR)/hold_cells.log)"
 
 # AREA BY GROUP
 # The cell area of each level's routed DEF and of the whole design by group of cells, read from
@@ -211,14 +229,15 @@ area-groups-bad:
 	@! cmp -s $(AREA_GROUPS_SLICE) $(AREA_GROUPS_BAD_DIR)/renamed.def || { echo "area-groups-bad: the edit changed nothing"; exit 1; }
 	@! $(area_groups) --def bfe_slice=$(AREA_GROUPS_BAD_DIR)/renamed.def > $(AREA_GROUPS_BAD_DIR)/renamed.log 2>&1 \
 	  || { echo "area-groups-bad: a master without a LEF size passed"; exit 1; }
-	@grep -E "^FAIL: bfe_slice: no LEF size for master [^ ]+_RENAMED \(1 component\)$$" $(AREA_GROUPS_BAD_DIR)/renamed.log \
+	@grep -qE "^FAIL: bfe_slice: no LEF size for master [^ ]+_RENAMED \(1 component\)$$" $(AREA_GROUPS_BAD_DIR)/renamed.log \
 	  || { cat $(AREA_GROUPS_BAD_DIR)/renamed.log; echo "area-groups-bad: the renamed master was not reported"; exit 1; }
 	@awk '/^COMPONENTS /{skip = 1} !skip {print} /^END COMPONENTS/{skip = 0}' $(AREA_GROUPS_SLICE) \
 	  > $(AREA_GROUPS_BAD_DIR)/no_components.def
 	@! $(area_groups) --def bfe_slice=$(AREA_GROUPS_BAD_DIR)/no_components.def > $(AREA_GROUPS_BAD_DIR)/no_components.log 2>&1 \
 	  || { echo "area-groups-bad: a DEF without components passed"; exit 1; }
-	@grep "^FAIL: bfe_slice: .* has no COMPONENTS section$$" $(AREA_GROUPS_BAD_DIR)/no_components.log \
+	@grep -q "^FAIL: bfe_slice: .* has no COMPONENTS section$$" $(AREA_GROUPS_BAD_DIR)/no_components.log \
 	  || { cat $(AREA_GROUPS_BAD_DIR)/no_components.log; echo "area-groups-bad: the missing section was not reported"; exit 1; }
+	@echo "area-groups-bad: both bad inputs fail, as they must ($(AREA_GROUPS_BAD_DIR)/renamed.log, $(AREA_GROUPS_BAD_DIR)/no_components.log)"
 
 # COUNTER UNIT TEST
 # The event counter alone, preloaded below each carry and below the wrap. It passes with exit
@@ -251,11 +270,10 @@ counter-test-bad:
 	@! cmp -s rtl/bfe_config_counter.sv $(COUNTER_BAD_DIR)/bfe_config_counter.sv || { echo "counter-test-bad: the edit changed nothing"; exit 1; }
 	@printf '%s\n' $(abspath $(COUNTER_BENCH) $(COUNTER_BAD_DIR)/bfe_config_counter.sv) > $(COUNTER_BAD_DIR)/sources.f
 	$(call four_state_simulation,$(COUNTER_BAD_DIR),bfe_config_counter_tb,counter.log)
-	@grep -h "COUNTER \(PASS\|FAIL\)" $(COUNTER_BAD_DIR)/counter.log | head -4; \
-	  status=$$(cat $(COUNTER_BAD_DIR)/counter.log.status); \
+	@status=$$(cat $(COUNTER_BAD_DIR)/counter.log.status); \
 	  if [ "$$status" != 0 ] && grep -qE "$(COUNTER_MISMATCH)" $(COUNTER_BAD_DIR)/counter.log \
 	    && ! grep -q "COUNTER PASS" $(COUNTER_BAD_DIR)/counter.log; then \
-	    echo "counter-test-bad: failed as expected, with status $$status"; \
+	    echo "counter-test-bad: the bad input fails, as it must, with status $$status ($(COUNTER_BAD_DIR)/counter.log)"; \
 	  else \
 	    tail -20 $(COUNTER_BAD_DIR)/counter.log; \
 	    echo "counter-test-bad: FAIL, expected the bench to report a mismatch (status $$status)"; exit 1; \
@@ -298,11 +316,10 @@ latency:
 latency-bad:
 	$(call latency_sources,$(LATENCY_BAD_DIR),+test=latency +plan_lane_stations=0:2)
 	$(call four_state_simulation,$(LATENCY_BAD_DIR),bfe_latency_tb,latency.log)
-	@grep -h "^LATENCY" $(LATENCY_BAD_DIR)/latency.log; \
-	  status=$$(cat $(LATENCY_BAD_DIR)/latency.log.status); \
+	@status=$$(cat $(LATENCY_BAD_DIR)/latency.log.status); \
 	  if [ "$$status" != 0 ] && grep -q "^$(LATENCY_MISMATCH)$$" $(LATENCY_BAD_DIR)/latency.log \
 	    && ! grep -q "^LATENCY PASS" $(LATENCY_BAD_DIR)/latency.log; then \
-	    echo "latency-bad: failed as expected, with status $$status"; \
+	    echo "latency-bad: the bad input fails, as it must, with status $$status ($(LATENCY_BAD_DIR)/latency.log)"; \
 	  else \
 	    tail -20 $(LATENCY_BAD_DIR)/latency.log; \
 	    echo "latency-bad: FAIL, expected the probe to report slice 0's lane count (status $$status)"; exit 1; \
@@ -339,6 +356,7 @@ power-breakdown-bad:
 	  || { echo "power-breakdown-bad: the edit changed nothing"; exit 1; }
 	@! python3 scripts/power_breakdown.py $(POWER_BAD_FOLDER) > $(POWER_BAD_DIR)/power_breakdown.log 2>&1 \
 	  || { echo "power-breakdown-bad: an instances.tsv without one line passed"; exit 1; }
-	@grep "without a line in instances.tsv" $(POWER_BAD_DIR)/power_breakdown.log \
-	  && grep "the groups add up to" $(POWER_BAD_DIR)/power_breakdown.log \
+	@grep -q "without a line in instances.tsv" $(POWER_BAD_DIR)/power_breakdown.log \
+	  && grep -q "the groups add up to" $(POWER_BAD_DIR)/power_breakdown.log \
 	  || { cat $(POWER_BAD_DIR)/power_breakdown.log; echo "power-breakdown-bad: the missing line was not reported"; exit 1; }
+	@echo "power-breakdown-bad: the bad input fails, as it must ($(POWER_BAD_DIR)/power_breakdown.log)"

@@ -35,4 +35,6 @@ slice-m6-crossings:
 slice-m6-crossings-bad:
 	@! python3 scripts/wire_crossings.py $(BUILD)/bfe_slice/pnr/final.def --layer M6 --x 500.0 $(SLICE_RAM_BAND) \
 	  > $(BUILD)/bfe_slice/pnr/m6_crossings_bad.log 2>&1 || { echo "slice-m6-crossings-bad: a line outside the die passed"; exit 1; }
-	@grep "no net on M6 crosses" $(BUILD)/bfe_slice/pnr/m6_crossings_bad.log
+	@grep -q "no net on M6 crosses" $(BUILD)/bfe_slice/pnr/m6_crossings_bad.log \
+	  || { cat $(BUILD)/bfe_slice/pnr/m6_crossings_bad.log; echo "slice-m6-crossings-bad: the empty line was not reported"; exit 1; }
+	@echo "slice-m6-crossings-bad: the bad input fails, as it must ($(BUILD)/bfe_slice/pnr/m6_crossings_bad.log)"

@@ -104,7 +104,9 @@ eco-patch-bad: $(ECO_DIR)/synth/bfe_top.v
 	  $(foreach lib,$(ECO_LIBS),--lib $(lib)) --exclude 'port:scan_out*' --exclude 'box:*/scan_in*' \
 	  --patch $(CHECKS_DIR)/eco-patch-bad/patch.tsv --report $(CHECKS_DIR)/eco-patch-bad/patch.rpt \
 	  > $(CHECKS_DIR)/eco-patch-bad/patch.log 2>&1 || { echo "eco-patch-bad: a renamed register passed"; exit 1; }
-	@grep "missing from the new one" $(CHECKS_DIR)/eco-patch-bad/patch.log
+	@grep -q "missing from the new one" $(CHECKS_DIR)/eco-patch-bad/patch.log \
+	  || { cat $(CHECKS_DIR)/eco-patch-bad/patch.log; echo "eco-patch-bad: the renamed register was not reported"; exit 1; }
+	@echo "eco-patch-bad: the bad input fails, as it must ($(CHECKS_DIR)/eco-patch-bad/patch.log)"
 
 # LAYOUT STAGES
 # $(1) stage, $(2) stage script, $(3) inputs, $(4) more variables

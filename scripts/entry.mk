@@ -197,7 +197,6 @@ reset-entry-bad: $(ENTRY_SRC)/.applied $(ENTRY_OLD_SRC)/.applied
 	$(call reset_entry_run,$(ENTRY_BAD_DIR)/fabric,$(ENTRY_OLD_SRC),+test=reset_entry +part=fabric)
 	@failed=""; for part in core fabric; do \
 	  log=$(ENTRY_BAD_DIR)/$$part/bench.log; pin=$$part; \
-	  grep -h -m2 "BENCH FAIL\|edge 1 after" $$log; \
 	  if [ "$$(cat $$log.status)" != 0 ] && grep -q "^BENCH FAIL" $$log && ! grep -q "^BENCH PASS" $$log \
 	    && grep -q "at $$part edge 1 after $${part}_rst_n fell" $$log; then :; else failed="$$failed $$part"; fi; \
 	done; \

@@ -99,15 +99,14 @@ handoff-bad: $(CHECK_NETLISTS) $(HANDOFF_TOP_NETLIST)
 	@$(PYTHON_EXE) scripts/handoff_gds.py cut $(HANDOFF_TOP_PNR)/final.gds --cell bfe_copy -o $(HANDOFF_BAD_DIR)/bfe_top.gds
 	@! $(call handoff_gds_check,$(HANDOFF_BAD_DIR)/bfe_top.gds,$(filter %.lef,$(PARTITION_VIEW_FILES))) \
 	  > $(HANDOFF_BAD_DIR)/gds.log 2>&1 || { cat $(HANDOFF_BAD_DIR)/gds.log; echo "handoff-bad: a GDS without bfe_copy passed"; exit 1; }
-	@cat $(HANDOFF_BAD_DIR)/gds.log
-	@grep -q "^FAIL: no cell bfe_copy" $(HANDOFF_BAD_DIR)/gds.log || { echo "handoff-bad: the missing cell was not reported"; exit 1; }
+	@grep -q "^FAIL: no cell bfe_copy" $(HANDOFF_BAD_DIR)/gds.log \
+	  || { cat $(HANDOFF_BAD_DIR)/gds.log; echo "handoff-bad: the missing cell was not reported"; exit 1; }
 	@awk -v section="$(BUDGET_SECTION)" 'section == "" || $$0 == section {inside = 1} \
 	  inside && !done && sub(/, 48 \(lane_in\)/, ", 47 (lane_in)") {done = 1} {print}' doc/budgets.rst > $(HANDOFF_BAD_DIR)/budgets.rst
 	@! cmp -s doc/budgets.rst $(HANDOFF_BAD_DIR)/budgets.rst || { echo "handoff-bad: the edit changed nothing"; exit 1; }
 	$(call handoff_sdc,$(HANDOFF_BAD_DIR)/sdc)
 	@! $(call port_budgets,$(HANDOFF_BAD_DIR)/sdc,$(HANDOFF_BAD_DIR)/budgets.rst,) > $(HANDOFF_BAD_DIR)/budgets.log 2>&1 \
 	  || { cat $(HANDOFF_BAD_DIR)/budgets.log; echo "handoff-bad: a changed budget passed"; exit 1; }
-	@cat $(HANDOFF_BAD_DIR)/budgets.log
 	@grep -q "lane_in\* input min is 48 ps in the constraints and 47 ps" $(HANDOFF_BAD_DIR)/budgets.log \
-	  || { echo "handoff-bad: the changed budget was not reported"; exit 1; }
-	@echo "handoff-bad: both bad inputs failed as expected"
+	  || { cat $(HANDOFF_BAD_DIR)/budgets.log; echo "handoff-bad: the changed budget was not reported"; exit 1; }
+	@echo "handoff-bad: both bad inputs fail, as they must ($(HANDOFF_BAD_DIR)/gds.log, $(HANDOFF_BAD_DIR)/budgets.log)"

@@ -181,4 +181,6 @@ metal-mask-check-bad: $(METAL_PNR)/final.odb
 	@! python3 scripts/mask_changes.py --base $(ECO_PNR)/final.def --new $(CHECKS_DIR)/metal-mask-bad/final.def \
 	  --held $(METAL_HELD_LAYERS) -o $(CHECKS_DIR)/metal-mask-bad/masks.txt > $(CHECKS_DIR)/metal-mask-bad/check.log 2>&1 \
 	  || { echo "metal-mask-check-bad: a moved M5 wire passed"; exit 1; }
-	@grep "held layer changed" $(CHECKS_DIR)/metal-mask-bad/check.log
+	@grep -q "held layer changed" $(CHECKS_DIR)/metal-mask-bad/check.log \
+	  || { cat $(CHECKS_DIR)/metal-mask-bad/check.log; echo "metal-mask-check-bad: the moved wire was not reported"; exit 1; }
+	@echo "metal-mask-check-bad: the bad input fails, as it must ($(CHECKS_DIR)/metal-mask-bad/check.log)"

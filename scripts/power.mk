@@ -70,6 +70,6 @@ idle-power-bad: idle-bench
 	$(call idle_session,u_copy,$(IDLE_BAD_DIR)/u_copy,--scope $(IDLE_BAD_SCOPE))
 	@! python3 scripts/idle_power.py check $(IDLE_BAD_DIR)/u_copy > $(IDLE_BAD_DIR)/check.log 2>&1 \
 	  || { cat $(IDLE_BAD_DIR)/check.log; echo "idle-power-bad: a scope without pins passed"; exit 1; }
-	@grep "the VCD scope $(IDLE_BAD_SCOPE) matches no pin" $(IDLE_BAD_DIR)/check.log \
+	@grep -q "the VCD scope $(IDLE_BAD_SCOPE) matches no pin" $(IDLE_BAD_DIR)/check.log \
 	  || { cat $(IDLE_BAD_DIR)/check.log; echo "idle-power-bad: the empty scope was not reported"; exit 1; }
-	@echo "idle-power-bad: failed as expected"
+	@echo "idle-power-bad: the bad input fails, as it must ($(IDLE_BAD_DIR)/check.log)"

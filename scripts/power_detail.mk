@@ -25,8 +25,9 @@ power-detail-bad:
 	  || { echo "power-detail-bad: the edit changed nothing"; exit 1; }
 	@! python3 scripts/power_detail.py $(POWER_DETAIL_BAD_FOLDER) > $(POWER_DETAIL_BAD_DIR)/power_detail.log 2>&1 \
 	  || { echo "power-detail-bad: a register without a clock net passed"; exit 1; }
-	@grep "no net on the clock pin .*_DFF_P_/CLK" $(POWER_DETAIL_BAD_DIR)/power_detail.log \
+	@grep -q "no net on the clock pin .*_DFF_P_/CLK" $(POWER_DETAIL_BAD_DIR)/power_detail.log \
 	  || { cat $(POWER_DETAIL_BAD_DIR)/power_detail.log; echo "power-detail-bad: the missing clock net was not reported"; exit 1; }
+	@echo "power-detail-bad: the bad input fails, as it must ($(POWER_DETAIL_BAD_DIR)/power_detail.log)"
 
 # TOP IR TRACE
 # The top's worst VDD and VSS nodes of a sign-off run, traced to their nearest landings and
@@ -52,5 +53,6 @@ ir-trace-bad:
 	@head -n 1 $(IR_TRACE_BAD_SOURCE)/ir/VSS.voltage.csv > $(IR_TRACE_BAD_DIR)/run/ir/VSS.voltage.csv
 	@! python3 scripts/ir_trace.py $(IR_TRACE_BAD_DIR)/run --front-end-width 28.08 > $(IR_TRACE_BAD_DIR)/ir_trace.log 2>&1 \
 	  || { echo "ir-trace-bad: an empty voltage table passed"; exit 1; }
-	@grep "VSS.voltage.csv has no rows" $(IR_TRACE_BAD_DIR)/ir_trace.log \
+	@grep -q "VSS.voltage.csv has no rows" $(IR_TRACE_BAD_DIR)/ir_trace.log \
 	  || { cat $(IR_TRACE_BAD_DIR)/ir_trace.log; echo "ir-trace-bad: the empty table was not reported"; exit 1; }
+	@echo "ir-trace-bad: the bad input fails, as it must ($(IR_TRACE_BAD_DIR)/ir_trace.log)"
