@@ -288,12 +288,62 @@ note):
    FAIL: bfe_slice: lane_in* input min is 48 ps in the constraints and 47 ps in the budget note (port groups, slice, west inputs)
    handoff-bad: both bad inputs failed as expected      (each of the five packages)
 
+make signoff from a fresh clone
+-------------------------------
+
+At commit 185a5bc, whose RTL, constraints, flow settings and fourteen
+sign-off configurations are those of the release runs above (the later
+commits change the ECO base check, which now makes its folder before it
+writes its log, the output of the own checks' bad-input runs, comments in
+the configurations of the parts' release 1.6.1 tops, and documents),
+``make signoff`` with no
+options ran in a fresh clone with an empty build folder from 07:23 to
+10:35 UTC on 26 December 2026 and exited with status 0. Make ran one
+step at a time, with THREADS=4 and SIGNOFF_JOBS=8 as the Makefile sets
+them. The builds and own checks took about 55 minutes: every ECO base check
+passed, each own check's bad input failed as it must, and all 22 routed
+DEFs (the six of the release 1.2 part, its ECO bases among them, and the
+four of each other part) came out byte for byte those of the table in
+Layouts above. The sign-off command then ran on the fourteen
+configurations in turn, the last line of each run:
+
+.. code-block:: text
+
+   SIGNOFF PASS bfe_slice: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS bfe_copy: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS bfe_top-entry: 31 passed; not applicable: lock, antenna, rebuilt
+   SIGNOFF PASS bfe_slice-1200: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS bfe_copy-1200: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS bfe_top-1200-entry: 31 passed; not applicable: lock, antenna, rebuilt
+   SIGNOFF PASS bfe_slice-lp: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS bfe_copy-lp: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS bfe_top-lp-entry: 31 passed; not applicable: lock, antenna, rebuilt
+   SIGNOFF PASS bfe_slice-compact: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS bfe_copy-compact: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS bfe_top-compact-entry: 31 passed; not applicable: lock, antenna, rebuilt
+   SIGNOFF PASS bfe_slice-m256: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS bfe_top-m256-entry: 31 passed; not applicable: lock, antenna, rebuilt
+
+The specification's lock is not in the repository, so the clone's runs had
+no lock to compare (not applicable: lock), and the runs were made without
+the release bars. Each configuration's figures in its report.json equal
+its rows in runs/signoff.csv, which the release runs above also equal.
+``signoff lock`` gave LOCK PASS in the working clone at the same commit.
+
+Beside it, another fresh clone of 6a52395 (the base check's fix alone)
+ran ``make -j3 --shuffle THREADS=4 signoff SIGNOFF_LEVELS=``, every build
+and own check with make's prerequisites in a random order and no sign-off
+command, from 06:32 to 07:19 UTC with exit status 0; its 22 routed DEFs
+equal those of the serial run. The CI command (.ci/run, with an empty
+HOME) passed in a third fresh clone of 185a5bc from 07:23 to 07:47 UTC.
+
 What was not run
 ----------------
 
-- The whole sign-off from an empty build folder in one command. The
-  sign-off runs read the working build folder, whose layouts the fresh
-  clone rebuilt byte for byte, and not the clone's own.
+- The release bars on the fresh clone's layouts. The release runs of
+  section Verdicts read the working build folder, whose layouts both fresh
+  clones rebuilt byte for byte, and ``make signoff`` in the fresh clone ran
+  without ``SIGNOFF_FLAGS=--release``.
 - ``signoff lock`` gave LOCK PASS in the working clone as the run began; it
   was not run in the fresh clone.
 - The idle power estimate and the power breakdown were not run again.
